@@ -44,12 +44,14 @@ $(foreach step,floorplan macros pins taps pdn scan_swap,\
   $(eval $(call content_stamp,$(step),flow/scripts/$(step).tcl $(SETTINGS))))
 $(foreach step,global_place scan_stitch place,\
   $(eval $(call content_stamp,$(step),flow/scripts/$(step).tcl $(SETTINGS) $(SDC))))
+$(foreach step,cts global_route detail_route final,\
+  $(eval $(call content_stamp,$(step),flow/scripts/$(step).tcl $(SETTINGS) flow/scripts/late_settings.tcl $(SDC) constraints/func.sdc)))
 
 .PHONY: FORCE
 FORCE:
 
 .PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-fault early
-.PHONY: macros pins taps pdn global-place scan-chains
+.PHONY: macros pins taps pdn global-place scan-chains cts global-route route final gds
 
 synth: $(FLOW_DIR)/1_synth.odb
 macros: $(FLOW_DIR)/2_2_macros.odb
@@ -60,6 +62,11 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 global-place: $(FLOW_DIR)/3_1_global_place.odb
 scan-chains: $(FLOW_DIR)/3_2_scan_chains.odb
 place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+global-route: $(FLOW_DIR)/5_1_grt.odb
+route: $(FLOW_DIR)/5_route.odb
+final: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
 ci-flow: $(FLOW_DIR)/3_2_scan_chains.odb check-floorplan
 
 $(FLOW_DIR)/1_synth.odb: $(STAMPS)/synth
@@ -96,6 +103,37 @@ $(FLOW_DIR)/3_2_scan_chains.odb: $(FLOW_DIR)/3_1_global_place.odb $(STAMPS)/scan
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_2_scan_chains.odb $(STAMPS)/place
 	$(call stage,place)
 
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(STAMPS)/cts
+	$(call stage,cts)
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(STAMPS)/global_route
+	$(call stage,global_route)
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb $(STAMPS)/detail_route
+	$(call stage,detail_route)
+
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef &: \
+  $(FLOW_DIR)/5_route.odb $(STAMPS)/final
+	$(call stage,final)
+
+# GDS streamed by KLayout from the final DEF, with the cells' GDS of every Vt merged in.
+# The SRAM is a blackbox in the kit, so its cell stays empty. The technology file
+# must be written beside the DEF, because its LEF paths count from the DEF's folder.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_DIR)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(FLOW_DIR)/klayout_tech.lef $(CELL_LEFS) \
+	  --reference-dir $(FLOW_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=minke -rd in_def=$(FLOW_DIR)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/logs/gds.log
+	! grep -q 'ERROR' $(FLOW_DIR)/logs/gds.log
+
 check-floorplan: $(CHECK_DB) $(FLOW_DIR)/2_floorplan.odb
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -113,10 +151,11 @@ early: $(EARLY_DB)
 # bench, model and sign-off
 include tb/bench.mk
 include tb/row.mk
+include flow/checks.mk
 
 SIGNOFF = signoff run signoff/minke.toml
 
-.PHONY: model-check function ci
+.PHONY: model-check function ci signoff own-checks
 
 model-check:
 	python3 tests/test_model.py
@@ -124,6 +163,17 @@ model-check:
 # lock, design, bench, coverage and mutants need only the sources
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# The whole sign-off on the final layout, recorded in runs/signoff.csv, then the project's own
+# scripts for what the command does not measure. Both always run; the target fails if either does.
+signoff: $(FLOW_DIR)/6_final.gds
+	@mkdir -p build/signoff
+	status=0; \
+	$(SIGNOFF) --record 2>&1 | tee build/signoff/run.log || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: clock-tree four-state slvt-share
 
 # what CI runs at every landing: the RTL checks beside the flow through global placement,
 # then the placed database against the floorplan rules and sign-off's early checks

@@ -1,0 +1,111 @@
+# Clock tree from the south clk pin through the unit clock gates, SRAMs on their lane's leaves
+
+source flow/scripts/late_settings.tcl
+read_corners
+read_db $build/3_place.odb
+read_sdc_strict constraints/flow.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# The platform gives clock wires 51 ohm/um, while the tree is routed on M5 to M7,
+# where M5 has about 19. The tree would otherwise be built for wires three times too slow.
+set_wire_rc -clock -layer M5
+
+# The tree builder puts macros on a tree of their own, which clocks an SRAM far
+# ahead of the lane's flip-flops that launch its address and data. The SRAM clock
+# pins are taken off their nets here and hung on a leaf of the same net's tree below.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set pin [$inst findITerm clk]
+  lappend sram_clocks [list $inst [[$pin getNet] getName]]
+  $pin disconnect
+}
+puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -balance_levels -repair_clock_nets
+
+# leaf nets below a net: nets that reach flip-flop clock pins through tree buffers only
+set tree_masters [concat $clock_root_buffer $clock_buffers]
+proc leaf_nets {net} {
+  global tree_masters
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set has_sink 0
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[lsearch -exact $tree_masters [[$inst getMaster] getName]] >= 0} {
+        # dummy loads of the tree builder drive nothing
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend pending $output }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        set has_sink 1
+      }
+    }
+    if {$has_sink} { lappend leaves $current }
+  }
+  return $leaves
+}
+
+# Each SRAM joins the leaf net whose driver stands nearest its clock pin.
+foreach entry $sram_clocks {
+  lassign $entry inst net_name
+  set pin [$inst findITerm clk]
+  set pin_box [$pin getBBox]
+  set pin_x [$pin_box xMin]
+  set pin_y [$pin_box yMin]
+  set best {}
+  set best_distance {}
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} { error "clock net $net_name of [$inst getName] is gone after the tree" }
+  foreach leaf [leaf_nets $net] {
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} { error "no leaf net below $net_name for [$inst getName]" }
+  $pin connect $best
+  puts [format "%s clk on %s, driver %.1f um away" [$inst getName] [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency -include_internal_latency
+
+# Port budgets follow the tree: the SDC is read again with the tree built, so that
+# at_mean_arrival gives a reference pin, then setup and hold are repaired.
+set ::clock_tree_built 1
+read_sdc_strict constraints/flow.sdc
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+write_db $build/4_cts.odb
+
+estimate_parasitics -placement
+report_clock_skew -corner slow
+report_clock_skew -corner fast
+report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew capacitance fanout}
+report_checks -path_delay min -corner fast -format full_clock_expanded
+puts [format "setup at SS: WNS %.1f ps, TNS %.1f ps" \
+  [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max]]
+puts [format "hold at FF: WNS %.1f ps, TNS %.1f ps" \
+  [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min]]
+report_design_area

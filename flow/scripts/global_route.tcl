@@ -1,0 +1,42 @@
+# Global route on M2 to M7, antenna check
+
+source flow/scripts/late_settings.tcl
+read_corners
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc_strict constraints/flow.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+
+# M8 and M9 carry only the grid. Every signal layer keeps a quarter of its
+# tracks back for the detailed router, and M2 more, because most pin access
+# starts there.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.4
+file mkdir $build/reports
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $build/reports/congestion.rpt
+
+estimate_parasitics -global_routing
+puts [format "setup at SS: WNS %.1f ps, TNS %.1f ps; hold at FF: WNS %.1f ps" \
+  [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+  [sta::worst_slack -corner fast -min]]
+
+# The kit's LEF carries no antenna values, so this only confirms that nothing is judged here.
+check_antennas -report_file $build/reports/antenna_grt.rpt
+
+global_connect
+write_db $build/5_1_grt.odb
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew capacitance fanout}
+report_checks -path_delay min -corner fast -format full_clock_expanded
+report_clock_skew -corner slow
+puts [format "setup at SS: WNS %.1f ps, TNS %.1f ps" \
+  [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max]]
+puts [format "hold at FF: WNS %.1f ps, TNS %.1f ps" \
+  [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min]]
+report_design_area

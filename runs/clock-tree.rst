@@ -1,0 +1,86 @@
+First clock tree
+================
+
+The first tree was built by ``flow/scripts/cts.tcl`` on the placed database of commit 107c3a7 (build/flow,
+stage ``cts``), with LVT buffers (root BUFx24, tree BUFx8, BUFx12f and BUFx16f), clock wires estimated on M5
+and the SRAM clock pins taken off before the tree and hung on their lane's nearest leaf net after it. The tree
+builder found ten clock nets: the root, the eight clock-gate outputs, and the 905 ungated registers (ring path,
+configuration, result queue, reset copies).
+
+.. code-block:: text
+
+   [INFO CTS-0010]  Clock net "context_clk" has 3923 sinks.
+   [INFO CTS-0010]  Clock net "seeder_clk" has 3420 sinks.
+   [INFO CTS-0033] Balancing latency for clock clk
+   [INFO CTS-0036]  inserted 8 delay buffers
+   setup at SS: WNS -16.2 ps, TNS -64.7 ps
+   hold at FF: WNS 5.0 ps, TNS 0.0 ps
+   cts: 2232.56 s, 3809584 kB peak
+
+Setup after the tree was -70 ps before repair, on the seeder's distance registers, and repair brought it to
+-16.2 ps (10 endpoints). Hold repair inserted about 4,600 buffers, most of them on scan hops between units whose
+leaves differ by up to 90 ps.
+
+Insertion and skew
+------------------
+
+``make clock-tree`` (``scripts/clock_tree_report.tcl``) on 4_cts.odb, placement parasitics, over the 16,853
+flip-flop and 8 SRAM clock pins, late arrival with the 5% derate (ps):
+
+====== ======= ====== ====== ====== ==========
+Corner Max     Mean   Min    Skew   Verdict
+====== ======= ====== ====== ====== ==========
+SS     494.7   427.8  402.7  92.0   fails both
+TT     377.9   319.0  297.8  80.1   fails skew
+FF     313.9   259.4  240.0  73.8   passes
+====== ======= ====== ====== ====== ==========
+
+The specification allows 350 ps of insertion and 80 ps of skew at SS, so the first tree misses both. The latest
+sinks are the scheduler's ``wr_data`` registers behind the context gate, the earliest the ring path's output
+registers.
+
+Cause
+-----
+
+A clock path to the ingest unit at SS shows where the time goes:
+
+.. code-block:: text
+
+   100.07  100.07 ^ clk (in)
+    60.49  160.57 ^ clkbuf_0_clk/Y (BUFx24_ASAP7_75t_L)
+    38.32  198.89 ^ clkbuf_1_1_0_clk/Y (BUFx16f_ASAP7_75t_L)
+    38.57  237.46 ^ u_gate_ingest/delaybuf_0_clk/Y (BUFx24_ASAP7_75t_L)
+    27.74  265.20 ^ u_gate_ingest/delaybuf_1_clk/Y (BUFx24_ASAP7_75t_L)
+    27.46  292.67 ^ u_gate_ingest/delaybuf_2_clk/Y (BUFx24_ASAP7_75t_L)
+    28.11  320.78 ^ u_gate_ingest/u_cell/GCLK (ICGx1_ASAP7_75t_L)
+    36.16  356.94 ^ clkbuf_0_ingest_clk/Y (BUFx24_ASAP7_75t_L)
+    36.01  392.95 ^ clkbuf_2_0_0_ingest_clk/Y (BUFx16f_ASAP7_75t_L)
+    36.12  429.07 ^ clkbuf_4_1_0_ingest_clk/Y (BUFx16f_ASAP7_75t_L)
+
+Three things add up. The port's BUFx2 drives the wire from the south pin to the root buffer at the centre of the
+sinks, about 130 um, and the root's large input, which takes 100 ps. The tree builder balances every branch to
+the slowest one, the context gate's 3,923 sinks spread over the east half, and pads the others with delay
+buffers ahead of their gates. Each clock gate is an ICGx1 driving a BUFx24 subtree root.
+
+Trials of the tree builder alone, without repair, with the same script's tree and SRAM steps and only the
+arguments changed (a scratch copy outside the repository, SS, placement parasitics):
+
+================================================ ======= ====== ======
+Change                                           Mean    Max    Skew
+================================================ ======= ====== ======
+as built (LVT)                                   427.6   508.3  105.8
+SLVT buffers                                     391.6   447.0  93.0
+SLVT, root BUFx8                                 401.9   453.4  80.5
+SLVT, root BUFx4f                                432.4   490.5  100.3
+SLVT, clusters of 30 within 60 um                384.2   442.5  136.6
+LVT, clusters of 30 within 60 um                 430.7   499.2  154.0
+SLVT, BUFx16f trunk buffer at the clk pin        439.4   494.2  86.2
+================================================ ======= ====== ======
+
+(The first row differs from the table above by the repair's buffers and the sizing after the tree.)
+
+A buffer at the pin cuts the port's 100 ps to 34, but the tree builder then pads the gated branches by the same
+amount, so the latest sink doesn't move. No argument alone reaches 350 ps. The next tree needs a shorter
+slowest branch: the context gate split by unit (context, reduction and scheduler each behind its own gate), the
+gates sized up from ICGx1, and a trunk from the pin that the tree builder treats as fixed, with SLVT clock
+buffers. The routed design in this pass keeps the first tree, and both limits stay open.
