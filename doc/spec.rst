@@ -285,3 +285,15 @@ With the timing fixes of the reduction, the divider and the seeder, the synthesi
 the standard cells take 26,536 um2 and the SRAMs 3,001 um2. At 54% utilization and a height of 1.25 times the
 width, this gives a core of 208.4 by 262.4 um in a die of 213.4 by 266.8 um, with 972 rows. The middle band
 between the SRAM rows holds the 178 ring and chain pins of each side in 89 pairs, one on M4 and one on M6.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section, with ``LANES`` = 4 and a die of 213.408 by 266.760 um
+(56,929 um2). The outline is now one of sign-off's goals (``die_area_um2``), beside the specification's limits.
+From here on, an RTL change needs a reason from a report, a review finding or a failing test, and its commit and
+run record name that reason.
+
+The first routed pass already gives one such reason. The context gate clocks 3,923 flip-flops of the contexts,
+the reduction and the scheduler, and its subtree sets the insertion delay of the whole tree (run record *First
+clock tree*). Splitting that gate by unit is the next RTL change, with that record as its reason.

@@ -2,8 +2,8 @@ Runs
 ====
 
 Every run that decided something, newest last. Slack is setup at SS with sign-off's ``func`` constraints unless
-the row says otherwise, and hold at FF. Area is standard cells and SRAMs. Overflow and DRC need global and
-detailed routing, which no run has reached yet.
+the row says otherwise, and hold at FF. Area is standard cells and SRAMs. No run has finished detailed
+routing yet, so the DRC column is empty.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +129,53 @@ detailed routing, which no run has reached yet.
      - \-
      - 30,530 (56%)
      - Placement after the timing fixes
+   * - clock tree (build/flow)
+     - 107c3a7
+     - clock tree with repair
+     - -16.2
+     - -64.7
+     - +5.0
+     - \-
+     - \-
+     - 31,468 (58%)
+     - First clock tree
+   * - global route with repair (build/flow)
+     - 107c3a7
+     - stopped in the incremental route after repair (GRT-0116)
+     - -14.8
+     - -111
+     - +5.0
+     - 0 before repair
+     - \-
+     - \-
+     - First route
+   * - global route (build/flow)
+     - 107c3a7
+     - global route
+     - -48.6
+     - -11,736
+     - -3.5
+     - 0
+     - \-
+     - 31,468 (58%)
+     - First route
+   * - detailed route, 14 threads (build/flow)
+     - 107c3a7
+     - killed at 31 GB, 10% of the first pass
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - First route
+   * - detailed route, 8 threads (build/flow)
+     - 107c3a7
+     - killed at 39.5 GB, 20% of the first pass
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - First route
