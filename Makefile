@@ -176,10 +176,10 @@ signoff: $(FLOW_DIR)/6_final.gds
 own-checks: views row clock-tree four-state slvt-share
 
 # what CI runs at every landing: the RTL checks beside the flow through global placement,
-# then the placed database against the floorplan rules and sign-off's early checks
+# the four-state run, then the placed database against the floorplan rules and sign-off's early checks
 ci: model-check
 	$(MAKE) --no-print-directory -j 3 function row-reset ci-flow
-	$(MAKE) --no-print-directory check-floorplan-fault
+	$(MAKE) --no-print-directory four-state four-state-fault check-floorplan-fault
 	$(MAKE) --no-print-directory early
 
 # layout picture of the placed database, coloured by unit (doc/images/placed.png is made by this target)

@@ -74,6 +74,31 @@ sign-off already finds over its limit.
 Next steps
 ----------
 
-The tie nets are split before routing (``repair_tie_fanout``, one tie cell a load) and, better, the constants are
-propagated in synthesis, which removes the cells as well as the nets. Whether the split alone keeps the router's
+The constants come from the kept hierarchy. Each distance unit passes its squares to a ``carry_save_tree``
+as ``rows[461:0]``, 22 rows of 21 bits in which the shifted partial products leave many bits at zero, and the
+tree is synthesized as a module of its own (1,305 cells), so ABC never sees that those inputs are constant. The
+pT multipliers and the seeder's multiplier do the same. Flattening these arithmetic modules into their parents
+(``SYNTH_KEEP_MODULES`` for the units, with a ``SYNTH_MINIMUM_KEEP_SIZE`` above a tree's size) lets the
+constants propagate and removes the cells as well as the nets. Until then the tie nets can be split before
+routing (``repair_tie_fanout``, one tie cell a load).
+
+A trial run split them on this global route (23,631 TIELOx1 and 255 TIEHIx1 cells inserted, 212,749 instances
+to 236,524), placed them, routed globally again with no overflow (1,357,151 um) and started the detailed router
+at 8 threads under a 36 GB limit. The large-net warnings were gone, but the memory grew as before, and the run
+stopped in its first pass:
+
+.. code-block:: text
+
+       Completing 10% with 0 violations.
+       elapsed time = 00:03:35, memory = 20450.70 (MB).
+   Error: out of memory.Signal 6 received
+   1686.92 s 35366052 kB
+
+So the tie nets are not what fills the memory. In all three runs the router held about 2 GB for each percent of
+the first pass, whatever the thread count, which points to the size of the design itself. The trial's script
+was a scratch copy of the stage with the split added and is not kept; the split is not in the flow.
+
+The next runs need one of these: fewer cells (the constant propagation above, then the size work that sign-off
+asks for anyway), more memory than the machine's 47 GB for the router (swap, or a larger machine), or the lanes
+and the seeder hardened as partitions so that no single routing run holds the whole engine. Whether the split alone keeps the router's
 memory in bounds is tried on this global route, with the same router settings at 8 threads.

@@ -179,3 +179,13 @@ routing yet, so the DRC column is empty.
      - \-
      - \-
      - First route
+   * - detailed route after splitting the tie nets (build/tie-probe)
+     - 107c3a7
+     - out of memory at 36 GB, 10% of the first pass
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - First route
