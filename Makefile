@@ -151,7 +151,7 @@ early: $(EARLY_DB)
 # bench, model and sign-off
 include tb/bench.mk
 include tb/row.mk
-include flow/views.mk flow/checks.mk
+include flow/views.mk flow/checks.mk flow/gate.mk
 
 SIGNOFF = signoff run signoff/minke.toml
 
@@ -173,7 +173,7 @@ signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: views row clock-tree four-state slvt-share
+own-checks: views row clock-tree scan-shift four-state idle-power slvt-share
 
 # what CI runs at every landing: the RTL checks beside the flow through global placement,
 # the four-state run, then the placed database against the floorplan rules and sign-off's early checks

@@ -102,3 +102,17 @@ The next runs need one of these: fewer cells (the constant propagation above, th
 asks for anyway), more memory than the machine's 47 GB for the router (swap, or a larger machine), or the lanes
 and the seeder hardened as partitions so that no single routing run holds the whole engine. Whether the split alone keeps the router's
 memory in bounds is tried on this global route, with the same router settings at 8 threads.
+
+A last run of the stage gave the router an 80 GB swap file beside the 47 GB of memory. It routed on, with the
+swap filling as fast as the memory had, and was stopped at 60% of the first pass after 41 minutes, with 89 GB in
+use and the machine's other work at a standstill:
+
+.. code-block:: text
+
+       Completing 30% with 8228 violations.
+       elapsed time = 00:12:23, memory = 39259.18 (MB).
+       Completing 60% with 16494 violations.
+       elapsed time = 00:41:02, memory = 22164.12 (MB).
+
+(The router's figure counts only what is resident.) Swap alone would need about 170 GB for the whole pass, so it
+does not replace the smaller design or the partitions.

@@ -189,3 +189,13 @@ routing yet, so the DRC column is empty.
      - \-
      - \-
      - First route
+   * - detailed route with 80 GB of swap (build/flow)
+     - 107c3a7
+     - stopped at 60% of the first pass, 89 GB in use
+     - \-
+     - \-
+     - \-
+     - 0
+     - 16,494 at 60%
+     - \-
+     - First route

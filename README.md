@@ -35,7 +35,9 @@ view derated by 10%, so they are estimates.
 | Views against flat timing | 5 ps | 5,508 arcs and connections within 5 ps (clock-tree database) | `make row`, f86cc7d |
 | Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | `make function`, 107c3a7 |
 | Coverage | 90% of lines and branches | 99.25% and 98.86% | `make function`, 107c3a7 |
-| Routing, DRC, LVS, IR drop, idle power | | not reached | |
+| Scan shift through every chain | 8 chains within one flop | 2,106 to 2,107 flip-flops, every bit out checked (clock-tree netlist) | `make scan-shift`, this commit |
+| Idle power | 15% of full load | 7.97% (clock-tree netlist, placement parasitics, TT) | `make idle-power`, this commit |
+| Routing, DRC, LVS, IR drop | | not reached | |
 
 The cell count is about four times the estimate and over the sign-off size limit, which stays open
 (runs/first-synthesis.rst). Open items are listed in `signoff/pending`, and every run in `runs/runs.rst`.
@@ -75,5 +77,5 @@ Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3 and 
 | `make function` | sign-off's function checks |
 | `make cts`, `make global-route`, `make route`, `make final`, `make gds` | clock tree with repair, global route, detailed route, fill with netlist, DEF and SPEF, GDS; each stage saves its database |
 | `make views`, `make row` | hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order) and the row of three against them |
-| `make clock-tree`, `make slvt-share`, `make four-state` | our own checks of insertion and skew, SLVT share and unknown outputs after reset; each has a `-fault` target that must fail |
+| `make clock-tree`, `make slvt-share`, `make four-state`, `make scan-shift`, `make idle-power` | our own checks of insertion and skew, SLVT share, unknown outputs after reset, the scan chains and idle power; each has a `-fault` target that must fail |
 | `make signoff` | everything to GDS, the whole sign-off with `--record`, then our own checks |
