@@ -35,8 +35,8 @@ view derated by 10%, so they are estimates.
 | Views against flat timing | 5 ps | 5,508 arcs and connections within 5 ps (clock-tree database) | `make row`, f86cc7d |
 | Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | `make function`, 107c3a7 |
 | Coverage | 90% of lines and branches | 99.25% and 98.86% | `make function`, 107c3a7 |
-| Scan shift through every chain | 8 chains within one flop | 2,106 to 2,107 flip-flops, every bit out checked (clock-tree netlist) | `make scan-shift`, this commit |
-| Idle power | 15% of full load | 7.97% (clock-tree netlist, placement parasitics, TT) | `make idle-power`, this commit |
+| Scan shift through every chain | 8 chains within one flop | 2,106 to 2,107 flip-flops, every bit out checked (clock-tree netlist) | `make scan-shift`, bb82989 |
+| Idle power | 15% of full load | 7.97% (clock-tree netlist, placement parasitics, TT) | `make idle-power`, bb82989 |
 | Routing, DRC, LVS, IR drop | | not reached | |
 
 The cell count is about four times the estimate and over the sign-off size limit, which stays open
