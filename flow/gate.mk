@@ -27,26 +27,40 @@ GATE_OPT ?= -O1
 
 .PHONY: gate-netlist scan-shift scan-shift-fault idle-power idle-power-fault
 
-# The flow's databases, netlist and SPEF are read but never built from here, because a missing one would start
-# the flow's own stages in its folder. They count as inputs only once they exist, and the runs check for them.
-gate_input = $(if $(filter $(GATE_DIR)/%,$(1)),$(1),$(wildcard $(1)))
-gate_check = for file in $(1); do [ -f $$file ] || { echo "$@: $$file does not exist"; exit 1; }; done
-GATE_NETLIST_INPUT = $(call gate_input,$(NETLIST))
-GATE_DB_INPUT = $(call gate_input,$(GATE_DB))
-GATE_SPEF_INPUT = $(call gate_input,$(SPEF))
+# The flow's databases, netlist and SPEF are read here but never made, because naming one as a prerequisite
+# lets make run the flow's own stages in its folder. A stamp of each file's size and date stands in for it
+# instead, and is rewritten only when they change.
+.PHONY: GATE_FORCE
+GATE_FORCE:
 
-# netlists of the flow's databases that exist, for runs before 6_final.v does
-define gate_netlist
-$(GATE_DIR)/netlists/$(basename $(notdir $(1))).v: $(1)
-	@mkdir -p $$(@D)
-	printf 'read_db %s\nwrite_verilog %s\n' $$< $$@.tmp > $$(@D)/write_$$(basename $$(@F)).tcl
-	$(OPENROAD) $$(@D)/write_$$(basename $$(@F)).tcl > $$(@D)/write_$$(basename $$(@F)).log 2>&1
-	mv $$@.tmp $$@
+define gate_stamp
+@mkdir -p $(@D)
+@[ -f $(1) ] || { echo "$(1) does not exist"; exit 1; }
+@stat -c '%n %s %Y' $(1) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
-$(foreach db,$(wildcard $(FLOW_DIR)/*.odb),$(eval $(call gate_netlist,$(db))))
 
-gate-netlist: $(GATE_NETLIST_INPUT)
-	@$(call gate_check,$(NETLIST))
+GATE_INPUTS = $(GATE_BUILD)/inputs
+$(GATE_INPUTS)/netlist: GATE_FORCE $(filter $(GATE_DIR)/%,$(NETLIST))
+	$(call gate_stamp,$(NETLIST))
+
+$(GATE_INPUTS)/db: GATE_FORCE
+	$(call gate_stamp,$(GATE_DB))
+
+$(GATE_INPUTS)/spef: GATE_FORCE
+	$(if $(SPEF),$(call gate_stamp,$(SPEF)),@mkdir -p $(@D); echo "placement parasitics" > $@)
+
+# netlists of the flow's databases, for runs before 6_final.v exists
+.PRECIOUS: $(GATE_DIR)/netlists/%.v $(GATE_DIR)/netlists/%.stamp
+$(GATE_DIR)/netlists/%.stamp: GATE_FORCE
+	$(call gate_stamp,$(FLOW_DIR)/$*.odb)
+
+$(GATE_DIR)/netlists/%.v: $(GATE_DIR)/netlists/%.stamp
+	printf 'read_db %s\nwrite_verilog %s\n' $(FLOW_DIR)/$*.odb $@.tmp > $(@D)/write_$*.tcl
+	$(OPENROAD) $(@D)/write_$*.tcl > $(@D)/write_$*.log 2>&1
+	mv $@.tmp $@
+
+gate-netlist: $(GATE_INPUTS)/netlist
 
 # The kit models exist for RVT only, so each is copied under the L, R and SL names. Verilator evaluates the
 # kit's sequential primitives with blocking updates, so data would run through a whole chain of flip-flops in one
@@ -69,14 +83,12 @@ $(GATE_CELLS): $(wildcard $(KIT_MODELS)/*.v)
 
 # scan shift
 
-$(GATE_BUILD)/chains.txt: $(GATE_DB_INPUT) scripts/scan_chains.tcl
-	@$(call gate_check,$(GATE_DB))
+$(GATE_BUILD)/chains.txt: $(GATE_INPUTS)/db scripts/scan_chains.tcl
 	@mkdir -p $(@D)
 	SCAN_DB=$(GATE_DB) SCAN_TABLE=$@.tmp $(OPENROAD) scripts/scan_chains.tcl 2>&1 | tee $(GATE_BUILD)/chains.log
 	mv $@.tmp $@
 
-$(GATE_BUILD)/scan/Vscan_shift_tb: $(GATE_NETLIST_INPUT) $(GATE_CELLS) tb/scan_shift_tb.sv $(GATE_MODELS)
-	@$(call gate_check,$(NETLIST))
+$(GATE_BUILD)/scan/Vscan_shift_tb: $(GATE_INPUTS)/netlist $(GATE_CELLS) tb/scan_shift_tb.sv $(GATE_MODELS)
 	@mkdir -p $(@D)
 	@echo "scan-shift: building $(NETLIST)"
 	/usr/bin/time -f 'scan-shift build: %e s, %M kB peak' $(GATE_VERILATOR) -MAKEFLAGS OPT_FAST=$(GATE_OPT) \
@@ -93,8 +105,7 @@ scan-shift: $(GATE_BUILD)/scan/Vscan_shift_tb $(GATE_BUILD)/chains.txt
 # One SI pin of the netlist tied low, which must break its chain in the simulation while the table still
 # comes from the intact database.
 GATE_FAULT := $(GATE_DIR)/faults/scan_si_cut
-scan-shift-fault: $(GATE_NETLIST_INPUT)
-	@$(call gate_check,$(NETLIST) $(GATE_DB))
+scan-shift-fault: $(GATE_INPUTS)/netlist $(GATE_INPUTS)/db
 	@mkdir -p $(dir $(GATE_FAULT))
 	sed '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/' $(NETLIST) > $(GATE_FAULT).v
 	! diff -q $(NETLIST) $(GATE_FAULT).v > /dev/null
@@ -119,9 +130,8 @@ $(GATE_RTL)/%.log: $(GATE_RTL)/Vminke_tb $(wildcard tests/cases/*)
 
 # Every cell is traced with its pins, because read_vcd annotates pins by instance and pin name and finds no
 # activity on a bare net.
-$(GATE_BUILD)/power/Vpower_tb: $(GATE_NETLIST_INPUT) $(GATE_CELLS) tb/power_tb.sv tb/minke_tb.sv $(GATE_MODELS)
+$(GATE_BUILD)/power/Vpower_tb: $(GATE_INPUTS)/netlist $(GATE_CELLS) tb/power_tb.sv tb/minke_tb.sv $(GATE_MODELS)
 	@mkdir -p $(@D)
-	@$(call gate_check,$(NETLIST))
 	@echo "idle-power: building $(NETLIST)"
 	/usr/bin/time -f 'idle-power build: %e s, %M kB peak' $(GATE_VERILATOR) -MAKEFLAGS OPT_FAST=$(GATE_OPT) \
 	  --trace --trace-underscore \
@@ -156,8 +166,7 @@ $(GATE_BUILD)/power/%.vcd: $(GATE_BUILD)/power/Vpower_tb $(GATE_RTL)/%.log
 
 POWER_INPUTS = POWER_DB=$(GATE_DB) POWER_SPEF=$(SPEF)
 
-idle-power: $(GATE_BUILD)/power/workload.vcd $(GATE_BUILD)/power/idle.vcd $(GATE_DB_INPUT) $(GATE_SPEF_INPUT)
-	@$(call gate_check,$(GATE_DB) $(SPEF))
+idle-power: $(GATE_BUILD)/power/workload.vcd $(GATE_BUILD)/power/idle.vcd $(GATE_INPUTS)/db $(GATE_INPUTS)/spef
 	$(POWER_INPUTS) WORKLOAD_VCD=$(GATE_BUILD)/power/workload.vcd IDLE_VCD=$(GATE_BUILD)/power/idle.vcd \
 	  POWER_LIMIT=$(POWER_LIMIT) POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) \
 	  /usr/bin/time -f 'idle-power analysis: %e s, %M kB peak' $(OPENROAD) scripts/idle_power.tcl \
@@ -165,8 +174,7 @@ idle-power: $(GATE_BUILD)/power/workload.vcd $(GATE_BUILD)/power/idle.vcd $(GATE
 	grep -q '^IDLE-POWER PASS' $(GATE_BUILD)/power/idle_power.log
 
 # The workload's activity given as the idle run's must fail the limit.
-idle-power-fault: $(GATE_BUILD)/power/workload.vcd $(GATE_DB_INPUT) $(GATE_SPEF_INPUT)
-	@$(call gate_check,$(GATE_DB) $(SPEF))
+idle-power-fault: $(GATE_BUILD)/power/workload.vcd $(GATE_INPUTS)/db $(GATE_INPUTS)/spef
 	! $(POWER_INPUTS) WORKLOAD_VCD=$< IDLE_VCD=$< POWER_LIMIT=$(POWER_LIMIT) \
 	  POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) $(OPENROAD) scripts/idle_power.tcl \
 	  2>&1 | tee $(GATE_BUILD)/power/idle_power_fault.log

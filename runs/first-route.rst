@@ -103,9 +103,10 @@ asks for anyway), more memory than the machine's 47 GB for the router (swap, or 
 and the seeder hardened as partitions so that no single routing run holds the whole engine. Whether the split alone keeps the router's
 memory in bounds is tried on this global route, with the same router settings at 8 threads.
 
-A last run of the stage gave the router an 80 GB swap file beside the 47 GB of memory. It routed on, with the
-swap filling as fast as the memory had, and was stopped at 60% of the first pass after 41 minutes, with 89 GB in
-use and the machine's other work at a standstill:
+A last run of the stage gave the router an 80 GB swap file beside the 47 GB of memory. Half an hour in, a
+gate-level make target that named the final netlist as a prerequisite started a second copy of the same stage in
+the same folder, and the two routers ran side by side and wrote into one log until both were stopped, at 60% of
+the first pass (41 minutes) for the first one, with 89 GB in use between them:
 
 .. code-block:: text
 
@@ -114,5 +115,6 @@ use and the machine's other work at a standstill:
        Completing 60% with 16494 violations.
        elapsed time = 00:41:02, memory = 22164.12 (MB).
 
-(The router's figure counts only what is resident.) Swap alone would need about 170 GB for the whole pass, so it
-does not replace the smaller design or the partitions.
+The memory figures of this run mix two routers, so it does not settle whether swap is enough for one. It does
+show that the router goes on once it swaps. The gate-level targets now refuse to start when the final netlist is
+missing, instead of building it.

@@ -191,7 +191,7 @@ routing yet, so the DRC column is empty.
      - First route
    * - detailed route with 80 GB of swap (build/flow)
      - 107c3a7
-     - stopped at 60% of the first pass, 89 GB in use
+     - stopped at 60% of the first pass, beside a second copy started by mistake
      - \-
      - \-
      - \-
