@@ -46,12 +46,13 @@ $(foreach step,global_place scan_stitch place,\
   $(eval $(call content_stamp,$(step),flow/scripts/$(step).tcl $(SETTINGS) $(SDC))))
 $(foreach step,cts global_route detail_route final,\
   $(eval $(call content_stamp,$(step),flow/scripts/$(step).tcl $(SETTINGS) flow/scripts/late_settings.tcl $(SDC) constraints/func.sdc)))
+$(eval $(call content_stamp,eco,flow/scripts/eco.tcl flow/scripts/vt_recover.tcl flow/scripts/extract.tcl $(SETTINGS) flow/scripts/late_settings.tcl $(SDC)))
 
 .PHONY: FORCE
 FORCE:
 
 .PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-fault early
-.PHONY: macros pins taps pdn global-place scan-chains cts global-route route final gds
+.PHONY: macros pins taps pdn global-place scan-chains cts global-route route eco final gds
 
 synth: $(FLOW_DIR)/1_synth.odb
 macros: $(FLOW_DIR)/2_2_macros.odb
@@ -65,6 +66,7 @@ place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 global-route: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 ci-flow: $(FLOW_DIR)/3_2_scan_chains.odb check-floorplan
@@ -112,8 +114,11 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(STAMPS)/global_route
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb $(STAMPS)/detail_route
 	$(call stage,detail_route)
 
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_route.odb $(STAMPS)/eco
+	$(call stage,eco)
+
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef &: \
-  $(FLOW_DIR)/5_route.odb $(STAMPS)/final
+  $(FLOW_DIR)/5_3_eco.odb $(STAMPS)/final
 	$(call stage,final)
 
 # GDS streamed by KLayout from the final DEF, with the cells' GDS of every Vt merged in.

@@ -1,0 +1,32 @@
+# ECO on the routed database, timed on its extracted parasitics: Vt recovery by setup slack. The SLVT share of
+# the synthesized netlist is over the specification's 32%, and SLVT cells with slack go to their LVT twins,
+# which need no placement or routing change (flow/scripts/vt_recover.tcl).
+
+source flow/scripts/late_settings.tcl
+source flow/scripts/vt_recover.tcl
+
+# extracted in a session of its own, since extraction drops the router's patches from the database
+set env(EXTRACT_DB) $build/5_route.odb
+set env(EXTRACT_SPEF) $build/5_route.spef
+exec openroad -no_init -no_splash -exit flow/scripts/extract.tcl >@ stdout 2>@ stderr
+
+read_corners
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_sdc_strict constraints/flow.sdc
+set_propagated_clock [all_clocks]
+# read for each corner: a single read leaves the fast corner without parasitics
+read_spef -corner slow $build/5_route.spef
+read_spef -corner fast $build/5_route.spef
+
+puts [format "before: setup at SS: WNS %.1f ps, TNS %.1f ps; hold at FF: WNS %.1f ps, TNS %.1f ps" \
+  [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+  [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min]]
+
+# 31% leaves a point below the limit; 20 ps of setup slack stays on every path through a swapped cell
+vt_recover 31.0 20 4000
+
+puts [format "after: setup at SS: WNS %.1f ps, TNS %.1f ps; hold at FF: WNS %.1f ps, TNS %.1f ps" \
+  [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+  [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min]]
+write_db $build/5_3_eco.odb
