@@ -187,8 +187,11 @@ ci: model-check
 	$(MAKE) --no-print-directory four-state four-state-fault check-floorplan-fault
 	$(MAKE) --no-print-directory early
 
-# layout picture of the placed database, coloured by unit (doc/images/placed.png is made by this target)
+# layout pictures: the placement by unit (doc/images/placed.png, from PICTURE_DB) and the routed metal from the
+# GDS (doc/images/routed.png); both files are made by this target
+PICTURE_DB ?= $(FLOW_DIR)/6_final.odb
 .PHONY: picture
-picture: $(FLOW_DIR)/3_place.odb
-	PICTURE_DB=$< PICTURE_TSV=$(FLOW_DIR)/reports/placement.tsv $(OPENROAD) scripts/placement_dump.tcl
+picture: $(PICTURE_DB) $(FLOW_DIR)/6_final.gds
+	PICTURE_DB=$(PICTURE_DB) PICTURE_TSV=$(FLOW_DIR)/reports/placement.tsv $(OPENROAD) scripts/placement_dump.tcl
 	klayout -zz -r scripts/layout_picture.py -rd tsv=$(FLOW_DIR)/reports/placement.tsv -rd png=doc/images/placed.png
+	klayout -zz -r scripts/gds_picture.py -rd gds=$(FLOW_DIR)/6_final.gds -rd png=doc/images/routed.png

@@ -2,8 +2,8 @@ Runs
 ====
 
 Every run that decided something, newest last. Slack is setup at SS with sign-off's ``func`` constraints unless
-the row says otherwise, and hold at FF. Area is standard cells and SRAMs. No run has finished detailed
-routing yet, so the DRC column is empty.
+the row says otherwise, and hold at FF. Area is standard cells and SRAMs. DRC is the router's markers, or sign-off's
+deck where the row says so; the first routed pass is the first run with either.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +199,53 @@ routing yet, so the DRC column is empty.
      - 16,494 at 60%
      - \-
      - First route
+   * - synthesis with the carry-save trees inlined (build/flow-b)
+     - 107c3a7
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 24,739 (cells only)
+     - Carry-save trees inlined
+   * - placement of the inlined netlist (build/flow-b)
+     - 107c3a7
+     - placement, die 199.584 x 249.480 um
+     - -1.1
+     - -1.2
+     - +4.5
+     - \-
+     - \-
+     - 26,880
+     - Carry-save trees inlined
+   * - detailed route with a 64 GB swap file, 12 threads (build/flow)
+     - 107c3a7
+     - routed, 0 markers after 6 passes (2 h 25 min, 47.7 GB peak)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - First routed pass
+   * - ECO stage, Vt recovery (build/flow)
+     - 107c3a7
+     - 10,083 cells SLVT to LVT, 31.00% SLVT
+     - -84.6
+     - -13,851
+     - -4.4
+     - 0
+     - \-
+     - \-
+     - First routed pass
+   * - final, GDS and whole sign-off (build/flow, flow 3a4580e)
+     - 107c3a7
+     - SIGNOFF FAIL (stale pending rows); open size, rtl, ir, slack, clocks, electrical
+     - -84.6
+     - -13,851
+     - -4.0 (FF), -4.9 (SS)
+     - 0
+     - 0 on 119 of 594 windows
+     - 31,468
+     - First routed pass

@@ -1,8 +1,9 @@
 """Draws the routed layout from its GDS as a PNG, metal by metal:
 klayout -zz -r scripts/gds_picture.py -rd gds=IN -rd png=OUT
 
-ASAP7 stream numbers: M2 20, M3 30, M4 40, M5 50, M6 60, M7 70, M8 80, M9 90 (datatype 0). The SRAMs have
-no GDS in the kit, so their outlines (boundary layer 100) are drawn in their place."""
+ASAP7 stream numbers: M2 20, M3 30, M4 40, M5 50, M6 60, M7 70, M8 80, M9 90 (datatype 0), and the cells'
+boundary 100. The SRAMs have no GDS in the kit, so their corners of the die show only the grid and the wires
+over them."""
 
 import klayout.db as db
 import klayout.lay as lay

@@ -16,6 +16,8 @@ puts $out "core\t-\t[box [$block getCoreArea]]"
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$inst isPlaced]} continue
+  # fill and decap of the final database cover the gaps and would hide the units
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   if {[$master isBlock]} {
     set kind macro
   } elseif {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {

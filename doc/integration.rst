@@ -1,0 +1,150 @@
+Hand-off views
+==============
+
+The engine goes to chip integration as the hard macro ``minke``, 213.408 by 266.760 um, with the files in the
+table below. ``make views`` writes all of them except the GDS from one database, by default the final one
+(``VIEWS_DB`` names another), into ``build/views``. ``make row`` then places three abstracts side by side, as in a
+row of the chip, and times that row once from the Liberty views and once flat from the netlist and the parasitics.
+
+=========================== ===========================================================================
+File                        Contents
+=========================== ===========================================================================
+``6_final.gds``             the layout, from the flow's final stage
+``minke.lef``               abstract: size, pins and obstructions, written by ``write_abstract_lef``
+``minke_ss.lib``            timing view at SS (0.63 V, 100 C), the one to close setup with
+``minke_tt.lib``            timing view at TT
+``minke_ff.lib``            timing view at FF, the one to close hold with
+``minke.v``                 netlist, without taps and fillers
+``minke.spef``              parasitics, extracted by OpenRCX with the platform's ``rcx_patterns.rules``
+``minke.sdc``               the constraints of mode ``func``, with the port budgets
+``minke.pins``              pin order: one line per pin with its side, layer and offset along the edge
+``input_slew_<corner>.sdc`` the input slews that the views' setup and hold constraints assume
+=========================== ===========================================================================
+
+Pins
+----
+
+The ring and the result chain cross the macro in the middle band between the SRAM rows. Each west input
+``ring_in[k]`` or ``res_in[k]`` faces its east output ``ring_out[k]`` or ``res_out[k]`` on the same layer (M4 or
+M6, alternating in pairs) at the same offset, so the pins of two engines placed edge to edge meet without a wire.
+The 19 pins of the clock, reset and scan sit on the south edge on M5, with ``clk`` in the middle.
+``scripts/check_lef_pins.py`` checks the abstract for exactly this (layer, offset and order of every pair, and the
+south pins), and ``make views-fault`` shows that it fails when one east pin is moved by one pair pitch.
+
+The pin-order file lists the west pins from south to north, then the east pins, then the south pins from west to
+east. A line reads, for example::
+
+    ring_in[0]     west  M6     78.672
+
+Liberty views
+-------------
+
+The views are written by OpenSTA's ``write_timing_model``, one corner per session: with several corners loaded,
+the fast view was given the slow corner's clock-to-output delays. The SRAM has a typical view only, so every view
+times it at typical, derated by 10% for setup and hold as in the sign-off constraints. Figures that rest on it are
+estimates.
+
+The views are written from ``constraints/views.sdc``: the clock, its uncertainty and the derates of mode ``func``
+with ``scan_en`` held at 0, the clock propagated, and no driving cell, because ``write_timing_model`` adds the clock
+port's driving cell to every arc. Port budgets would make no difference, since the tool sets port delays aside.
+Each arc counts from the clock edge at the ``clk`` pin, so the tree's insertion delay is inside the arcs.
+
+``flow/scripts/views_model.tcl`` corrects three things that ``write_timing_model`` leaves out.
+
+OCV derates
+  The tool sets the derates aside, so its constraints are nominal while flat timing applies 5% OCV (10% on the
+  SRAM). Every setup and hold constraint is measured again with the derates and written over the tool's value. The
+  clock-to-output delays stay nominal: the integrator's own derate applies to them as to any cell, and gives the
+  flat figure again.
+
+Input slew
+  A constraint is one number, valid for one slew at the input. In a row every chain and scan input is driven by the
+  same output of a twin engine, so each input is characterised at the slew of that output under the load of the
+  two pins. On the placed database this brought the slack on the connections between engines from up to 27 ps
+  off the flat figure to within 2 ps. An input driven by something else, such as the dispatcher at the west end of a row,
+  sees another slew, and its constraints shift with it.
+
+One clock-to-output delay
+  An arc holds one delay, and the latest and earliest arrival at an output differ by up to 87 ps at SS (most of it
+  the derates along the clock tree). The SS and TT views keep the latest arrival, for setup. The FF view keeps the
+  earliest, because it serves the hold checks, so setup timed with the FF view is optimistic by that spread.
+
+The clock pin carries ``min_clock_tree_path`` and ``max_clock_tree_path``. OpenSTA uses them only when the clock at
+the pin is ideal: it then takes the ideal edge for the registers' edge and subtracts the tree (reported as "macro
+clock tree delay"). With the clock propagated to the pin, as after the chip's clock tree is built, the arcs are
+used as they are.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delay below is the mean clock latency at the registers, without derates, as the views hold it, from
+the ``clk`` pin with no driving cell. It is also the reference of the port budgets, which count from the mean
+clock arrival.
+
+====== =================== ====================== ======================
+Corner Mean latency (ps)   min_clock_tree_path    max_clock_tree_path
+====== =================== ====================== ======================
+SS     282.7               254.0                  343.1
+TT     221.3               199.0                  271.4
+FF     186.7               167.9                  231.5
+====== =================== ====================== ======================
+
+These figures come from the final database with its extracted parasitics (``make views`` at commit 3a4580e, run
+record *First routed pass*). The project's own clock report (``make clock-tree``) counts from the clock port
+driven by sign-off's BUFx2 and applies the 5% derate, and so reads more: 364.9 ps mean and 418.1 ps worst at SS.
+On the clock-tree database with estimated parasitics the views' mean latencies were 385.4, 316.9 and 278.7 ps.
+
+Row of three
+------------
+
+``row/minke_row.v`` joins three engines ``u0``, ``u1`` and ``u2`` from west to east: the ring and the result chain
+from each engine's east pins to the next one's west pins, the eight scan chains through all three, and ``clk``,
+``rst_n`` and ``scan_en`` shared. OpenROAD places the three abstracts edge to edge and checks that each of the 356
+chain connections meets by abutment, on one layer and over the same span. The 16 scan connections leave on the
+south edge and need a wire at the row level.
+
+The row is timed at each corner in mode ``func`` with ``row/row.sdc``, which gives the row's own ports the engine's
+budgets (330 ps for the chain ports, 470 ps for reset and scan, counted from the view's mean latency), and with the
+input slews above:
+
+* from the views: the three engines are instances of the Liberty cell,
+* flat: three copies of ``minke.v``, each with ``minke.spef`` read under its instance path, and the cell Liberty
+  of the corner. OpenSTA keeps one parasitic network for each top-level net, so a net between two engines would keep
+  only one engine's half, and a net from a row port none. ``row/stitch_spef.py`` therefore joins the halves of
+  each top-level net at the port node, and that file is read last.
+
+``scripts/compare_arcs.py`` compares the two. The arcs are read at the ends of the row, the setup and hold
+constraint of each of u0's inputs and the clock-to-output delay of each of u2's outputs, with zero budgets and no
+uncertainty. The slack of every ring and result-chain connection between engines is compared too, setup with the
+SS and TT views and hold with the FF view. Each must agree with flat timing within 5 ps, and every miss is listed.
+``make row-fault`` shows the comparison failing on an SS view with one setup constraint shifted by 10 ps.
+
+=========== ======= ============================ ==============================================
+Corner      Arcs    Worst arc difference (ps)    Worst connection difference (ps)
+=========== ======= ============================ ==============================================
+SS          1,124   0.31 (``scan_out[5]``)       1.53 (setup, ``u2/ring_in[109]``)
+TT          1,124   0.21 (``scan_out[5]``)       1.46 (setup, ``u2/ring_in[109]``)
+FF          1,124   0.14 (``scan_out[5]``)       1.19 (hold, ``u2/ring_in[53]``)
+=========== ======= ============================ ==============================================
+
+================================== ============ ============ ============
+Row WNS (ps)                       Views        Flat         Flat, all paths
+================================== ============ ============ ============
+setup at SS, between engines       474.31       473.38
+setup at SS, at the row's ports    218.07       218.07       -84.60
+hold at FF, between engines        45.45        44.65
+hold at FF, at the row's ports     -0.29        -0.30        -3.35
+================================== ============ ============ ============
+
+The tables come from the final database (``make row`` at commit 3a4580e, run record *First routed pass*). All
+5,508 arcs and connections agree with flat timing within 5 ps. Between engines the row closes setup at SS and hold
+at FF. The flat figures over all paths are the engine's own misses (setup -84.6 ps inside the seeder, hold -3.35
+ps on scan hops), and hold at the row's ports misses by 0.3 ps at FF. The output with the widest spread between its
+latest and earliest arrival is ``scan_out[1]`` (64.6 ps at SS).
+
+What the row check leaves out:
+
+* The scan connections between engines: their row-level wire is in neither timing, so their slacks are shown but
+  not judged.
+* Hold with the SS and TT views and setup with the FF view, which carry the other arrival (see above).
+* The west end of a row, whose inputs come from the dispatcher at a slew that this check does not know.

@@ -7,44 +7,60 @@ times in four SRAM-fed lanes, and returns tau2/tau1 and tau3/tau2 on a 31-bit re
 941 ps (1.0625 GHz) at SS.
 
 The design is **not signed off**, and the RTL is frozen (doc/spec.rst, section *RTL freeze*) with a die of
-213.408 by 266.760 um. The flow reaches a clock tree and a global route with no overflow. Detailed routing has not
-finished: the router ran out of memory on 47 GB, which runs/first-route.rst traces to constant-0 tie nets of up
-to 930 pins. So there is no GDS, extracted database or whole sign-off run yet, and the hand-off views and the row
-of three have run only on the clock-tree database.
+213.408 by 266.760 um. The first routed pass (runs/routed-pass.rst) took the first clock tree through detailed
+routing to zero router markers, an ECO stage, fill, extraction, the GDS, the hand-off views, the row of three and
+the whole sign-off. Setup at SS misses by 84.6 ps and hold by up to 4.9 ps, constant-0 tie nets of up to 930
+pins break the slew limit, the clock's insertion at SS is over its limit, and the cell count is over sign-off's
+size limit; each is listed in `signoff/pending` with its figure.
 
-![placed layout](doc/images/placed.png)
+The whole sign-off run on that layout (`signoff run signoff/minke.toml --record`, figures in runs/signoff.csv)
+ended **SIGNOFF FAIL**. Its failures were all pending rows written before routing for checks that now pass
+(gatesim, equiv, structure, crossings, placement, macros, grid, routing, antenna, power, drc, lvs, corners,
+parasitics, sdc, constrained, exceptions, goals, record): sign-off fails a row under which nothing fails. Those
+rows are removed since; what failed for itself is open under its row: size, rtl, ir, slack, clocks and
+electrical. No whole run has been made with the updated list yet, so the OPEN verdict that it should give is not
+shown.
+
+![placement by unit](doc/images/placed.png) ![routed metal](doc/images/routed.png)
 
 ## Targets and results
 
-Each row names the commit of its figure. Figures before routing use estimated parasitics and the SRAM's typical
-view derated by 10%, so they are estimates.
+Each row names the commit of its figure. "Routed" figures come from the final database of commit 3a4580e with
+extracted parasitics (run record *First routed pass*); every figure that rests on the SRAM uses its typical view
+derated by 10%, so it is an estimate.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
 | Jet interval at R = 3, four lanes | 40 cycles | 40 cycles | bench `workload`, 107c3a7 |
 | Latency, header in to result out | 200 cycles | 182 cycles (194 at three lanes) | bench `latency`, 107c3a7 |
 | Ring and chain pass-through | 3 cycles on every bit | 3 cycles | bench `passthrough`, 107c3a7 |
-| Setup at SS | 0 ps | +0.6 ps placed; -16.2 ps after the clock tree; -48.6 ps at global route, unrepaired | runs/second-placement.rst, runs/clock-tree.rst, runs/first-route.rst, 107c3a7 |
-| Hold at FF | 0 ps | +4.7 ps placed; +5.0 ps after the clock tree; -3.5 ps at global route | same |
-| Clock insertion at SS | 350 ps | 494.7 ps (worst sink), 427.8 ps mean | `make clock-tree` on the clock-tree database, 2ba9ec1 |
-| Clock skew | 80 ps | 92.0 ps at SS, 80.1 at TT, 73.8 at FF | same |
-| Cells | about 50,000 placed; at most 150,000 synthesized | 198,766 placed; 194,863 synthesized | runs/second-placement.rst, 107c3a7 |
-| SLVT share | 32% of cells | 35.9% | `make slvt-share` on the clock-tree database, 2ba9ec1 |
+| Setup at SS | 0 ps | routed: -84.6 ps, 613 endpoints, TNS -13.85 ns (no post-route repair); -48.6 ps at global route | sign-off run and runs/routed-pass.rst, 3a4580e |
+| Hold | 0 ps | routed: -4.0 ps at FF (16 endpoints), -4.9 ps at SS, -2.4 ps at TT, on scan hops | same |
+| Clock insertion at SS | 350 ps | routed: 418.1 ps worst sink, 364.9 ps mean (5% derate, from the port's driver); views' mean 282.7 ps | `make clock-tree`, `make views`, 3a4580e |
+| Clock skew | 80 ps | routed: 76.1 ps at SS, 63.0 at TT, 56.8 at FF | `make clock-tree`, 3a4580e |
+| Cells | about 50,000 placed; at most 150,000 synthesized | about 182,700 by sign-off's count (buffers and ties aside); 194,863 synthesized; 177,412 with the trees inlined (trial) | sign-off run, 3a4580e; runs/inline-trees.rst |
+| SLVT share | 32% of cells | routed: 31.00% after the ECO stage's Vt recovery (35.9% before) | `make slvt-share`, 3a4580e |
 | Outline | height 1.25 x width, 54% at the start | 213.4 x 266.8 um, 54.0% (58% after the clock tree) | runs/second-placement.rst |
-| No unknown control output after reset | none | none in 711 cycles | `make four-state`, 2ba9ec1 |
-| Views against flat timing | 5 ps | 5,508 arcs and connections within 5 ps (clock-tree database) | `make row`, f86cc7d |
-| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | `make function`, 107c3a7 |
-| Coverage | 90% of lines and branches | 99.25% and 98.86% | `make function`, 107c3a7 |
-| Scan shift through every chain | 8 chains within one flop | 2,106 to 2,107 flip-flops, every bit out checked (clock-tree netlist) | `make scan-shift`, bb82989 |
-| Idle power | 15% of full load | 7.97% (clock-tree netlist, placement parasitics, TT) | `make idle-power`, bb82989 |
-| Routing, DRC, LVS, IR drop | | not reached | |
+| No unknown control output after reset | none | none in 711 cycles | `make four-state`, 3a4580e |
+| Views against flat timing | 5 ps | routed: 5,508 arcs and connections within 5 ps; row hold at FF -0.30 ps at its ports | `make row`, doc/integration.rst, 3a4580e |
+| Mutants caught | 85% of 30, 70% of 20 | 86.7% and 95% (26 of 30, 19 of 20) | sign-off run, 3a4580e |
+| Coverage | 90% of lines and branches | 99.25% and 98.86% | sign-off run, 3a4580e |
+| Scan shift through every chain | 8 chains within one flop | routed netlist: 2,106 to 2,107 flip-flops, every bit out checked | `make scan-shift`, 3a4580e |
+| Idle power | 15% of full load | routed netlist, extracted, TT: 7.83% | `make idle-power`, 3a4580e |
+| Routing | no marker, signals on M2 to M7 | 0 router markers, 0 from sign-off's own checker; 1,030,756 um, 1,998,129 vias | sign-off run, 3a4580e |
+| DRC, LVS | clean | DRC 0 on the 119 of 594 windows that the deck ran on; LVS passes as a trace of metal and vias to the cells' pins (the kit has no LVS deck) | sign-off run, 3a4580e |
+| IR drop, static | 2% of the supply | VSS 2.15%, VDD within 2%; 107.8 mW over the workload | sign-off run, 3a4580e |
+| Port skew | 47 ps | 35.5 ps | sign-off run, 3a4580e |
 
 The cell count is about four times the estimate and over the sign-off size limit, which stays open
 (runs/first-synthesis.rst). Open items are listed in `signoff/pending`, and every run in `runs/runs.rst`.
 
-The picture shows the placement by unit: the SRAM pairs (dark blue) in the corners, lanes 0 to 3 (blues and
-greens) beside them, the seeder (red), the divider (orange), the reduction (yellow), the contexts (purple), the
-scheduler (pink), and the ring path (black) from the west pins to the east pins.
+The first picture shows the final placement by unit (fill left out): the SRAM pairs (dark blue) in the corners,
+lanes 0 to 3 (blues and greens) beside them, the seeder (red), the divider (orange), the reduction (yellow), the
+contexts (purple), the scheduler (pink), and the ring path (black) from the west pins to the east pins. The second
+is the routed metal from the GDS: M2 light blue, M3 blue, M4 green, M5 orange, M6 red, M7 violet, and the grid's
+M8 and M9 straps in grey; the SRAM corners are empty because the kit has no layout for the SRAM. Both are drawn by
+`make picture` from the final database and GDS of 3a4580e.
 
 ## Layout of the repository
 
@@ -75,7 +91,7 @@ Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3 and 
 | `make bench`, `make bench-lanes3` | all bench runs at four and at three lanes |
 | `make place` | synthesis, floorplan, SRAMs, pins, taps, grid, scan cells, global placement, chains, placement with repair |
 | `make function` | sign-off's function checks |
-| `make cts`, `make global-route`, `make route`, `make final`, `make gds` | clock tree with repair, global route, detailed route, fill with netlist, DEF and SPEF, GDS; each stage saves its database |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | clock tree with repair, global route, detailed route (needs about 48 GB: give the machine swap), Vt recovery by slack on the extracted routed database, fill with netlist, DEF and SPEF, GDS; each stage saves its database |
 | `make views`, `make row` | hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order) and the row of three against them |
 | `make clock-tree`, `make slvt-share`, `make four-state`, `make scan-shift`, `make idle-power` | our own checks of insertion and skew, SLVT share, unknown outputs after reset, the scan chains and idle power; each has a `-fault` target that must fail |
 | `make signoff` | everything to GDS, the whole sign-off with `--record`, then our own checks |
