@@ -128,11 +128,15 @@ checker, LVS passed as a trace of metal and vias to the cells' pins (the kit has
 its LEF pins), power 107.8 mW over the 4,891 ns workload (leakage 2.0 mW, clock 21.8 mW, SRAMs 31.6 mW),
 coverage 99.25% of lines and 98.86% of branches, mutants 86.7% and 95.0%, SS clock arrival 337 ps.
 
-The register mismatch of ``rtl`` is not understood yet. The unmatched registers are whole buses (u_reduce.pair,
-second and out_sums, the lanes' taus and active_axes, the context's axes), whose flip-flops are in the netlist
-under the same names with Yosys' suffix (``u_lane/active_axes[0]$_DFFE_PP_``), and the registers that differ
-(the lanes' sums, for example) are fed by them. The gate-level bench on the same netlist matches the model, so
-a matching problem is as likely as a logic one; it stays open until points.txt is read register by register.
+The register mismatch of ``rtl`` is not understood yet. The unmatched registers are whole buses: u_reduce.pair,
+second and out_sums, the lanes' taus and active_axes, the context's axes. Several are two-dimensional packed
+arrays in the RTL (``logic [1:0][461:0] pair``, ``logic [2:0][39:0] tau_total`` behind the output ``taus``),
+whose flip-flops the netlist names by a flat bit index (``u_reduce/pair[462]$_DFFE_PP_`` for ``pair[1][0]``) or
+after the port that they drive, which may keep the check from pairing them; but ``active_axes`` is a plain
+``[119:0]`` register with the same names on both sides and is unmatched too. The registers that differ (the
+lanes' sums, for example) are fed by unmatched ones. The gate-level bench on the same netlist matches the model,
+so a matching problem is as likely as a logic one; it stays open until points.txt is read register by register,
+and synthesis keeps the registers' names (``signoff help logic``: splitnets and rename before dfflibmap).
 
 Own checks
 ----------
