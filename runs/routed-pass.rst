@@ -158,3 +158,19 @@ row            PASS   5,508 arcs and connections within 5 ps of flat timing (doc
 
 Extracted parasitics read the clock much faster than the clock-tree stage's estimate (494.7 ps worst at SS there),
 so skew now passes at every corner and insertion misses by 68 ps.
+
+Next pass
+---------
+
+Two fixes were tried after the sign-off run, and neither is in the flow yet.
+
+Tie nets split at the floorplan (``repair_tie_fanout`` for TIELOx1 and TIEHIx1, the new cells left unplaced for
+global placement), tried in build/flow-c on the netlist with inlined trees (record *Carry-save trees inlined*):
+237 TIELO and 51 TIEHI cells were inserted, so few constant inputs are left once the trees are inlined. Placed
+with the committed stages, setup at SS was -11.1 ps (TNS -43.3 ps) and hold at FF +4.1 ps, on 26,878 um2,
+against -1.1 ps and +4.5 ps without the split (build/flow-b); the difference has not been read path by path.
+
+With the split placed after the core is sized, the floorplan rule check failed on the first synthesis in CI
+(utilization 55.90% against 54% +- 1, from 23,886 new tie cells). Sized with the tie cells counted, the same
+netlist gave a die of 216.864 x 271.080 um, over the frozen outline's 56,929 um2. The split was therefore taken
+out of the flow again; it goes in together with the inlined trees, whose netlist gives a die inside the outline.

@@ -11,7 +11,9 @@ The design is **not signed off**, and the RTL is frozen (doc/spec.rst, section *
 routing to zero router markers, an ECO stage, fill, extraction, the GDS, the hand-off views, the row of three and
 the whole sign-off. Setup at SS misses by 84.6 ps and hold by up to 4.9 ps, constant-0 tie nets of up to 930
 pins break the slew limit, the clock's insertion at SS is over its limit, and the cell count is over sign-off's
-size limit; each is listed in `signoff/pending` with its figure.
+size limit; each is listed in `signoff/pending` with its figure. Two fixes were tried after that pass and are
+not in the flow yet: inlining the carry-save trees at synthesis (runs/inline-trees.rst) and splitting tie nets
+at the floorplan (runs/routed-pass.rst, section *Next pass*).
 
 The whole sign-off run on that layout (`signoff run signoff/minke.toml --record`, figures in runs/signoff.csv)
 ended **SIGNOFF FAIL**. Its failures were all pending rows written before routing for checks that now pass
