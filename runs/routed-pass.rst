@@ -165,7 +165,7 @@ Next pass
 Two fixes were tried after the sign-off run, and neither is in the flow yet.
 
 Tie nets split at the floorplan (``repair_tie_fanout`` for TIELOx1 and TIEHIx1, the new cells left unplaced for
-global placement), tried in build/flow-c on the netlist with inlined trees (record *Carry-save trees inlined*):
+global placement; ``flow/scripts/floorplan.tcl`` of commit f14335e), tried in build/flow-c on the netlist with inlined trees (record *Carry-save trees inlined*):
 237 TIELO and 51 TIEHI cells were inserted, so few constant inputs are left once the trees are inlined. Placed
 with the committed stages, setup at SS was -11.1 ps (TNS -43.3 ps) and hold at FF +4.1 ps, on 26,878 um2,
 against -1.1 ps and +4.5 ps without the split (build/flow-b); the difference has not been read path by path.
