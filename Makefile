@@ -39,7 +39,7 @@ $(STAMPS)/$(1): FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call content_stamp,synth,$(RTL) flow/config.mk $(SDC) flow/scripts/unit_cells.tcl))
+$(eval $(call content_stamp,synth,$(RTL) flow/config.mk $(SDC) flow/scripts/unit_cells.tcl flow/scripts/inline_trees.tcl))
 $(foreach step,floorplan macros pins taps pdn scan_swap,\
   $(eval $(call content_stamp,$(step),flow/scripts/$(step).tcl $(SETTINGS))))
 $(foreach step,global_place scan_stitch place,\

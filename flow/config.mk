@@ -26,5 +26,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
+# Carry-save trees are inlined into their units, so that the constant rows of a tree propagate instead of
+# reaching kept modules as tie cells (194,863 -> 177,412 cells in the trial of runs/inline-trees.rst).
+export SYNTH_CANONICALIZE_TCL = $(CURDIR)/flow/scripts/inline_trees.tcl
+
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib

@@ -52,4 +52,19 @@ initialize_floorplan -site $site \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 source $platform/openRoad/make_tracks.tcl
 
+# One tie cell for each constant input. Synthesis leaves one tie cell a module, and a kept module's constant rows
+# made nets of up to 930 pins whose 9 ns slew broke the slew limit and slowed the cells behind them by up to
+# 330 ps (runs/routed-pass.rst). The new cells are placed with the rest.
+read_corners
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout $library/$cell/$port
+}
+# The repair puts each new tie cell where its load stands, and no cell is placed yet: leave them to placement.
+foreach inst [$block getInsts] {
+  if {[regexp {^TIE(LO|HI)} [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
+
 write_db $build/2_1_floorplan.odb

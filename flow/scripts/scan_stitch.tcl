@@ -43,10 +43,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
   # The RTL ties scan_out low. The port moves to the last flop's output, and the tie
   # and the buffers that carried it go once nothing else reads them.
+  # A buffer stands between the last flip-flop and the port, as on every other output, placed at that flip-flop
+  # for detailed placement to legalise.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old [$port getNet]
   $port disconnect
-  $port connect $net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$buffer findITerm Y] connect $port_net
+  $port connect $port_net
+  set last [[lindex $order end 0] getBBox]
+  $buffer setLocation [$last xMin] [$last yMin]
+  $buffer setPlacementStatus PLACED
   set dead [list $old]
   while {[llength $dead]} {
     set net [lindex $dead 0]

@@ -16,6 +16,15 @@ proc vt_logic_cell {master} {
   return [regexp {_ASAP7_75t_(L|R|SL)$} $name]
 }
 
+proc vt_drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc vt_worst_slack {inst} {
   set worst 1e30
   foreach iterm [$inst getITerms] {
@@ -44,6 +53,10 @@ proc vt_recover {target margin batch} {
     }
     incr total
     if {[regexp {^(.*)_ASAP7_75t_SL$} [$master getName] -> base]} {
+      # The clock tree is SLVT by choice, and its pins carry no data slack: it stays as built.
+      if {[vt_drives_clock $inst]} {
+        continue
+      }
       set twin [$db findMaster ${base}_ASAP7_75t_L]
       if {$twin eq "NULL"} {
         continue
