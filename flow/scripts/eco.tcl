@@ -1,9 +1,11 @@
-# ECO on the routed database, timed on its extracted parasitics: Vt recovery by setup slack. The SLVT share of
+# ECO on the routed database, timed on its extracted parasitics: setup and hold repair by swaps between Vt twins,
+# then Vt recovery by setup slack. The SLVT share of
 # the synthesized netlist is over the specification's 32%, and SLVT cells with slack go to their LVT twins,
 # which need no placement or routing change (flow/scripts/vt_recover.tcl).
 
 source flow/scripts/late_settings.tcl
 source flow/scripts/vt_recover.tcl
+source flow/scripts/vt_repair.tcl
 
 # extracted in a session of its own, since extraction drops the router's patches from the database
 set env(EXTRACT_DB) $build/5_route.odb
@@ -20,6 +22,18 @@ read_spef -corner slow $build/5_route.spef
 read_spef -corner fast $build/5_route.spef
 
 puts [format "before: setup at SS: WNS %.1f ps, TNS %.1f ps; hold at FF: WNS %.1f ps, TNS %.1f ps" \
+  [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+  [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min]]
+
+# Setup first, then hold, by swaps between Vt twins alone (flow/scripts/vt_repair.tcl). A repair that adds or
+# resizes cells needs its nets routed again, and the detailed router, started on a routed database in a new
+# session, assigns tracks to every net anew (seen in a trial on the first pass's routed database), which costs
+# a whole detailed route.
+# Targets of 2 ps: the first pass's sign-off read hold at FF within 0.4 ps of this stage's timer.
+set swapped [vt_repair_setup slow 2 5]
+set slowed [vt_repair_hold fast 2 20 5]
+puts "eco: $swapped cells swapped to SLVT for setup, $slowed to a slower twin for hold"
+puts [format "after the swaps: setup at SS: WNS %.1f ps, TNS %.1f ps; hold at FF: WNS %.1f ps, TNS %.1f ps" \
   [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
   [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min]]
 

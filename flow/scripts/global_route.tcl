@@ -1,4 +1,4 @@
-# Global route on M2 to M7, antenna check
+# Global route on M2 to M7, repair, antenna check
 
 source flow/scripts/late_settings.tcl
 read_corners
@@ -21,7 +21,21 @@ global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build/reports/congestion.rpt
 
 estimate_parasitics -global_routing
-puts [format "setup at SS: WNS %.1f ps, TNS %.1f ps; hold at FF: WNS %.1f ps" \
+puts [format "before repair: setup at SS: WNS %.1f ps, TNS %.1f ps; hold at FF: WNS %.1f ps" \
+  [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+  [sta::worst_slack -corner fast -min]]
+
+# Repair against the global route's parasitics, and an incremental route of what changed. In the first routed
+# pass, setup was 36 ps worse once routed and extracted than at global route, and hold at FF lost 9 ps from the
+# clock tree to the routed design (runs/routed-pass.rst), hence the margins. A congested incremental route
+# stopped the stage there (GRT-0116); its overflow is now left to the detailed router and read from its report.
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin 10 -hold_margin 8 -verbose
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $build/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+puts [format "after repair: setup at SS: WNS %.1f ps, TNS %.1f ps; hold at FF: WNS %.1f ps" \
   [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
   [sta::worst_slack -corner fast -min]]
 

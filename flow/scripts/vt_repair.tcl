@@ -1,0 +1,143 @@
+# Timing repair on a routed database by swaps between Vt twins, which share footprint and pins and so need no
+# placement or routing change.
+#
+# vt_repair_setup: every LVT or RVT cell on a path whose setup slack is below `target` ps goes to its SLVT twin,
+# in rounds, until no path is below it or a round changes nothing.
+# vt_repair_hold: on each path whose hold slack is below `target` ps, the cell with the most setup slack goes to a
+# slower twin (SLVT to LVT, LVT to RVT) if its setup slack stays at least `setup_keep` ps afterwards; otherwise
+# the swap is taken back and the next cell is tried.
+# The resizer's own Vt move (repair_timing -sequence vt_swap) crashed in the global router's callback on a
+# routed database read from file, hence these.
+
+proc vt_twin {master suffix} {
+  set name [$master getName]
+  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $name -> base]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_$suffix]
+}
+
+proc vt_of {master} {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+    return $vt
+  }
+  return ""
+}
+
+proc vt_path_insts {path} {
+  set insts {}
+  foreach point [get_property $path points] {
+    # a port's pin has no instance
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set inst [$iterm getInst]
+    if {[lsearch -exact $insts $inst] < 0} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+proc vt_logic {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(ICG|TIE)} [$master getName]]} {
+    return 0
+  }
+  # the clock tree stays as built
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc vt_repair_setup {corner target rounds} {
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -corner $corner -slack_max $target \
+      -group_path_count 20000 -endpoint_path_count 1]
+    if {[llength $paths] == 0} break
+    # the cells first: a swap invalidates the path objects
+    set on_paths {}
+    foreach path $paths {
+      lappend on_paths {*}[vt_path_insts $path]
+    }
+    set npaths [llength $paths]
+    set paths {}
+    set swapped 0
+    foreach inst [lsort -unique $on_paths] {
+      if {![vt_logic $inst] || [vt_of [$inst getMaster]] eq "SL"} continue
+      set twin [vt_twin [$inst getMaster] SL]
+      if {$twin eq "NULL"} continue
+      $inst swapMaster $twin
+      incr swapped
+    }
+    incr total $swapped
+    puts [format "vt_repair_setup: round %d, %d paths below the target, %d cells to SLVT; WNS %.1f ps, TNS %.1f ps" \
+      $round $npaths $swapped [sta::worst_slack -corner $corner -max] \
+      [sta::total_negative_slack -corner $corner -max]]
+    if {$swapped == 0} break
+  }
+  return $total
+}
+
+proc vt_setup_slack {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc vt_repair_hold {corner target setup_keep rounds} {
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay min -corner $corner -slack_max $target \
+      -group_path_count 5000 -endpoint_path_count 1]
+    if {[llength $paths] == 0} break
+    # the cells first: a swap invalidates the path objects
+    set per_path {}
+    foreach path $paths {
+      lappend per_path [vt_path_insts $path]
+    }
+    set npaths [llength $paths]
+    set paths {}
+    set kept 0
+    foreach path_insts $per_path {
+      # candidates on the path, the most setup slack first
+      set candidates {}
+      foreach inst $path_insts {
+        if {![vt_logic $inst]} continue
+        set vt [vt_of [$inst getMaster]]
+        set slower [dict get {SL L L R R ""} $vt]
+        if {$slower eq ""} continue
+        set twin [vt_twin [$inst getMaster] $slower]
+        if {$twin eq "NULL"} continue
+        lappend candidates [list [vt_setup_slack $inst] $inst $twin]
+      }
+      foreach entry [lsort -real -decreasing -index 0 $candidates] {
+        lassign $entry slack inst twin
+        if {$slack < 2 * $setup_keep} break
+        set old [$inst getMaster]
+        $inst swapMaster $twin
+        if {[vt_setup_slack $inst] < $setup_keep} {
+          $inst swapMaster $old
+          continue
+        }
+        incr kept
+        break
+      }
+    }
+    incr total $kept
+    puts [format "vt_repair_hold: round %d, %d paths below the target, %d cells slowed; hold WNS %.1f ps, TNS %.1f ps" \
+      $round $npaths $kept [sta::worst_slack -corner $corner -min] \
+      [sta::total_negative_slack -corner $corner -min]]
+    if {$kept == 0} break
+  }
+  return $total
+}
