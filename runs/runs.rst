@@ -249,3 +249,83 @@ deck where the row says so; the first routed pass is the first run with either.
      - 0 on 119 of 594 windows
      - 31,468
      - First routed pass
+   * - second pass: synthesis to placement (build/flow, flow 4633348)
+     - 107c3a7
+     - placement, die 199.584 x 249.480 um, 288 tie cells added
+     - -11.1
+     - -43.3
+     - +4.1
+     - \-
+     - \-
+     - 26,879
+     - Second routed pass
+   * - second pass: clock tree, SLVT buffers, hold margin 12 ps (build/flow)
+     - 107c3a7
+     - clock tree; insertion at SS 438.5 ps worst, 392.4 mean, skew 84.4 (placement parasitics)
+     - -0.6
+     - -0.7
+     - +11.9
+     - \-
+     - \-
+     - 27,987
+     - Second routed pass
+   * - second pass: global route without repair (build/flow)
+     - 107c3a7
+     - global route; its log was overwritten by a second copy started by mistake, figures from the console
+     - -33.1
+     - -12,911
+     - +1.9
+     - \-
+     - \-
+     - \-
+     - Second routed pass
+   * - second pass: global route with repair (build/flow, flow 8070d29)
+     - 107c3a7
+     - global route, repaired, overflow allowed
+     - -8.8
+     - -38.3
+     - +8.1
+     - \-
+     - \-
+     - 28,032
+     - Second routed pass
+   * - routed repair with new cells, on the first pass's routed database (build/eco-test)
+     - 107c3a7
+     - stopped in the repair: GRT-0703, then RSZ-0074, on routes the detailed router had moved
+     - -84.6 before
+     - -13,851
+     - -4.4
+     - \-
+     - \-
+     - \-
+     - Second routed pass
+   * - detailed route of one net in a new session on the first pass's routed database (build/drt-test)
+     - 107c3a7
+     - stopped after track assignment of every net (a whole detailed route)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Second routed pass
+   * - resizer Vt move on the first pass's routed database (build/eco-test2)
+     - 107c3a7
+     - crashed on the first swap (signal 11 in the global router's callback)
+     - -84.6 before
+     - -13,851
+     - \-
+     - \-
+     - \-
+     - \-
+     - Second routed pass
+   * - Vt-twin swaps on the first pass's routed database (build/eco-test2)
+     - 107c3a7
+     - 1,687 cells to SLVT in 3 rounds, 28 slowed for hold
+     - -3.4
+     - -11.8
+     - 0.0
+     - \-
+     - \-
+     - \-
+     - Second routed pass

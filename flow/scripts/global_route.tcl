@@ -32,6 +32,11 @@ puts [format "before repair: setup at SS: WNS %.1f ps, TNS %.1f ps; hold at FF: 
 global_route -start_incremental
 repair_design
 repair_timing -setup -hold -setup_margin 10 -hold_margin 8 -verbose
+# The repair leaves its new and resized cells where it put them: in the second pass, 556 of them overlapped
+# their neighbours, and the detailed router stopped near 490 markers, most of them M1 shorts at those cells
+# (runs/second-pass.rst). They are legalised here, so that the incremental route takes their final places.
+detailed_placement
+check_placement -verbose
 global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $build/reports/congestion_repair.rpt
 estimate_parasitics -global_routing

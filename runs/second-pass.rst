@@ -1,0 +1,96 @@
+Second routed pass
+==================
+
+The frozen RTL (107c3a7) taken from synthesis to the GDS a second time, in build/flow, with the flow of commit
+4633348 and the global-route repair and ECO stage of the commit that adds this record. What changed against
+the first pass (record *First routed pass*), each for a figure of that pass:
+
+================================================ ===================================================================
+Change                                           For
+================================================ ===================================================================
+carry-save trees inlined at synthesis            cell count; the constant rows of kept trees (record *Tree inlining*)
+one tie cell a load, split at the floorplan      22,562 slew misses and the worst setup path, on tie nets of 930 pins
+SLVT clock buffers, left alone by Vt recovery    insertion at SS 418.1 ps against 350 (trials in *First clock tree*)
+hold margin 12 ps after the tree (was 5)         hold -4.9 ps routed; flat hold in the row 3 to 4 ps worse
+M8 and M9 straps at 10.8 um (were 21.6)          static drop on VSS 2.15% against 2%
+a BUFx2 between each chain's end and scan_out    sign-off's port-buffer item on scan_out[0] to [7]
+repair after global route, overflow allowed      setup -48.6 ps at global route and -84.6 ps routed, unrepaired
+Vt-twin swaps for setup and hold on the routed   misses left after routing, without new cells or routes
+database (ECO stage)
+================================================ ===================================================================
+
+Synthesis to global route
+-------------------------
+
+================================ ================= ============ ========== ========== ==========================
+Stage                            Setup at SS       Hold at FF   Area       Time       Notes
+================================ ================= ============ ========== ========== ==========================
+synthesis                        \-                \-           24,739 um2 \-         177,412 cells, 16,695 flops
+floorplan                        \-                \-           \-         \-         die 199.584 x 249.480 um,
+                                                                                      51.5%; 237 TIELO and 51
+                                                                                      TIEHI cells added
+placement with repair            -11.1 ps (TNS     +4.1 ps      26,879 um2 1,147 s    8 chains of 2,086 to
+                                 -43.3 ps)                                            2,087 flops
+clock tree with repair           -0.6 ps           +11.9 ps     27,987 um2 1,247 s    10 delay buffers, 7,708
+                                                                                      hold buffers
+global route, before repair      -33.1 ps (TNS     +1.9 ps      \-         328 s      1,332,867 um
+                                 -12.91 ns)
+global route, after repair       -8.8 ps (TNS      +8.1 ps      28,032 um2 2,496 s    438 buffers, 183 pin
+                                 -38.3 ps)                                            swaps, 5 clones
+================================ ================= ============ ========== ========== ==========================
+
+(Placement parasitics up to the tree, global-route parasitics after it; the timer's own figures from each
+stage's log. The die is smaller than the first pass's 213.408 x 266.760 um, since the inlined netlist is 12.6%
+smaller in area; the outline goal of the specification is a maximum, 56,929 um2, and this die is 49,793 um2.)
+
+The worst path after placement runs from the scheduler's seed state through the seeder's control into a
+distance unit's magnitude register (32 cells, all SLVT but the flops): logic depth, not wire.
+
+Clock tree
+----------
+
+``make clock-tree`` on 4_cts.odb, placement parasitics, SS, 5% derate (ps):
+
+.. code-block:: text
+
+   insertion, late arrival (ps): max 438.5, mean 392.4, min 354.1
+   skew, late arrival (ps): 84.4
+   without OCV (ps): max 409.4, mean 364.9, min 332.4, skew 77.0
+   latest sinks: g_lane[1].u_reset_lane/reset, g_lane[1].u_hold_lane/count[*], u_scheduler/wr_data[*]
+
+The first pass read 494.7 / 427.8 / 92.0 at the same point, so SLVT buffers took 56 ps off the latest sink and
+35 off the mean; the context gate's 3,923 sinks still set the slowest branch.
+
+ECO trials on the first pass's routed database
+----------------------------------------------
+
+Two ways of repairing the routed database were tried on build/flow-pass1 (the first pass) before this pass
+reached routing:
+
+- A repair with new cells (repair_timing -setup -hold, the changed nets' wires destroyed, global route again,
+  detailed route): with the global router opened for an incremental update, the repair stopped on routes that
+  the detailed router had moved (GRT-0703, then RSZ-0074). A detailed route started in a new session on the
+  routed database with one net's wires destroyed began by assigning tracks to all 875,188 vertical and 595,145
+  horizontal wires, that is, a whole detailed route (about 2.5 hours and 48 GB here); it was stopped there.
+- The resizer's own Vt move alone (repair_timing -sequence vt_swap) crashed in the global router's callback on
+  the first swap (signal 11 in grt::GlobalRouter::addDirtyNet).
+
+The ECO stage therefore repairs by swaps between Vt twins in its own script (flow/scripts/vt_repair.tcl), which
+need neither placement nor routing, and the repair that adds cells runs at global route, before the detailed
+route.
+
+The script, tried on the first pass's routed database and its SPEF (three rounds each way, build/eco-test2):
+
+.. code-block:: text
+
+   vt_repair_setup: round 1, 613 paths below 0, 1588 cells to SLVT; WNS -31.6 ps, TNS -323.9 ps
+   vt_repair_setup: round 2, 57 paths below 0, 74 cells to SLVT; WNS -7.5 ps, TNS -41.2 ps
+   vt_repair_setup: round 3, 15 paths below 0, 25 cells to SLVT; WNS -3.4 ps, TNS -11.8 ps
+   vt_repair_hold: round 1, 19 paths below 0, 19 cells slowed; hold WNS -6.3 ps, TNS -17.2 ps
+   vt_repair_hold: round 2, 9 paths below 0, 7 cells slowed; hold WNS -0.3 ps, TNS -0.4 ps
+   vt_repair_hold: round 3, 4 paths below 0, 2 cells slowed; hold WNS 0.0 ps, TNS 0.0 ps
+
+(The swaps to SLVT for setup took hold at FF from -4.4 to about -6.3 ps before the hold rounds.) The stage now
+aims at 2 ps in both, with five rounds each, and the Vt recovery that follows brings the SLVT share back to 31%.
+A first version of the hold rounds read path objects after a swap and crashed in the timer; the cells of every
+path are now collected before any swap.

@@ -93,7 +93,7 @@ Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3 and 
 | `make bench`, `make bench-lanes3` | all bench runs at four and at three lanes |
 | `make place` | synthesis, floorplan, SRAMs, pins, taps, grid, scan cells, global placement, chains, placement with repair |
 | `make function` | sign-off's function checks |
-| `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | clock tree with repair, global route, detailed route (needs about 48 GB: give the machine swap), Vt recovery by slack on the extracted routed database, fill with netlist, DEF and SPEF, GDS; each stage saves its database |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | clock tree with repair, global route with repair, detailed route (needs about 48 GB: give the machine swap), setup and hold repair by Vt-twin swaps and Vt recovery by slack on the extracted routed database, fill with netlist, DEF and SPEF, GDS; each stage saves its database |
 | `make views`, `make row` | hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order) and the row of three against them |
 | `make clock-tree`, `make slvt-share`, `make four-state`, `make scan-shift`, `make idle-power` | our own checks of insertion and skew, SLVT share, unknown outputs after reset, the scan chains and idle power; each has a `-fault` target that must fail |
 | `make signoff` | everything to GDS, the whole sign-off with `--record`, then our own checks |
