@@ -94,3 +94,37 @@ The script, tried on the first pass's routed database and its SPEF (three rounds
 aims at 2 ps in both, with five rounds each, and the Vt recovery that follows brings the SLVT share back to 31%.
 A first version of the hold rounds read path objects after a swap and crashed in the timer; the cells of every
 path are now collected before any swap.
+
+Detailed route (stopped)
+------------------------
+
+The detailed route of the repaired global route (12 threads, 64 GB swap file, peak 47.6 GB by the router's
+count, 18 GB of swap in use) did not converge:
+
+.. code-block:: text
+
+   markers after each pass: 51194, 8686, 6898, 944, 654, 586, 552, 519, 509, 505, 499, 496, 494, 493
+   Viol/Layer          M1     V1     M2          (after the 14th pass)
+   EOL                  0      0      3
+   Metal Spacing      138      0      4
+   Short              298      5     24
+   eolKeepOut           0      0     21
+
+The first pass of the first routed pass had reached 0 by its sixth pass; this one stayed near 490 from the
+seventh on, all on M1, V1 and M2, which is where cells meet. ``check_placement`` on the global route's database
+(5_1_grt.odb) gave the cause:
+
+.. code-block:: text
+
+   [WARNING DPL-0005] Overlap check failed (556).
+    g_lane\[0\].u_lane/load_slew11891 (BUFx4f_ASAP7_75t_L) overlaps g_lane\[0\].u_lane/g_product\[0\].u_multiplier/_2212_ (AO221x1_ASAP7_75t_SL)
+    g_lane\[0\].u_lane/seed_data\[4\]$_DFFE_PP_ (SDFHx1_ASAP7_75t_L) overlaps g_lane\[0\].u_lane/rebuffer11933 (BUFx2_ASAP7_75t_L)
+    hold12491 (BUFx2_ASAP7_75t_R) overlaps g_lane\[2\].u_lane/carried_word\[59\]$_DFF_P_ (SDFHx1_ASAP7_75t_L)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The repair at global route places its new and resized cells without legalising them. The route was stopped
+after its 15th pass (2 h 31 min), since the markers sat on illegal placement that no further pass could clear,
+and no database was written. The global route stage now runs ``detailed_placement`` and ``check_placement``
+after the repair and before the incremental route ends (commit 7abec8c); the stage was run again with it
+(below). The second pass therefore has no routed database yet: the figures of the first routed pass remain
+the project's routed figures, and the ECO stage's Vt-twin repair has run only on the first pass's database.

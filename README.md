@@ -6,22 +6,30 @@ the jets addressed to it, seeds one, two and three axes by exclusive kT clusteri
 times in four SRAM-fed lanes, and returns tau2/tau1 and tau3/tau2 on a 31-bit result chain. The clock is
 941 ps (1.0625 GHz) at SS.
 
-The design is **not signed off**, and the RTL is frozen (doc/spec.rst, section *RTL freeze*) with a die of
-213.408 by 266.760 um. The first routed pass (runs/routed-pass.rst) took the first clock tree through detailed
+The design is **not signed off**, and the RTL is frozen (doc/spec.rst, section *RTL freeze*) with a die of at
+most 213.408 by 266.760 um. The first routed pass (runs/routed-pass.rst) took the first clock tree through detailed
 routing to zero router markers, an ECO stage, fill, extraction, the GDS, the hand-off views, the row of three and
 the whole sign-off. Setup at SS misses by 84.6 ps and hold by up to 4.9 ps, constant-0 tie nets of up to 930
 pins break the slew limit, the clock's insertion at SS is over its limit, and the cell count is over sign-off's
-size limit; each is listed in `signoff/pending` with its figure. Two fixes were tried after that pass and are
-not in the flow yet: inlining the carry-save trees at synthesis (runs/inline-trees.rst) and splitting tie nets
-at the floorplan (runs/routed-pass.rst, section *Next pass*).
+size limit; each is listed in `signoff/pending` with its figure. Every figure in the table below is from that
+pass unless its row says otherwise.
 
-The whole sign-off run on that layout (`signoff run signoff/minke.toml --record`, figures in runs/signoff.csv)
-ended **SIGNOFF FAIL**. Its failures were all pending rows written before routing for checks that now pass
-(gatesim, equiv, structure, crossings, placement, macros, grid, routing, antenna, power, drc, lvs, corners,
-parasitics, sdc, constrained, exceptions, goals, record): sign-off fails a row under which nothing fails. Those
-rows are removed since; what failed for itself is open under its row: size, rtl, ir, slack, clocks and
-electrical. No whole run has been made with the updated list yet, so the OPEN verdict that it should give is not
-shown.
+The flow has since changed for each of those misses, and a second pass (runs/second-pass.rst) ran with it:
+carry-save trees inlined at synthesis (177,412 cells), one tie cell a load, SLVT clock buffers, a 12 ps hold
+margin after the tree, M8 and M9 straps at half the pitch, a buffer on each scan_out, repair at global route, and
+setup and hold repair by Vt-twin swaps on the routed database. It reached global route on a die of 199.584 by
+249.480 um at -8.8 ps of setup (estimate) and +8.1 ps of hold; its detailed route stopped near 490 M1 markers,
+because the repair at global route had left 556 cells overlapping. The stage now legalises them (7abec8c), and
+the second pass has no routed database yet. Its clock tree is still over the insertion limit (438.5 ps at SS
+before routing, against 494.7 in the first pass at the same point).
+
+The whole sign-off run on the first pass's layout (`signoff run signoff/minke.toml --record`, figures in
+runs/signoff.csv) ended **SIGNOFF FAIL**. Its failures were all pending rows written before routing for checks
+that now pass (gatesim, equiv, structure, crossings, placement, macros, grid, routing, antenna, power, drc, lvs,
+corners, parasitics, sdc, constrained, exceptions, goals, record): sign-off fails a row under which nothing
+fails. Those rows are removed since; what failed for itself is open under its row: size, rtl, ir, slack, clocks
+and electrical. No whole run has been made with the updated list yet, so the OPEN verdict that it should give is
+not shown.
 
 ![placement by unit](doc/images/placed.png) ![routed metal](doc/images/routed.png)
 
@@ -40,9 +48,9 @@ derated by 10%, so it is an estimate.
 | Hold | 0 ps | routed: -4.0 ps at FF (16 endpoints), -4.9 ps at SS, -2.4 ps at TT, on scan hops | same |
 | Clock insertion at SS | 350 ps | routed: 418.1 ps worst sink, 364.9 ps mean (5% derate, from the port's driver); views' mean 282.7 ps | `make clock-tree`, `make views`, 3a4580e |
 | Clock skew | 80 ps | routed: 76.1 ps at SS, 63.0 at TT, 56.8 at FF | `make clock-tree`, 3a4580e |
-| Cells | about 50,000 placed; at most 150,000 synthesized | about 182,700 by sign-off's count (buffers and ties aside); 194,863 synthesized; 177,412 with the trees inlined (trial) | sign-off run, 3a4580e; runs/inline-trees.rst |
+| Cells | about 50,000 placed; at most 150,000 synthesized | about 182,700 by sign-off's count (buffers and ties aside); 194,863 synthesized; 177,412 synthesized with the trees inlined (second pass) | sign-off run, 3a4580e; runs/second-pass.rst, 4633348 |
 | SLVT share | 32% of cells | routed: 31.00% after the ECO stage's Vt recovery (35.9% before) | `make slvt-share`, 3a4580e |
-| Outline | height 1.25 x width, 54% at the start | 213.4 x 266.8 um, 54.0% (58% after the clock tree) | runs/second-placement.rst |
+| Outline | height 1.25 x width, 54% at the start; at most 56,929 um2 | 213.4 x 266.8 um, 54.0% (58% after the clock tree); second pass 199.6 x 249.5 um (49,793 um2), 51.5% (58% after the clock tree) | runs/second-placement.rst; runs/second-pass.rst, 4633348 |
 | No unknown control output after reset | none | none in 711 cycles | `make four-state`, 3a4580e |
 | Views against flat timing | 5 ps | routed: 5,508 arcs and connections within 5 ps; row hold at FF -0.30 ps at its ports | `make row`, doc/integration.rst, 3a4580e |
 | Mutants caught | 85% of 30, 70% of 20 | 86.7% and 95% (26 of 30, 19 of 20) | sign-off run, 3a4580e |
