@@ -329,3 +329,23 @@ deck where the row says so; the first routed pass is the first run with either.
      - \-
      - \-
      - Second routed pass
+   * - second pass: detailed route, 12 threads (build/flow, flow 8070d29)
+     - 107c3a7
+     - stopped after 15 passes at 493 markers (M1 shorts and spacing at 556 overlapping cells); no database
+     - \-
+     - \-
+     - \-
+     - \-
+     - 493
+     - \-
+     - Second routed pass
+   * - second pass: global route with the repair legalised (build/flow, flow 7abec8c)
+     - 107c3a7
+     - global route, repaired and legalised, no overflow; not routed
+     - -11.0
+     - -51.6
+     - +8.1
+     - 0
+     - \-
+     - 28,032
+     - Second routed pass

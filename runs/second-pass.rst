@@ -128,3 +128,22 @@ and no database was written. The global route stage now runs ``detailed_placemen
 after the repair and before the incremental route ends (commit 7abec8c); the stage was run again with it
 (below). The second pass therefore has no routed database yet: the figures of the first routed pass remain
 the project's routed figures, and the ECO stage's Vt-twin repair has run only on the first pass's database.
+
+Global route again, with the repair legalised
+---------------------------------------------
+
+The global route stage of commit 7abec8c, from the same clock-tree database (build/flow, 3,036 s):
+
+.. code-block:: text
+
+   before repair: setup at SS: WNS -33.1 ps, TNS -12911.4 ps; hold at FF: WNS 1.9 ps
+   [INFO RSZ-0032] Inserted 22 hold buffers.
+   after repair: setup at SS: WNS -11.0 ps, TNS -51.6 ps; hold at FF: WNS 8.1 ps
+   Total          6680629       1752779           26.24%             0 /  0 /  0      (no overflow)
+   [INFO GRT-0018] Total wirelength: 1334033 um
+   Design area 28032 um^2 58% utilization.
+
+``check_placement`` after the legalisation passed (the stage stops on its failure). The repair's path differed
+from the first run's (WNS -12.4 ps at its 340th iteration there, -29.4 ps here at its 380th), and ended
+2.2 ps worse; the input and thread count were the same, but a CI run shared the machine. This database
+(5_1_grt.odb) is where the next detailed route starts; it was not routed in this session.

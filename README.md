@@ -19,8 +19,8 @@ carry-save trees inlined at synthesis (177,412 cells), one tie cell a load, SLVT
 margin after the tree, M8 and M9 straps at half the pitch, a buffer on each scan_out, repair at global route, and
 setup and hold repair by Vt-twin swaps on the routed database. It reached global route on a die of 199.584 by
 249.480 um at -8.8 ps of setup (estimate) and +8.1 ps of hold; its detailed route stopped near 490 M1 markers,
-because the repair at global route had left 556 cells overlapping. The stage now legalises them (7abec8c), and
-the second pass has no routed database yet. Its clock tree is still over the insertion limit (438.5 ps at SS
+because the repair at global route had left 556 cells overlapping. The stage now legalises them (7abec8c: -11.0 ps
+and +8.1 ps at global route, no overflow), and the second pass has no routed database yet. Its clock tree is still over the insertion limit (438.5 ps at SS
 before routing, against 494.7 in the first pass at the same point).
 
 The whole sign-off run on the first pass's layout (`signoff run signoff/minke.toml --record`, figures in
