@@ -15,8 +15,7 @@ hold margin 12 ps after the tree (was 5)         hold -4.9 ps routed; flat hold 
 M8 and M9 straps at 10.8 um (were 21.6)          static drop on VSS 2.15% against 2%
 a BUFx2 between each chain's end and scan_out    sign-off's port-buffer item on scan_out[0] to [7]
 repair after global route, overflow allowed      setup -48.6 ps at global route and -84.6 ps routed, unrepaired
-Vt-twin swaps for setup and hold on the routed   misses left after routing, without new cells or routes
-database (ECO stage)
+Vt-twin swaps for setup and hold (ECO stage)     misses left after routing, without new cells or routes
 ================================================ ===================================================================
 
 Synthesis to global route
