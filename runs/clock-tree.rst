@@ -84,3 +84,45 @@ amount, so the latest sink doesn't move. No argument alone reaches 350 ps. The n
 slowest branch: the context gate split by unit (context, reduction and scheduler each behind its own gate), the
 gates sized up from ICGx1, and a trunk from the pin that the tree builder treats as fixed, with SLVT clock
 buffers. The routed design in this pass keeps the first tree, and both limits stay open.
+
+Context gate split by unit (trial)
+----------------------------------
+
+The change named in the specification (section *RTL freeze*) was tried to the clock tree in a scratch worktree,
+without landing: ``u_gate_context`` split into three gates on the shared enable of ``u_hold_context``, one each
+for the reduction, the contexts and the scheduler (1,854, 834 and 1,235 sinks), and in a second run the three
+gates sized to ICGx2. Both started from synthesis with the flow of 7abec8c at 4 threads. A control run of the
+unchanged RTL at 4 threads gave the same global placement database and the same placement figures as the
+8-thread baseline (-11.1 ps, TNS -43.3 ps, 26,879 um2), so the thread count does not explain the differences.
+
+``make clock-tree``'s script on each 4_cts.odb, SS, placement parasitics, 5% derate (ps):
+
+================================ ====== ====== ====== ====== ============== ==============
+Run                              Max    Mean   Min    Skew   TT max / skew  FF max / skew
+================================ ====== ====== ====== ====== ============== ==============
+one context gate (second pass)   438.5  392.4  354.1  84.4   345.5 / 76.8   299.5 / 74.2
+three gates, ICGx1               408.5  370.8  319.5  89.1   313.1 / 70.4   267.1 / 63.3
+three gates, ICGx2               400.5  364.8  329.5  71.0   311.3 / 59.8   265.8 / 56.3
+================================ ====== ====== ====== ====== ============== ==============
+
+================================ ============== ========== ========== ============
+Run                              Setup at SS    Hold at FF Area       Hold buffers
+================================ ============== ========== ========== ============
+one context gate (second pass)   -0.6 ps        +11.9 ps   27,987 um2 7,708
+three gates, ICGx1               -5.5 ps        +11.9 ps   27,956 um2 7,246
+three gates, ICGx2               -1.0 ps        +11.6 ps   27,930 um2 6,828
+================================ ============== ========== ========== ============
+
+The split takes 30 ps off the latest sink and 22 off the mean. The contexts' branch no longer sets the tree:
+the latest sinks are now the lanes' SRAM clock pins (408.5 ps on lanes 1 and 0), which are hung on their lane's
+leaf net after the tree, and the lanes' bank registers. Skew at SS rose with the ICGx1 split because the earliest
+sink (``reset_pin``, ungated) came earlier by more than the latest. The ICGx2 gates gain about 7 ps on their
+BUFx24 load and bring skew under 80 ps at every corner. Setup at the clock tree moves within the 10 ps that
+placement itself varies by.
+
+Neither run reaches 350 ps, so the split alone does not close the insertion limit, and the RTL stays as frozen
+for the routed second pass. The next tree needs the SRAM branches and the trunk shortened as well (a buffer
+ahead of each lane's SRAM pair, and a trunk from the pin that the tree builder keeps), with the split and the
+larger gates. The bench (12 of 12 runs at four and three lanes), the model check, the four-state run and
+sign-off's lock, design, bench and coverage checks passed on the split RTL; mutants, gate-level simulation,
+equivalence and scan shift were not run on it, and nothing after the clock tree was run.

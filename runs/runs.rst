@@ -349,3 +349,23 @@ deck where the row says so; the first routed pass is the first run with either.
      - \-
      - 28,032
      - Second routed pass
+   * - context gate split in three, ICGx1, 4 threads (scratch worktree, flow 7abec8c)
+     - 107c3a7 with the split, not landed
+     - clock tree; insertion at SS 408.5 ps, skew 89.1
+     - -5.5
+     - -11.7
+     - +11.9
+     - \-
+     - \-
+     - 27,956
+     - First clock tree
+   * - context gate split in three, ICGx2, 4 threads (scratch worktree, flow 7abec8c)
+     - 107c3a7 with the split, not landed
+     - clock tree; insertion at SS 400.5 ps, skew 71.0
+     - -1.0
+     - -2.0
+     - +11.6
+     - \-
+     - \-
+     - 27,930
+     - First clock tree
