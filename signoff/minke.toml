@@ -22,8 +22,10 @@ name = "fakeram7_256x34"
 model = ["tb/fakeram7_256x34.v"]
 
 # scan ports stand in the RTL and are wired when the chains are stitched
+# The scan data pins are held too. Left free, a stitched flip-flop's next state still names its chain neighbour,
+# so registers that the RTL drops as unread look live, and the rtl check fails to pair those that synthesis merged.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "SDFH*/SI" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan cells are swapped in after floorplan and stitched after global placement"
