@@ -369,3 +369,13 @@ deck where the row says so; the first routed pass is the first run with either.
      - \-
      - 27,930
      - First clock tree
+   * - rtl check alone, stage by stage (scratch folder, second pass's databases)
+     - 107c3a7
+     - passes to the floorplan, fails from scan stitching on (5,853 on 3_place.odb); passes on 3_place.odb and 5_1_grt.odb with the scan data pins held
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - RTL check and the scan chains
