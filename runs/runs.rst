@@ -379,3 +379,33 @@ deck where the row says so; the first routed pass is the first run with either.
      - \-
      - \-
      - RTL check and the scan chains
+   * - second pass rebuilt: detailed route, 12 threads (build/flow, flow 7abec8c)
+     - 107c3a7
+     - routed, converged in 4 passes (82 min)
+     - -4.7
+     - -33.4
+     - +1.1
+     - 0
+     - 0
+     - 28,032
+     - Second routed pass
+   * - second pass: ECO, final and GDS (build/flow, flow 7abec8c)
+     - 107c3a7
+     - final database and GDS; 74 cells to SLVT, 1 slowed
+     - +3.7
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 28,032
+     - Second routed pass
+   * - second pass: sign-off's timing, power, size and rtl checks alone (build/so-pre)
+     - 107c3a7
+     - slack met in both modes at every corner; 17 slew misses; 164,026 cells; IR 1.28%; rtl passes
+     - +3.7
+     - 0
+     - +2.2
+     - \-
+     - \-
+     - 28,032
+     - Second routed pass

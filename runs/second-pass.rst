@@ -146,3 +146,84 @@ The global route stage of commit 7abec8c, from the same clock-tree database (bui
 from the first run's (WNS -12.4 ps at its 340th iteration there, -29.4 ps here at its 380th), and ended
 2.2 ps worse; the input and thread count were the same, but a CI run shared the machine. This database
 (5_1_grt.odb) is where the next detailed route starts; it was not routed in this session.
+
+Rebuilt and routed
+------------------
+
+The build folder was lost with the machine, so the whole pass was rebuilt from a clean build/flow with the
+flow of 7abec8c, at the same thread counts. Every stage up to global route gave the figures above again, to the
+last digit (placement -11.1 ps, clock tree -0.6 ps and +11.9 ps with 7,708 hold buffers, global route -11.0 ps
+and +8.1 ps). Stage times on this machine:
+
+============ ======== ========= ========= ========= ======== ====== ====== ========
+Synthesis    Place    Clock     Global    Detailed  ECO      Final  GDS    Total
+             (all)    tree      route     route
+============ ======== ========= ========= ========= ======== ====== ====== ========
+about 8 min  1,147 s  879 s     1,681 s   4,948 s   287 s    256 s  1 min  about 2 h 40
+============ ======== ========= ========= ========= ======== ====== ====== ========
+
+With the repair legalised, the detailed route converged in its fourth pass, in 82 minutes at 12 threads, and
+peaked at 48.2 GB (47.1 GB by the router's count, with up to 30 GB of the swap file in use):
+
+.. code-block:: text
+
+   markers after each pass: 49671, 7412, 5737, 159, 0
+   Total wire length = 1025858 um.
+   Total number of vias = 1957089.
+   [INFO ANT-0002] Found 0 net violations.
+
+The ECO stage ran its Vt-twin repair for the first time on a database of this pass, with the routed database
+extracted per corner:
+
+.. code-block:: text
+
+   before: setup at SS: WNS -4.7 ps, TNS -33.4 ps; hold at FF: WNS 1.1 ps, TNS 0.0 ps
+   vt_repair_setup: round 1, 26 paths below the target, 74 cells to SLVT; WNS 3.7 ps, TNS 0.0 ps
+   vt_repair_hold: round 1, 1 paths below the target, 1 cells slowed; hold WNS 2.2 ps, TNS 0.0 ps
+   vt_recover: 191713 logic cells, 58332 SLVT (30.43%); 0 to swap for 31.0%
+
+Against the global route's estimate, routing gained 6.3 ps of setup and lost 7.0 ps of hold. The final stage placed
+209,772 fill cells, extracted 1,628,576 wires and read the same slack (+3.7 ps at SS, +2.2 ps at FF).
+
+Sign-off and own checks on the final database
+---------------------------------------------
+
+Sign-off's timing, power, size and rtl checks ran first on their own (``--only
+size,rtl,power,ir,slack,clocks,electrical``, 1,823 s), so that the pending list could be brought up to date
+before the whole run. Setup and hold are met in both modes at every corner:
+
+==================== ============ ============ ============ ============ ============ ============
+Mode                 Setup SS     Setup TT     Setup FF     Hold SS      Hold TT      Hold FF
+==================== ============ ============ ============ ============ ============ ============
+func                 +3.7 ps      +234.1 ps    +322.5 ps    +13.6 ps     +6.9 ps      +2.2 ps
+shift                +9,062.7 ps  +9,293.1 ps  +9,381.5 ps  +13.6 ps     +6.9 ps      +2.2 ps
+==================== ============ ============ ============ ============ ============ ============
+
+==================================== =================== ================ ===================================
+Figure                               First routed pass   Second pass      Limit
+==================================== =================== ================ ===================================
+setup at SS (func)                   -84.6 ps            +3.7 ps          0
+hold, worst corner                   -4.9 ps             +2.2 ps (FF)     0
+cells, buffers and ties aside        about 182,700       164,026          150,000 (open)
+slew at SS over the limit            22,562 pins         17 pins          0 (open)
+static drop, worst supply            2.15% (VSS)         1.28%            2%
+clock slew at TT                     67.4 ps on 3 pins   within           60 ps
+port skew                            35.5 ps             37.2 ps          47 ps
+rtl check                            5,845 not proved    passes           (runs/rtl-check.rst)
+power over the workload              107.8 mW            112.3 mW         \-
+insertion at SS, latest sink         418.1 ps            383.4 ps         350 (open, own check)
+insertion at SS, mean                364.9 ps            341.1 ps         \-
+skew at SS, TT, FF                   76.1, 63.0, 56.8    72.9, 63.7, 61.6 80
+SLVT share                           31.00%              31.06%           32%
+idle power, standard cells           7.83%               7.62%            15%
+==================================== =================== ================ ===================================
+
+The 17 slew misses are small (worst 353.8 ps against 320). Their drivers are four LVT scan flip-flops
+(``u_scheduler/wr_bank[0]``, ``wr_data[109]``, ``wr_data[49]``, ``g_lane[0].u_lane/multiply_pick[2]``), an RVT
+NAND2 in the divider's last phi stage and an SLVT BUFx2 with 11 loads in the reduction. The ECO stage repairs
+only setup and hold, so nothing looked at them. Vt swaps of the first five would leave the buffer, which needs a
+larger cell and so a new detailed route.
+
+The insertion delay is 33 ps over at its latest sink, against 68 ps in the first pass. The views give 263.6 ps
+at SS, 212.7 at TT and 186.8 at FF as their mean insertion (``make views``), and the scan shift passed through
+all eight chains of the routed netlist (2,086 to 2,087 flip-flops, 4,238 shift cycles).
