@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-The engine goes to chip integration as the hard macro ``minke``, 213.408 by 266.760 um, with the files in the
+The engine goes to chip integration as the hard macro ``minke``, 199.584 by 249.480 um, with the files in the
 table below. ``make views`` writes all of them except the GDS from one database, by default the final one
 (``VIEWS_DB`` names another), into ``build/views``. ``make row`` then places three abstracts side by side, as in a
 row of the chip, and times that row once from the Liberty views and once flat from the netlist and the parasitics.
@@ -65,7 +65,7 @@ Input slew
   sees another slew, and its constraints shift with it.
 
 One clock-to-output delay
-  An arc holds one delay, and the latest and earliest arrival at an output differ by up to 87 ps at SS (most of it
+  An arc holds one delay, and the latest and earliest arrival at an output differ by up to 67 ps at SS (most of it
   the derates along the clock tree). The SS and TT views keep the latest arrival, for setup. The FF view keeps the
   earliest, because it serves the hold checks, so setup timed with the FF view is optimistic by that spread.
 
@@ -84,15 +84,15 @@ clock arrival.
 ====== =================== ====================== ======================
 Corner Mean latency (ps)   min_clock_tree_path    max_clock_tree_path
 ====== =================== ====================== ======================
-SS     282.7               254.0                  343.1
-TT     221.3               199.0                  271.4
-FF     186.7               167.9                  231.5
+SS     263.6               252.2                  342.3
+TT     212.7               197.7                  276.4
+FF     186.8               171.5                  244.8
 ====== =================== ====================== ======================
 
-These figures come from the final database with its extracted parasitics (``make views`` at commit 3a4580e, run
-record *First routed pass*). The project's own clock report (``make clock-tree``) counts from the clock port
-driven by sign-off's BUFx2 and applies the 5% derate, and so reads more: 364.9 ps mean and 418.1 ps worst at SS.
-On the clock-tree database with estimated parasitics the views' mean latencies were 385.4, 316.9 and 278.7 ps.
+These figures come from the second pass's final database with its extracted parasitics (``make views`` at commit
+ad7c3dc, run record *Second routed pass*). The project's own clock report (``make clock-tree``) counts from the
+clock port driven by sign-off's BUFx2 and applies the 5% derate, and so reads more: 341.1 ps mean and 383.4 ps
+worst at SS. The first routed pass's views gave 282.7, 221.3 and 186.7 ps.
 
 Row of three
 ------------
@@ -122,25 +122,25 @@ SS and TT views and hold with the FF view. Each must agree with flat timing with
 =========== ======= ============================ ==============================================
 Corner      Arcs    Worst arc difference (ps)    Worst connection difference (ps)
 =========== ======= ============================ ==============================================
-SS          1,124   0.31 (``scan_out[5]``)       1.53 (setup, ``u2/ring_in[109]``)
-TT          1,124   0.21 (``scan_out[5]``)       1.46 (setup, ``u2/ring_in[109]``)
-FF          1,124   0.14 (``scan_out[5]``)       1.19 (hold, ``u2/ring_in[53]``)
+SS          1,124   0.02 (``ring_in[68]``)       0.83 (setup, ``u2/ring_in[118]``)
+TT          1,124   0.02 (``ring_in[51]``)       0.48 (setup, ``u2/ring_in[118]``)
+FF          1,124   0.02 (``ring_in[68]``)       1.19 (hold, ``u2/ring_in[17]``)
 =========== ======= ============================ ==============================================
 
 ================================== ============ ============ ============
 Row WNS (ps)                       Views        Flat         Flat, all paths
 ================================== ============ ============ ============
-setup at SS, between engines       474.31       473.38
-setup at SS, at the row's ports    218.07       218.07       -84.60
-hold at FF, between engines        45.45        44.65
-hold at FF, at the row's ports     -0.29        -0.30        -3.35
+setup at SS, between engines       538.33       538.29
+setup at SS, at the row's ports    222.79       222.79       3.67
+hold at FF, between engines        48.09        47.24
+hold at FF, at the row's ports     1.26         1.26         1.26
 ================================== ============ ============ ============
 
-The tables come from the final database (``make row`` at commit 3a4580e, run record *First routed pass*). All
-5,508 arcs and connections agree with flat timing within 5 ps. Between engines the row closes setup at SS and hold
-at FF. The flat figures over all paths are the engine's own misses (setup -84.6 ps inside the seeder, hold -3.35
-ps on scan hops), and hold at the row's ports misses by 0.3 ps at FF. The output with the widest spread between its
-latest and earliest arrival is ``scan_out[1]`` (64.6 ps at SS).
+The tables come from the second pass's final database (``make row`` at commit ad7c3dc, run record *Second
+routed pass*). All 5,508 arcs and connections agree with flat timing within 5 ps, and the row closes setup at SS
+and hold at FF everywhere, at its ports with 1.26 ps to spare. The flat figures over all paths are the engine's
+own slack. The output with the widest spread between its latest and earliest arrival is ``scan_out[0]`` (67.1 ps
+at SS). On the first routed pass the row's ports missed hold at FF by 0.30 ps.
 
 What the row check leaves out:
 

@@ -409,3 +409,13 @@ deck where the row says so; the first routed pass is the first run with either.
      - \-
      - 28,032
      - Second routed pass
+   * - second pass: whole sign-off run with --record (build/signoff/minke)
+     - 107c3a7
+     - SIGNOFF OPEN, 26 passed; open size (164,026 cells) and electrical (17 slew pins)
+     - +3.7
+     - 0
+     - +2.2
+     - \-
+     - 0 (100 of 500 windows)
+     - 28,032
+     - Second routed pass

@@ -227,3 +227,24 @@ larger cell and so a new detailed route.
 The insertion delay is 33 ps over at its latest sink, against 68 ps in the first pass. The views give 263.6 ps
 at SS, 212.7 at TT and 186.8 at FF as their mean insertion (``make views``), and the scan shift passed through
 all eight chains of the routed netlist (2,086 to 2,087 flip-flops, 4,238 shift cycles).
+
+The whole sign-off run (``signoff run signoff/minke.toml --record``, commit ad7c3dc, 2,701 s) on this database:
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed
+   OPEN  electrical   11 of 13 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  drc          3 of 3 items passed       (the deck on 100 of the die's 500 windows)
+   PASS  lvs          7 of 7 items passed       (metal and vias traced to the cells' pins)
+   SIGNOFF OPEN minke (not signed off): 26 passed; open: size, electrical; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+The row of three on the new views (``make row``) agrees with flat timing on all 5,508 arcs and connections within
+5 ps (worst 1.19 ps), and its ports now close hold at FF with +1.26 ps, against -0.30 ps on the first pass, so
+that pending row is removed. ``make clock-tree`` fails at SS on the latest sink (383.4 ps against 350) and passes
+at TT and FF. The SLVT share (31.06%), idle power (7.62%) and scan shift pass. The four-state run was not repeated
+on this database, since it simulates the RTL; it passed in CI at c44eef4.

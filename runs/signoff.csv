@@ -6,15 +6,15 @@ minke,bench_latency_cycles,182
 minke,bench_ring_latency_cycles,3
 minke,bench_steady_end_ns,4564
 minke,bench_steady_start_ns,483
-minke,cell_area_um2,28273.2
-minke,core_area_um2,54703
-minke,die_area_um2,56928.7
+minke,cell_area_um2,24856.8
+minke,core_area_um2,48082.7
+minke,die_area_um2,49792.2
 minke,excepted_endpoints,0
 minke,exceptions,2
-minke,hold_slack_ns,-0.004866
+minke,hold_slack_ns,0.002245
 minke,period_ns,0.941
-minke,power_mw,107.772
-minke,setup_slack_ns,-0.084596
-minke,synth_cells,194855
-minke,timed_endpoints,67978
-minke,wire_length_um,1.03076e+06
+minke,power_mw,112.327
+minke,setup_slack_ns,0.003666
+minke,synth_cells,177404
+minke,timed_endpoints,67572
+minke,wire_length_um,1.02586e+06
