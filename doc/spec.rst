@@ -297,3 +297,9 @@ run record name that reason.
 The first routed pass already gives one such reason. The context gate clocks 3,923 flip-flops of the contexts,
 the reduction and the scheduler, and its subtree sets the insertion delay of the whole tree (run record *First
 clock tree*). Splitting that gate by unit is the next RTL change, with that record as its reason.
+
+The die of the freeze is a maximum. With the carry-save trees inlined at synthesis the standard cells take 24,739
+um2, and the same sizing rule gives the second routed pass a die of 199.584 by 249.480 um (49,793 um2), within the
+goal (run record *Second routed pass*). A trial of the split to the clock tree took 38 ps off the latest sink but
+not the 89 ps needed there, so the RTL stays as frozen until the next tree also shortens the SRAM branches (run
+record *First clock tree*, section *Context gate split by unit (trial)*).
