@@ -300,6 +300,7 @@ clock tree*). Splitting that gate by unit is the next RTL change, with that reco
 
 The die of the freeze is a maximum. With the carry-save trees inlined at synthesis the standard cells take 24,739
 um2, and the same sizing rule gives the second routed pass a die of 199.584 by 249.480 um (49,793 um2), within the
-goal (run record *Second routed pass*). A trial of the split to the clock tree took 38 ps off the latest sink but
-not the 89 ps needed there, so the RTL stays as frozen until the next tree also shortens the SRAM branches (run
-record *First clock tree*, section *Context gate split by unit (trial)*).
+goal (run record *Second routed pass*). A trial of the split with ICGx2 gates, routed, brought the latest sink at SS
+from 383.4 to 350.4 ps, still 0.4 ps over and now on an SRAM clock pin, so the RTL stays as frozen until the next
+tree also shortens the SRAM branches (run record *First clock tree*, section *Context gate split by unit
+(trial)*).

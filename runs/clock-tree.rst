@@ -126,3 +126,27 @@ ahead of each lane's SRAM pair, and a trunk from the pin that the tree builder k
 larger gates. The bench (12 of 12 runs at four and three lanes), the model check, the four-state run and
 sign-off's lock, design, bench and coverage checks passed on the split RTL; mutants, gate-level simulation,
 equivalence and scan shift were not run on it, and nothing after the clock tree was run.
+
+The ICGx2 run was then taken on through global route, detailed route, the ECO stage and the final stage in the
+same worktree (4 threads, 12 for the detailed route), to see the insertion on a routed and extracted database.
+The same script on its 6_final.odb with its SPEF, 5% derate (ps):
+
+================================ ====== ====== ====== ====== ============== ==============
+Run, final database              Max    Mean   Min    Skew   TT max / skew  FF max / skew
+================================ ====== ====== ====== ====== ============== ==============
+one context gate (second pass)   383.4  341.1  310.5  72.9   304.4 / 63.7   265.2 / 61.6
+three gates, ICGx2               350.4  315.9  284.9  65.5   275.7 / 54.5   238.0 / 51.2
+================================ ====== ====== ====== ====== ============== ==============
+
+.. code-block:: text
+
+   latest sinks (ps):
+        350.4  g_lane[2].u_lane/g_bank[0].u_bank/u_sram/u_macro/clk
+        349.7  g_lane[2].u_lane/g_bank[1].u_bank/enable$_SDFF_PP0_/CLK
+        349.3  g_lane[1].u_lane/g_bank[1].u_bank/u_sram/u_macro/clk
+
+It routed in five passes (4,078 s) and gave +2.6 ps of setup at global route after repair, -9.6 ps routed and
++2.4 ps (hold +5.6 ps at FF) after the ECO stage's 315 swaps to SLVT, by the flow's own timer. The latest sink is
+0.4 ps over the limit, and it is an SRAM clock pin, so a buffer ahead of each lane's SRAM pair is still needed for
+margin. Sign-off, the bench on the split RTL at gate level, equivalence and the SLVT share were not run on this
+database.

@@ -419,3 +419,13 @@ deck where the row says so; the first routed pass is the first run with either.
      - 0 (100 of 500 windows)
      - 28,032
      - Second routed pass
+   * - context gate split in three, ICGx2, routed (scratch worktree, flow 7abec8c)
+     - 107c3a7 with the split, not landed
+     - final database; insertion at SS 350.4 ps, skew 65.5 (sign-off not run)
+     - +2.4
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - \-
+     - First clock tree
