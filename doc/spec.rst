@@ -114,7 +114,7 @@ Units
      - results and status words waiting for empty slots on the chain
    * - wrappers
      - ``sram_256x34``, ``clock_gate``
-     - fakeram7_256x34, and ICGx1_ASAP7_75t_L with its test enable on ``scan_en``
+     - fakeram7_256x34, and ICGx2_ASAP7_75t_L with its test enable on ``scan_en``
 
 Banks
 ~~~~~
@@ -223,9 +223,10 @@ Clocking, reset and test
 ------------------------
 
 ``clk`` is the only clock. The tree starts at the ``clk`` pin on the south edge, runs a trunk to the centre and
-branches to one ``clock_gate`` for each lane, the seeder, the divider, the contexts with the reduction, and ingest,
-and to the ring path, configuration and result queue, which are ungated. A gate opens while its unit has work or
-its reset copy is asserted, and the reset copies sit on the ungated branch, so a synchronous reset always reaches a
+branches to one ``clock_gate`` for each lane, the seeder, the divider, the contexts, the reduction, the scheduler
+and ingest, and to the ring path, configuration and result queue, which are ungated. The contexts, the reduction
+and the scheduler share one enable, each behind a gate of its own (section *RTL freeze*). A gate opens while its
+unit has work or its reset copy is asserted, and the reset copies sit on the ungated branch, so a synchronous reset always reaches a
 stopped unit. An engine whose ring carries only other engines' traffic runs just the ring path, the configuration
 and the trunk.
 

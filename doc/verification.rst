@@ -213,7 +213,7 @@ Running
 -------
 
 ``make bench`` builds the bench with Verilator from the sources that ``design.json`` lists, adds the SRAM model
-``tb/fakeram7_256x34.v`` and the clock-gate model ``tb/models/ICGx1_ASAP7_75t_L.v``, and runs every run in
+``tb/fakeram7_256x34.v`` and the clock-gate model ``tb/models/ICGx2_ASAP7_75t_L.v``, and runs every run in
 ``build/bench/lanes4/``, printing one line each with its verdict, simulation time and figures.
 ``make bench-lanes3`` does the same with ``MINKE_LANES=3`` in ``build/bench/lanes3/``. Sign-off builds the bench
 itself with its own models of kit cells, so the clock-gate model is not in ``design.json``.

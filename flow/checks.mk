@@ -11,7 +11,7 @@ CHECKS_DIR := build/checks
 # simulated as written. Icarus can't run concurrent assertions either, so it drops them.
 FOUR_STATE_SEEDER := $(CHECKS_DIR)/kt_seeder_icarus.v
 FOUR_STATE_RTL := $(filter-out rtl/kt_seeder.sv rtl/kt_square.sv,$(RTL))
-FOUR_STATE_MODELS := tb/fakeram7_256x34.v tb/models/ICGx1_ASAP7_75t_L.v tb/four_state_tb.sv
+FOUR_STATE_MODELS := tb/fakeram7_256x34.v tb/models/ICGx2_ASAP7_75t_L.v tb/four_state_tb.sv
 FOUR_STATE_FAULT := tests/faults/result_queue_count_reset.sed
 FOUR_STATE_FAULT_FILE := rtl/result_queue.sv
 

@@ -16,7 +16,7 @@ POWER_MIN_ANNOTATED ?= 0.95
 
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 GATE_CELLS := $(GATE_DIR)/cells/asap7_cells.v
-GATE_MODELS := tb/models/ICGx1_ASAP7_75t_L.v tb/fakeram7_256x34.v
+GATE_MODELS := tb/models/ICGx2_ASAP7_75t_L.v tb/fakeram7_256x34.v
 GATE_VERILATOR := verilator --binary --timing -j $(GATE_JOBS) --timescale 1ns/1ps --x-initial unique --x-assign unique \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MODDUP
 GATE_SEED := +verilator+rand+reset+2 +verilator+seed+7

@@ -161,7 +161,9 @@ module minke #(
   logic         divider_enable;
   logic         ingest_clk;
   logic         seeder_clk;
+  logic         reduce_clk;
   logic         context_clk;
+  logic         scheduler_clk;
   logic         divider_clk;
 
   assign scan_out = '0;
@@ -335,10 +337,13 @@ module minke #(
     .enable   (context_enable)
   );
 
-  clock_gate u_gate_context (.clk, .enable(context_enable), .test_enable(scan_en), .gclk(context_clk));
+  // One gate a unit on the shared enable, so that no gate drives all three units' registers.
+  clock_gate u_gate_reduce    (.clk, .enable(context_enable), .test_enable(scan_en), .gclk(reduce_clk));
+  clock_gate u_gate_context   (.clk, .enable(context_enable), .test_enable(scan_en), .gclk(context_clk));
+  clock_gate u_gate_scheduler (.clk, .enable(context_enable), .test_enable(scan_en), .gclk(scheduler_clk));
 
   pass_reduce #(.LANES(LANES)) u_reduce (
-    .clk         (context_clk),
+    .clk         (reduce_clk),
     .rst         (rst_reduce),
     .in_valid    (sums_valid[0]),
     .in_final    (sums_final[0]),
@@ -374,7 +379,7 @@ module minke #(
   );
 
   pass_scheduler #(.LANES(LANES)) u_scheduler (
-    .clk                 (context_clk),
+    .clk                 (scheduler_clk),
     .rst                 (rst_scheduler),
     .jet_header,
     .jet_stored,

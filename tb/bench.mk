@@ -9,7 +9,7 @@ BENCH_PERIOD_NS := 0.941
 BENCH_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"]; \
     print(" ".join(d["files"] + b["files"] + ["-I" + i for i in d["inc"] + b["inc"]]))' 2>/dev/null \
     || echo rtl/*.sv tb/minke_tb.sv)
-BENCH_SOURCES += $(filter-out $(BENCH_SOURCES),$(wildcard tb/fakeram7_256x34.v)) tb/models/ICGx1_ASAP7_75t_L.v
+BENCH_SOURCES += $(filter-out $(BENCH_SOURCES),$(wildcard tb/fakeram7_256x34.v)) tb/models/ICGx2_ASAP7_75t_L.v
 
 BENCH_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps --top-module minke_tb -Wno-fatal -Wno-lint -Wno-style
 

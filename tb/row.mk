@@ -6,7 +6,7 @@ ROW_RESET3_SEEDS := 1 2 3 4 5 6 7 8
 
 ROW_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
     || echo rtl/*.sv)
-ROW_SOURCES += $(filter-out $(ROW_SOURCES),tb/fakeram7_256x34.v) tb/models/ICGx1_ASAP7_75t_L.v tb/row_tb.sv
+ROW_SOURCES += $(filter-out $(ROW_SOURCES),tb/fakeram7_256x34.v) tb/models/ICGx2_ASAP7_75t_L.v tb/row_tb.sv
 
 # Every register and memory starts from a random value, chosen at run time by +verilator+seed.
 ROW_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps --top-module row_tb --x-initial unique \

@@ -1,4 +1,4 @@
-# Clock tree from the south clk pin through the unit clock gates, SRAMs on their lane's leaves
+# Clock tree from the south clk pin through the unit clock gates, SRAMs on buffers beside their lane's leaves
 
 source flow/scripts/late_settings.tcl
 read_corners
@@ -15,7 +15,7 @@ set_wire_rc -clock -layer M5
 
 # The tree builder puts macros on a tree of their own, which clocks an SRAM far
 # ahead of the lane's flip-flops that launch its address and data. The SRAM clock
-# pins are taken off their nets here and hung on a leaf of the same net's tree below.
+# pins are taken off their nets here and hung beside a leaf of the same net's tree below.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -54,7 +54,12 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-# Each SRAM joins the leaf net whose driver stands nearest its clock pin.
+# Each SRAM gets a buffer of its own, of the master that drives the leaf net nearest its clock pin and on that
+# leaf's input net, so that it is clocked at about the leaf's time. Hung on the leaf net itself, as in the second
+# pass, the SRAM's pin and wire loaded that leaf, and in the trial of the split context gate the SRAM pins and the
+# bank registers on the same leaves were the latest sinks of the routed tree (run record *Clock tree*).
+set dbu [$block getDbUnitsPerMicron]
+set sram_index 0
 foreach entry $sram_clocks {
   lassign $entry inst net_name
   set pin [$inst findITerm clk]
@@ -62,6 +67,7 @@ foreach entry $sram_clocks {
   set pin_x [$pin_box xMin]
   set pin_y [$pin_box yMin]
   set best {}
+  set best_driver {}
   set best_distance {}
   set net [$block findNet $net_name]
   if {$net eq "NULL"} { error "clock net $net_name of [$inst getName] is gone after the tree" }
@@ -72,14 +78,37 @@ foreach entry $sram_clocks {
       set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best $leaf
+        set best_driver [$iterm getInst]
         set best_distance $distance
       }
     }
   }
   if {$best eq ""} { error "no leaf net below $net_name for [$inst getName]" }
-  $pin connect $best
-  puts [format "%s clk on %s, driver %.1f um away" [$inst getName] [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set master [$best_driver getMaster]
+  if {[lsearch -exact $tree_masters [$master getName]] < 0} {
+    error "leaf net [$best getName] of [$inst getName] is driven by [$master getName], not a tree buffer"
+  }
+  set parent [[$best_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $master sram_clkbuf_$sram_index]
+  set buffer_net [odb::dbNet_create $block sram_clk_$sram_index]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $buffer_net
+  $pin connect $buffer_net
+  # outside the macro, on the side of its clock pin; the detailed placement below legalises it
+  set macro_box [$inst getBBox]
+  set gap [expr {int(3.0 * $dbu)}]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMin] - $gap - [$master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $gap}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clk on %s (%s) from %s, beside leaf driver %s %.1f um away" [$inst getName] \
+    [$buffer_net getName] [$master getName] [$parent getName] [$best_driver getName] \
+    [expr {$best_distance / double($dbu)}]]
+  incr sram_index
 }
 estimate_parasitics -placement
 report_clock_skew

@@ -1,7 +1,7 @@
 # ECO on the routed database, timed on its extracted parasitics: setup and hold repair by swaps between Vt twins,
-# then Vt recovery by setup slack. The SLVT share of
-# the synthesized netlist is over the specification's 32%, and SLVT cells with slack go to their LVT twins,
-# which need no placement or routing change (flow/scripts/vt_recover.tcl).
+# then Vt recovery by setup slack, then slew repair by swaps of the drivers of pins over the slew limit. The
+# SLVT share of the synthesized netlist is over the specification's 32%, and SLVT cells with slack go to their
+# LVT twins, which need no placement or routing change (flow/scripts/vt_recover.tcl).
 
 source flow/scripts/late_settings.tcl
 source flow/scripts/vt_recover.tcl
@@ -39,6 +39,11 @@ puts [format "after the swaps: setup at SS: WNS %.1f ps, TNS %.1f ps; hold at FF
 
 # 31% leaves a point below the limit; 20 ps of setup slack stays on every path through a swapped cell
 vt_recover 31.0 20 4000
+
+# Last, since the recovery's LVT cells have longer transitions: the second pass left 17 pins over the 320 ps
+# slew limit at SS after this stage (run record *Second routed pass*), driven by LVT and RVT cells among others.
+set slew_swapped [vt_repair_slew slow 3]
+puts "eco: $slew_swapped drivers swapped to SLVT for slew"
 
 puts [format "after: setup at SS: WNS %.1f ps, TNS %.1f ps; hold at FF: WNS %.1f ps, TNS %.1f ps" \
   [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \

@@ -30,7 +30,10 @@ puts [format "before repair: setup at SS: WNS %.1f ps, TNS %.1f ps; hold at FF: 
 # clock tree to the routed design (runs/routed-pass.rst), hence the margins. A congested incremental route
 # stopped the stage there (GRT-0116); its overflow is now left to the detailed router and read from its report.
 global_route -start_incremental
-repair_design
+# Slew is repaired to 20% under the Liberty limit of 320 ps: the second pass's routed and extracted slews came out
+# up to 11% over the limit on 17 pins that this repair, without a margin, had passed (run record *Second routed
+# pass*). On that pass's final database, 191 pins lay above 272 ps.
+repair_design -slew_margin 20
 repair_timing -setup -hold -setup_margin 10 -hold_margin 8 -verbose
 # The repair leaves its new and resized cells where it put them: in the second pass, 556 of them overlapped
 # their neighbours, and the detailed router stopped near 490 markers, most of them M1 shorts at those cells

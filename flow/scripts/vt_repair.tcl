@@ -141,3 +141,92 @@ proc vt_repair_hold {corner target setup_keep rounds} {
   }
   return $total
 }
+
+# vt_repair_slew: the driver of each pin over its slew limit at `corner` goes to its SLVT twin, whose output
+# transition is shorter on the same load; in rounds, until no pin is over or a round changes nothing. Drivers that
+# are SLVT already, or that drive a clock, are left and listed: those need a larger cell and so a new route.
+proc vt_slew_violators {corner} {
+  # the timer's own with_output_to_variable swallows errors, so the report is redirected here and an error raised
+  sta::redirect_string_begin
+  set failed [catch {report_check_types -max_slew -violators -corner $corner} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    error "vt_slew_violators: the slew report failed: $message"
+  }
+  if {[sta::max_slew_violation_count] > 0 && ![regexp {VIOLATED} $text]} {
+    error "vt_slew_violators: the timer counts slew violations, but the report at $corner lists none"
+  }
+  set pins {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*Slew*Slack" $line]
+        || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)$} $line -> pin slew]} {
+      error "vt_slew_violators: unparsed line in the slew report: $line"
+    }
+    lappend pins [list $pin $slew]
+  }
+  return $pins
+}
+
+proc vt_slew_driver {name} {
+  if {[string first / $name] < 0} {
+    set net [[sta::sta_to_db_port [get_ports $name]] getNet]
+  } else {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+    set net [$iterm getNet]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc vt_repair_slew {corner rounds} {
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set violators [vt_slew_violators $corner]
+    if {[llength $violators] == 0} break
+    set drivers {}
+    foreach entry $violators {
+      lassign $entry pin slew
+      set driver [vt_slew_driver $pin]
+      if {$driver eq "NULL"} {
+        puts "vt_repair_slew: $pin ($slew ps) has no driving cell"
+        continue
+      }
+      if {[lsearch -exact $drivers $driver] < 0} {
+        lappend drivers $driver
+      }
+    }
+    set swapped 0
+    foreach driver $drivers {
+      set master [$driver getMaster]
+      if {![vt_logic $driver] || [vt_of $master] eq "SL"} {
+        puts "vt_repair_slew: [$driver getName] ([$master getName]) is left: no faster twin"
+        continue
+      }
+      set twin [vt_twin $master SL]
+      if {$twin eq "NULL"} continue
+      puts "vt_repair_slew: [$driver getName] [$master getName] -> [$twin getName]"
+      $driver swapMaster $twin
+      incr swapped
+    }
+    incr total $swapped
+    puts "vt_repair_slew: round $round, [llength $violators] pins over the limit, $swapped drivers to SLVT"
+    if {$swapped == 0} break
+  }
+  set left [vt_slew_violators $corner]
+  puts "vt_repair_slew: $total drivers swapped, [llength $left] pins still over the limit at $corner"
+  foreach entry $left {
+    puts "vt_repair_slew: still over: [lindex $entry 0] [lindex $entry 1] ps"
+  }
+  return $total
+}

@@ -1,5 +1,5 @@
 // Kit clock gate for bench builds outside sign-off
-module ICGx1_ASAP7_75t_L (
+module ICGx2_ASAP7_75t_L (
   input CLK,
   input ENA,
   input SE,
