@@ -76,6 +76,25 @@ At the end of each run the bench waits for every owed word, with a limit that gr
 watches a few more idle cycles. Any mismatch prints one line with the cycle and the fields that differ and counts
 an error. A cycle limit set by each run stops a hung run with ``BENCH FAIL``.
 
+Clock gates
+~~~~~~~~~~~
+
+The specification has a unit's clock gate open only while the unit has work or its reset copy is asserted, and an
+engine whose ring carries only other engines' traffic runs just its ring path, configuration and trunk (section
+*Clocking, reset and test*). The bench binds a monitor (``gate_edge_monitor``) to the kit's clock-gate cell that
+``clock_gate`` instantiates, so that it finds every gate (the lanes', ingest, seeder, reduction, contexts, scheduler
+and divider) in the RTL and in the flattened netlists that sign-off simulates. Each monitor counts rising edges at
+the gate's output and fails the run on any edge in two windows: the whole of the ``idle`` run's traffic to another
+engine, and, at the end of every run, 32 cycles that start 24 cycles after the last owed word has left (the
+longest hold of a gate's enable is 12 cycles). This is the one check that reads inside the engine: it names the
+kit's cell, which the plan does not give, and it must follow ``clock_gate`` if that cell changes.
+
+It was added for two mutants that changed only power: the divider's hold count stuck above zero, and one lane's
+gate with its test enable stuck at 1 (section *Surviving mutants*). Both were seen to fail the bench in copies of
+the RTL outside the repository, at four lanes: the test enable of lane 3's gate tied to 1 failed all 12 runs
+(1,151 edges in the idle run's window), and bit 0 of every hold count's decrement stuck at 1 failed the 10 runs
+that give a unit work before their end.
+
 Runs
 ----
 
@@ -239,8 +258,11 @@ Sign-off's mutant check repeats the bench runs with single-bit changes of the RT
 in control logic. The ``ties`` set was added to the ``edge`` run after we looked at which mutants the other runs
 missed, but its results come from the reference model like those of every other set. With it, the run
 ``signoff run signoff/minke.toml --only coverage,mutants -j 4`` caught 26 of 30 and 19 of 20, and proved one more
-in each draw to change no output. The table gives the two mutants that the ``ties`` set catches and every survivor,
-with the line numbers of that run.
+in each draw to change no output. The split of the context gate (specification, section *RTL freeze*) moved the
+draw: it took in lane 3's gate with its test enable stuck at 1, and the check then caught 25 of 30 and failed (83.3%
+against 85, in the CI run of commit 969779c). With the clock-gate monitor (section *Clock gates*) the same command,
+on the split RTL, caught 27 of 30 and 19 of 20 (build/so-mut). The table gives the mutants that the ``ties`` set and
+the monitor catch and every survivor, with the line numbers of those runs.
 
 .. list-table::
    :header-rows: 1
@@ -285,8 +307,12 @@ with the line numbers of that run.
        reason.
    * - ``enable_hold.sv:19`` (``u_hold_divider``)
      - bit 0 of the next hold count stuck at 1
-     - The count never returns to 0, so the divider's clock gate stays open from the end of reset on. The
-       divider pipeline carries its own valid flags, so only its power changes, and no bench run measures power.
+     - Caught by the clock-gate monitor. The count never returns to 0 once the divider has worked, so its gate
+       stays open. The divider pipeline carries its own valid flags, so only its power changes; it survived
+       until the monitor was added.
+   * - ``clock_gate.sv:11`` (``g_lane[3].u_gate_lane``)
+     - the gate's test enable stuck at 1
+     - Caught by the clock-gate monitor: lane 3's clock runs in every cycle, which changes only power.
 
 For the three seeder survivors we also simulated ``kt_seeder`` against a copy with the mutant on 100,000 generated
 vectors of ties, zero pT and unsorted constituents, outside the repository. The mutants at lines 60 and 416 never

@@ -429,3 +429,33 @@ deck where the row says so; the first routed pass is the first run with either.
      - 0
      - \-
      - First clock tree
+   * - SRAM clock buffers, on the second pass's placed database (build/cts-test, flow 969779c)
+     - 107c3a7
+     - clock tree; 8 SRAM buffers placed; insertion at SS 438.5 ps, SRAM pins at most 424.5 (placement parasitics)
+     - -0.6
+     - -0.7
+     - +11.9
+     - \-
+     - \-
+     - 27,976
+     - Third routed pass
+   * - ECO stage with the slew swaps, on the second pass's routed database (build/eco-test)
+     - 107c3a7
+     - ECO; the slew report's capture swallowed an error, so 0 pins were read (a failed run, parser fixed)
+     - +3.7
+     - 0
+     - +2.2
+     - \-
+     - \-
+     - \-
+     - Third routed pass
+   * - slew swaps, fixed parser, on the second pass's final database (build/eco-test)
+     - 107c3a7
+     - 17 pins over 320 ps at SS; 5 drivers to SLVT; 5 pins left behind an SLVT BUFx2
+     - +3.7
+     - 0
+     - +2.2
+     - \-
+     - \-
+     - \-
+     - Third routed pass

@@ -751,9 +751,11 @@ module minke_tb;
     bring_up();
     res_mode = RES_SOME;
     $display("FIGURE idle_start_ns %0d", int'((cycle + 2) * period_ns));
+    gates_start();
     send_jets(WORKLOAD, 0, case_jets[WORKLOAD], OTHER);
     send_jets(RANDOM, 0, 128 - case_jets[WORKLOAD], OTHER);
     $display("FIGURE idle_end_ns %0d", int'((cycle + 1) * period_ns));
+    gates_stop("while the ring carried only another engine's jets");
     res_mode = RES_EMPTY;
     wait_drain();
   endtask
@@ -1040,6 +1042,33 @@ module minke_tb;
     wait_drain();
   endtask
 
+  // Clock gates. The specification (Clocking, reset and test) has a gate open only while its unit has work or
+  // its reset copy is asserted: an engine whose ring carries only other engines' traffic runs just the ring path,
+  // the configuration and the trunk. Every clock-gate cell is watched for rising edges (gate_edge_monitor, bound
+  // below) over windows in which no unit has work: the idle run's traffic to another engine, and a stretch after
+  // each run's last result has left.
+  bit gate_watch;
+  string gate_window;
+
+  task automatic gates_start();
+    gate_watch = 1;
+  endtask
+
+  // each monitor reports and counts its own error as the window closes, before the next edge of clk
+  task automatic gates_stop(input string window);
+    gate_window = window;
+    gate_watch = 0;
+    idle(1);
+  endtask
+
+  // after the last result: the longest hold of a gate's enable is 12 cycles
+  task automatic gates_after_run();
+    idle(24);
+    gates_start();
+    idle(32);
+    gates_stop("in the 32 cycles from 24 cycles after the run's last result");
+  endtask
+
   // clock
   initial begin
     int period_ps;
@@ -1061,6 +1090,7 @@ module minke_tb;
     cycle_limit = 1000;
     errors = 0;
     finished = 0;
+    gate_watch = 0;
     stim_ring = '0;
     stim_tag = -1;
     stim_valid = 0;
@@ -1106,7 +1136,32 @@ module minke_tb;
       "transformed": run_transformed();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
+    gates_after_run();
     finish_run();
   end
 
 endmodule
+
+// Rising edges of one clock-gate cell while minke_tb.gate_watch is high, reported when it falls. It is bound to
+// the kit's cell, which the RTL's clock_gate instantiates, so that it finds every gate both in the RTL and in a
+// flattened netlist of it.
+module gate_edge_monitor (
+  input logic GCLK
+);
+
+  int edges;
+
+  always @(posedge minke_tb.gate_watch)
+    edges = 0;
+
+  always @(posedge GCLK)
+    if (minke_tb.gate_watch)
+      edges++;
+
+  always @(negedge minke_tb.gate_watch)
+    if (edges != 0)
+      minke_tb.fail($sformatf("the clock gate %m passed %0d edges %s", edges, minke_tb.gate_window));
+
+endmodule
+
+bind ICGx2_ASAP7_75t_L gate_edge_monitor u_edge_monitor (.GCLK);
