@@ -184,7 +184,7 @@ own-checks: views row clock-tree scan-shift four-state idle-power slvt-share
 # the four-state run, then the placed database against the floorplan rules and sign-off's early checks
 ci: model-check
 	$(MAKE) --no-print-directory -j 3 function row-reset ci-flow
-	$(MAKE) --no-print-directory four-state four-state-fault check-floorplan-fault
+	$(MAKE) --no-print-directory four-state four-state-fault check-floorplan-fault gate-monitor-fault
 	$(MAKE) --no-print-directory early
 
 # layout pictures: the placement by unit (doc/images/placed.png, from PICTURE_DB) and the routed metal from the

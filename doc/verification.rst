@@ -81,19 +81,22 @@ Clock gates
 
 The specification has a unit's clock gate open only while the unit has work or its reset copy is asserted, and an
 engine whose ring carries only other engines' traffic runs just its ring path, configuration and trunk (section
-*Clocking, reset and test*). The bench binds a monitor (``gate_edge_monitor``) to the kit's clock-gate cell that
-``clock_gate`` instantiates, so that it finds every gate (the lanes', ingest, seeder, reduction, contexts, scheduler
-and divider) in the RTL and in the flattened netlists that sign-off simulates. Each monitor counts rising edges at
-the gate's output and fails the run on any edge in two windows: the whole of the ``idle`` run's traffic to another
-engine, and, at the end of every run, 32 cycles that start 24 cycles after the last owed word has left (the
-longest hold of a gate's enable is 12 cycles). This is the one check that reads inside the engine: it names the
-kit's cell, which the plan does not give, and it must follow ``clock_gate`` if that cell changes.
+*Clocking, reset and test*). No port shows a gate, and sign-off's bench may not reach inside the engine, so this is
+checked outside sign-off: ``make gate-monitor`` builds ``minke_tb`` with ``tb/gate_monitor.sv``, which binds a
+monitor to the kit's clock-gate cell that ``clock_gate`` instantiates, so that it finds every gate (the lanes',
+ingest, seeder, reduction, contexts, scheduler and divider). Each monitor counts rising edges at the gate's output
+and fails the run on any edge in the windows that ``minke_tb`` marks: the whole of the ``idle`` run's traffic to
+another engine, and, at the end of every run, 32 cycles that start 24 cycles after the last owed word has left
+(the longest hold of a gate's enable is 12 cycles). In sign-off's bench the windows only add idle cycles. The
+monitor names the kit's cell, which the plan does not give, and must follow ``clock_gate`` if that cell changes.
+``make gate-monitor-fault`` runs ``idle`` with ``+scan_en_high``, which holds the gates' test enable at 1, and
+must fail; CI runs both.
 
-It was added for two mutants that changed only power: the divider's hold count stuck above zero, and one lane's
-gate with its test enable stuck at 1 (section *Surviving mutants*). Both were seen to fail the bench in copies of
-the RTL outside the repository, at four lanes: the test enable of lane 3's gate tied to 1 failed all 12 runs
-(1,151 edges in the idle run's window), and bit 0 of every hold count's decrement stuck at 1 failed the 10 runs
-that give a unit work before their end.
+The monitor was written for two mutants that change only power: the divider's hold count stuck above zero, and one
+lane's gate with its test enable stuck at 1 (section *Surviving mutants*). Both were seen to fail the monitor's
+bench in copies of the RTL outside the repository, at four lanes: the test enable of lane 3's gate tied to 1 failed
+all 12 runs (1,151 edges in the idle run's window), and bit 0 of every hold count's decrement stuck at 1 failed the
+10 runs that give a unit work before their end.
 
 Runs
 ----
@@ -259,10 +262,14 @@ in control logic. The ``ties`` set was added to the ``edge`` run after we looked
 missed, but its results come from the reference model like those of every other set. With it, the run
 ``signoff run signoff/minke.toml --only coverage,mutants -j 4`` caught 26 of 30 and 19 of 20, and proved one more
 in each draw to change no output. The split of the context gate (specification, section *RTL freeze*) moved the
-draw: it took in lane 3's gate with its test enable stuck at 1, and the check then caught 25 of 30 and failed (83.3%
-against 85, in the CI run of commit 969779c). With the clock-gate monitor (section *Clock gates*) the same command,
-on the split RTL, caught 27 of 30 and 19 of 20 (build/so-mut). The table gives the mutants that the ``ties`` set and
-the monitor catch and every survivor, with the line numbers of those runs.
+draw: it took in lane 3's gate with its test enable stuck at 1, and the check now catches 25 of 30 and fails (83.3%
+against 85, first in the CI run of commit 969779c). That survivor and the divider's stuck hold count change only a
+clock gate, which sign-off's bench cannot see; with the clock-gate monitor inside sign-off's bench, the same command
+caught 27 of 30 and 19 of 20 (build/so-mut), and the design check then refused the bench for reaching inside the
+engine. The monitor now runs outside sign-off (section *Clock gates*), and the check stays open in ``signoff/pending``
+with a reason that starts with 'tool:', since sign-off's rules set aside a mutant that shows only when a clock
+gate's test pin rises, and its analysis did not set this one aside. The table gives the mutants that the ``ties``
+set and the monitor catch and every survivor, with the line numbers of those runs.
 
 .. list-table::
    :header-rows: 1
@@ -307,12 +314,13 @@ the monitor catch and every survivor, with the line numbers of those runs.
        reason.
    * - ``enable_hold.sv:19`` (``u_hold_divider``)
      - bit 0 of the next hold count stuck at 1
-     - Caught by the clock-gate monitor. The count never returns to 0 once the divider has worked, so its gate
-       stays open. The divider pipeline carries its own valid flags, so only its power changes; it survived
-       until the monitor was added.
+     - Survives sign-off's bench; caught by ``make gate-monitor``. The count never returns to 0 once the divider
+       has worked, so its gate stays open. The divider pipeline carries its own valid flags, so only its power
+       changes.
    * - ``clock_gate.sv:11`` (``g_lane[3].u_gate_lane``)
      - the gate's test enable stuck at 1
-     - Caught by the clock-gate monitor: lane 3's clock runs in every cycle, which changes only power.
+     - Survives sign-off's bench; caught by ``make gate-monitor``. Lane 3's clock runs in every cycle, which
+       changes only power.
 
 For the three seeder survivors we also simulated ``kt_seeder`` against a copy with the mutant on 100,000 generated
 vectors of ties, zero pT and unsorted constituents, outside the repository. The mutants at lines 60 and 416 never

@@ -150,3 +150,34 @@ It routed in five passes (4,078 s) and gave +2.6 ps of setup at global route aft
 0.4 ps over the limit, and it is an SRAM clock pin, so a buffer ahead of each lane's SRAM pair is still needed for
 margin. Sign-off, the bench on the split RTL at gate level, equivalence and the SLVT share were not run on this
 database.
+
+Split landed, with SRAM buffers (third pass)
+--------------------------------------------
+
+Commit 969779c lands the split with ICGx2 gates, with this record as its reason, and changes how the SRAM clock
+pins join the tree: each SRAM gets a buffer of its own, of the master that drives the leaf net nearest its clock
+pin, on that leaf's input net and placed beside the SRAM, in place of a seat on the leaf net itself. On the second
+pass's placed database (build/cts-test), the eight buffers were placed and the tree gave the same figures as
+before at the latest sink (438.5 ps, the context gate's branch), with the SRAM pins at 424.5 ps at most.
+
+On the third pass (build/flow, RTL and flow of 969779c, 8 threads), ``make clock-tree`` on 4_cts.odb, placement
+parasitics, 5% derate (ps):
+
+================================ ====== ====== ====== ====== ============== ==============
+Run, clock-tree stage            Max    Mean   Min    Skew   TT max / skew  FF max / skew
+================================ ====== ====== ====== ====== ============== ==============
+three gates, ICGx2 (trial)       400.5  364.8  329.5  71.0   311.3 / 59.8   265.8 / 56.3
+third pass, SRAM buffers         401.5  365.0  329.5  72.0   312.8 / 61.4   268.1 / 58.6
+================================ ====== ====== ====== ====== ============== ==============
+
+.. code-block:: text
+
+   SRAM clock pins (ps): max 401.5, min 362.7
+   latest sinks (ps):
+        401.5  g_lane[1].u_lane/g_bank[0].u_bank/u_sram/u_macro/clk
+        401.4  g_lane[1].u_lane/g_bank[1].u_bank/u_sram/u_macro/clk
+        398.8  g_lane[1].u_lane/product_sum[116]$_DFF_P_/CLK
+
+The SRAM pins are still the latest sinks, but now within 2.7 ps of lane 1's own flip-flops: the whole of lane 1's
+branch is the slowest, not the SRAMs' seat on it. The buffers therefore gain little at this stage, and the trunk
+from the pin, the other change named above, was not made.

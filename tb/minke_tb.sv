@@ -1044,9 +1044,10 @@ module minke_tb;
 
   // Clock gates. The specification (Clocking, reset and test) has a gate open only while its unit has work or
   // its reset copy is asserted: an engine whose ring carries only other engines' traffic runs just the ring path,
-  // the configuration and the trunk. Every clock-gate cell is watched for rising edges (gate_edge_monitor, bound
-  // below) over windows in which no unit has work: the idle run's traffic to another engine, and a stretch after
-  // each run's last result has left.
+  // the configuration and the trunk. gate_watch marks windows in which no unit has work: the idle run's traffic
+  // to another engine, and a stretch after each run's last result has left. Sign-off's bench may not reach inside
+  // the engine, so the monitor that counts gated edges in these windows is a file of its own
+  // (tb/gate_monitor.sv), built only by make gate-monitor; without it the windows only add idle cycles.
   bit gate_watch;
   string gate_window;
 
@@ -1112,7 +1113,8 @@ module minke_tb;
     rst_n = 1'b0;
     ring_in = '0;
     res_in = '0;
-    scan_en = 1'b0;
+    // +scan_en_high holds the gates' test enable at 1, the bad input on which the gate monitor must fail
+    scan_en = $test$plusargs("scan_en_high") ? 1'b1 : 1'b0;
     scan_in = '0;
 
     if (!$value$plusargs("test=%s", test_name))
@@ -1141,27 +1143,3 @@ module minke_tb;
   end
 
 endmodule
-
-// Rising edges of one clock-gate cell while minke_tb.gate_watch is high, reported when it falls. It is bound to
-// the kit's cell, which the RTL's clock_gate instantiates, so that it finds every gate both in the RTL and in a
-// flattened netlist of it.
-module gate_edge_monitor (
-  input logic GCLK
-);
-
-  int edges;
-
-  always @(posedge minke_tb.gate_watch)
-    edges = 0;
-
-  always @(posedge GCLK)
-    if (minke_tb.gate_watch)
-      edges++;
-
-  always @(negedge minke_tb.gate_watch)
-    if (edges != 0)
-      minke_tb.fail($sformatf("the clock gate %m passed %0d edges %s", edges, minke_tb.gate_window));
-
-endmodule
-
-bind ICGx2_ASAP7_75t_L gate_edge_monitor u_edge_monitor (.GCLK);
