@@ -302,6 +302,11 @@ clock tree*). Splitting that gate by unit is the next RTL change, with that reco
 The die of the freeze is a maximum. With the carry-save trees inlined at synthesis the standard cells take 24,739
 um2, and the same sizing rule gives the second routed pass a die of 199.584 by 249.480 um (49,793 um2), within the
 goal (run record *Second routed pass*). A trial of the split with ICGx2 gates, routed, brought the latest sink at SS
-from 383.4 to 350.4 ps, still 0.4 ps over and now on an SRAM clock pin, so the RTL stays as frozen until the next
-tree also shortens the SRAM branches (run record *First clock tree*, section *Context gate split by unit
-(trial)*).
+from 383.4 to 350.4 ps, still 0.4 ps over and on an SRAM clock pin (run record *First clock tree*, section *Context
+gate split by unit (trial)*).
+
+The one RTL change after the freeze is that split, with that record as its reason (commit 969779c): the
+contexts, the reduction and the scheduler each have their own ``clock_gate`` on the shared enable of
+``u_hold_context``, and ``clock_gate`` instantiates ICGx2 in place of ICGx1. The flow of the same commit gives each
+SRAM a clock buffer of its own. On the third routed pass the latest sink at SS is 346.1 ps, within the limit (run
+record *Third routed pass*). The die and the outline goal are unchanged.

@@ -459,3 +459,104 @@ deck where the row says so; the first routed pass is the first run with either.
      - \-
      - \-
      - Third routed pass
+   * - third pass: synthesis to placement (build/flow, flow 969779c)
+     - 969779c
+     - placement with repair; 177,414 cells synthesized
+     - +0.4
+     - 0
+     - +4.6
+     - \-
+     - \-
+     - 26,899
+     - Third routed pass
+   * - third pass: clock tree, split gates, SRAM buffers (build/flow)
+     - 969779c
+     - clock tree; insertion at SS 401.5 ps, skew 72.0 (placement parasitics)
+     - -2.5
+     - -9.2
+     - +10.5
+     - \-
+     - \-
+     - 27,940
+     - Third routed pass
+   * - third pass: global route with a 20% slew margin (build/flow)
+     - 969779c
+     - global route with repair; 95 slew misses at 256 ps repaired
+     - -9.7
+     - -30.2
+     - +8.1
+     - 0
+     - \-
+     - 28,000
+     - Third routed pass
+   * - third pass: detailed route, 12 threads (build/flow)
+     - 969779c
+     - routed in 4 passes, 3,512 s, 49.0 GB peak
+     - -11.0
+     - -140.6
+     - +4.1
+     - \-
+     - 0 markers
+     - 28,000
+     - Third routed pass
+   * - third pass: ECO, final and GDS (build/flow)
+     - 969779c
+     - 192 cells to SLVT for setup; 0 pins over the slew limit; insertion at SS 346.1 ps, skew 61.2
+     - +3.3
+     - 0
+     - +4.1
+     - \-
+     - 0 markers
+     - 28,000
+     - Third routed pass
+   * - third pass: sign-off's size, electrical, slack and clocks checks alone (build/so-pre)
+     - 969779c
+     - electrical passes (its pending row stale); clocks fails on 1 pin at TT, 65.2 ps against 60 (reset_pin)
+     - +3.3
+     - 0
+     - +4.1
+     - \-
+     - \-
+     - \-
+     - Third routed pass
+   * - third pass: global route with the far clock pin buffered, first try (build/flow3)
+     - 969779c
+     - stopped: the buffer went in inside the incremental route, and the repair stopped on EST-0104
+     - -36.3 before repair
+     - -11,108.7
+     - +4.0
+     - 0
+     - \-
+     - \-
+     - Third routed pass
+   * - third pass: whole sign-off run with --record (build/signoff/minke, at 309cba1)
+     - 969779c
+     - SIGNOFF OPEN, 25 passed; open size (164,028 cells), clocks (1 pin at TT) and mutants (25 of 30)
+     - +3.3
+     - 0
+     - +4.1
+     - \-
+     - 0 (100 of 500 windows)
+     - 28,000
+     - Third routed pass
+   * - third pass: views, row of three, scan shift, idle power, SLVT share (build/views, build/row, build/gate)
+     - 969779c
+     - all pass; 5,508 arcs within 5 ps (worst 1.92), row port hold at FF +0.06 ps; idle 7.41%; SLVT 31.16%
+     - +3.3
+     - 0
+     - +0.06 (row ports)
+     - \-
+     - \-
+     - \-
+     - Third routed pass
+   * - stray rebuild of build/flow from global route, started by make picture after the global-route script changed
+     - 969779c with the far clock pin buffered
+     - stopped by hand in the detailed route; only 5_1_grt.odb was rewritten, the third pass's routed and final
+       databases were kept
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Third routed pass

@@ -6,15 +6,15 @@ minke,bench_latency_cycles,182
 minke,bench_ring_latency_cycles,3
 minke,bench_steady_end_ns,4564
 minke,bench_steady_start_ns,483
-minke,cell_area_um2,24856.8
+minke,cell_area_um2,24825.5
 minke,core_area_um2,48082.7
 minke,die_area_um2,49792.2
 minke,excepted_endpoints,0
 minke,exceptions,2
-minke,hold_slack_ns,0.002245
+minke,hold_slack_ns,0.00412
 minke,period_ns,0.941
-minke,power_mw,112.327
-minke,setup_slack_ns,0.003666
-minke,synth_cells,177404
-minke,timed_endpoints,67572
-minke,wire_length_um,1.02586e+06
+minke,power_mw,110.953
+minke,setup_slack_ns,0.00333
+minke,synth_cells,177406
+minke,timed_endpoints,67576
+minke,wire_length_um,1.02261e+06

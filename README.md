@@ -7,51 +7,55 @@ times in four SRAM-fed lanes, and returns tau2/tau1 and tau3/tau2 on a 31-bit re
 941 ps (1.0625 GHz) at SS.
 
 The design is **not signed off**, and the RTL is frozen (doc/spec.rst, section *RTL freeze*) with a die of at
-most 213.408 by 266.760 um. The second routed pass (runs/second-pass.rst) is the current layout: a die of 199.584
-by 249.480 um, routed to zero markers, with setup and hold met in both modes at every corner after the ECO stage's
-Vt-twin swaps (+3.7 ps of setup at SS, +2.2 ps of hold at FF by sign-off's timer). Three items stay open in
-`signoff/pending` with their figures: the cell count is over sign-off's size limit (164,026 against 150,000),
-17 pins are up to 34 ps over the slew limit at SS, and the clock's latest sink at SS is 33 ps over the insertion
-limit of our own clock-tree check. The row of three was timed again on this layout; its figures are in
-doc/integration.rst.
+most 213.408 by 266.760 um; the one change since the freeze splits the context clock gate by unit, for the
+insertion delay. The third routed pass (runs/third-pass.rst, RTL and flow of 969779c) is the current layout: a die
+of 199.584 by 249.480 um, routed to zero markers, with setup and hold met in both modes at every corner after the
+ECO stage's Vt-twin swaps (+3.3 ps of setup at SS, +4.1 ps of hold at FF by sign-off's timer), no pin over the slew
+limit, and the clock tree within our own insertion and skew limits at every corner (346.1 ps at the latest sink at
+SS). Three items stay open in `signoff/pending` with their figures: the cell count is over sign-off's size limit
+(164,028 against 150,000), one register's clock pin is 5.2 ps over the clock slew limit at TT, and sign-off's
+mutant check catches 25 of 30 against 26, a row whose reason starts with 'tool:' (two survivors change only a
+clock gate, which no port shows; `make gate-monitor` catches both). The row of three was timed again on this
+layout; its figures are in doc/integration.rst.
 
-The whole sign-off run on this layout (`signoff run signoff/minke.toml --record` at commit ad7c3dc, 2,701 s,
-figures in runs/signoff.csv) ended **SIGNOFF OPEN**: 26 checks passed, and the two that failed, size and
-electrical, are both on the pending list. Frozen, antenna, rebuilt, levels and faults had nothing to judge, and
-record wrote the figures without comparing them. The insertion limit is judged by our own script, not by
-sign-off, and it fails.
+The whole sign-off run on this layout (`signoff run signoff/minke.toml --record -j 6` at commit C3A, 3,022 s,
+figures in runs/signoff.csv) ended **SIGNOFF OPEN**: 25 checks passed, and the three that failed, size, clocks and
+mutants, are all on the pending list. Frozen, antenna, rebuilt, levels and faults had nothing to judge, and record
+wrote the figures without comparing them. The insertion and skew limits are judged by our own script, not by
+sign-off, and they pass.
 
 ![placement by unit](doc/images/placed.png) ![routed metal](doc/images/routed.png)
 
 ## Targets and results
 
-Each row names the commit of its figure. "Routed" figures come from the second pass's final database (RTL
-107c3a7, flow 7abec8c, run record *Second routed pass*) with extracted parasitics; every figure that rests on the
-SRAM uses its typical view derated by 10%, so it is an estimate.
+Each row names the commit of its figure. "Routed" figures come from the third pass's final database (RTL and flow
+969779c, run record *Third routed pass*) with extracted parasitics; every figure that rests on the SRAM uses its
+typical view derated by 10%, so it is an estimate.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Jet interval at R = 3, four lanes | 40 cycles | 40 cycles | bench `workload`, 107c3a7 |
-| Latency, header in to result out | 200 cycles | 182 cycles (194 at three lanes) | bench `latency`, 107c3a7 |
-| Ring and chain pass-through | 3 cycles on every bit | 3 cycles | bench `passthrough`, 107c3a7 |
-| Setup at SS | 0 ps | routed: +3.7 ps in func (TT +234.1, FF +322.5); -4.7 ps before the ECO stage's 74 swaps | sign-off's timing checks, ad7c3dc |
-| Hold | 0 ps | routed: +2.2 ps at FF, +6.9 at TT, +13.6 at SS, func and shift | same |
-| Clock insertion at SS | 350 ps | routed: 383.4 ps latest sink, 341.1 ps mean (5% derate, from the port's driver); views' mean 263.6 ps | `make clock-tree`, `make views`, ad7c3dc |
-| Clock skew | 80 ps | routed: 72.9 ps at SS, 63.7 at TT, 61.6 at FF | `make clock-tree`, ad7c3dc |
-| Cells | about 50,000 placed; at most 150,000 synthesized | 164,026 by sign-off's count (buffers and ties aside); 177,404 synthesized | sign-off's size check, ad7c3dc |
-| SLVT share | 32% of cells | routed: 31.06% | `make slvt-share`, ad7c3dc |
-| Outline | height 1.25 x width; at most 56,929 um2 | 199.6 x 249.5 um (49,793 um2), 51.5% at the start, 58% after the clock tree | runs/second-pass.rst, 7abec8c |
-| No unknown control output after reset | none | none in 711 cycles | `make four-state`, c44eef4 (CI) |
-| Views against flat timing | 5 ps | routed: 5,508 arcs and connections within 5 ps (worst 1.19 ps); row hold at FF +1.26 ps at its ports, setup at SS +222.8 ps | `make row`, doc/integration.rst, ad7c3dc |
-| Mutants caught | 85% of 30, 70% of 20 | 86.7% and 95% (26 of 30, 19 of 20) | sign-off run, ad7c3dc |
-| Coverage | 90% of lines and branches | 99.25% and 98.86% | sign-off run, ad7c3dc |
-| Scan shift through every chain | 8 chains within one flop | routed netlist: 2,086 to 2,087 flip-flops, every bit out checked | `make scan-shift`, ad7c3dc |
-| Idle power | 15% of full load | routed netlist, extracted, TT: 7.62% | `make idle-power`, ad7c3dc |
-| Routing | no marker, signals on M2 to M7 | 0 router markers; 1,025,858 um, 1,957,089 vias | runs/second-pass.rst, 7abec8c |
-| DRC, LVS | clean | DRC 0 on the 100 of 500 windows that the deck ran on (48,626 markers in the 16 rules that stock blocks break, not judged); LVS passes as a trace of metal and vias to the cells' pins (the kit has no LVS deck) | sign-off run, ad7c3dc |
-| IR drop, static | 2% of the supply | 1.28% (9.0 mV) at the worst supply; 112.3 mW over the workload | sign-off's ir check, ad7c3dc |
-| Slew at SS | 320 ps | 17 pins over, worst 353.8 ps | sign-off's electrical check, ad7c3dc |
-| Port skew | 47 ps | 37.2 ps | sign-off's clocks check, ad7c3dc |
+| Jet interval at R = 3, four lanes | 40 cycles | 40 cycles | bench `workload`, C3A |
+| Latency, header in to result out | 200 cycles | 182 cycles (194 at three lanes) | bench `latency`, C3A (three lanes: 107c3a7) |
+| Ring and chain pass-through | 3 cycles on every bit | 3 cycles | bench `passthrough`, C3A |
+| Setup at SS | 0 ps | routed: +3.3 ps in func (TT +247.6, FF +326.2); -11.0 ps before the ECO stage's 192 swaps | sign-off's timing checks, C3A |
+| Hold | 0 ps | routed: +4.1 ps at FF, +12.7 at TT, +23.9 at SS, func and shift | same |
+| Clock insertion at SS | 350 ps | routed: 346.1 ps latest sink, 314.5 ps mean (5% derate, from the port's driver); views' mean 240.4 ps | `make clock-tree`, `make views`, C3A |
+| Clock skew | 80 ps | routed: 61.2 ps at SS, 50.3 at TT, 49.5 at FF | `make clock-tree`, C3A |
+| Clock slew at TT | 60 ps | 65.2 ps on one pin (`reset_pin`), open | sign-off's clocks check, C3A |
+| Cells | about 50,000 placed; at most 150,000 synthesized | 164,028 by sign-off's count (buffers and ties aside); 177,406 synthesized | sign-off's size check, C3A |
+| SLVT share | 32% of cells | routed: 31.16% | `make slvt-share`, C3A |
+| Outline | height 1.25 x width; at most 56,929 um2 | 199.6 x 249.5 um (49,793 um2), 51.5% at the start, 58% after the clock tree | runs/third-pass.rst, 969779c |
+| No unknown control output after reset | none | none in 711 cycles | `make four-state`, 309cba1 (CI) |
+| Views against flat timing | 5 ps | routed: 5,508 arcs and connections within 5 ps (worst 1.92 ps); row hold at FF +0.06 ps at its ports, setup at SS +224.1 ps | `make row`, doc/integration.rst, C3A |
+| Mutants caught | 85% of 30, 70% of 20 | 83.3% and 95% (25 of 30, 19 of 20), open; 27 of 30 with the clock-gate monitor, which sign-off's bench may not hold | sign-off run, C3A; build/so-mut |
+| Coverage | 90% of lines and branches | 99.25% and 98.86% | sign-off run, C3A |
+| Scan shift through every chain | 8 chains within one flop | routed netlist: 2,086 to 2,087 flip-flops, every bit out checked | `make scan-shift`, C3A |
+| Idle power | 15% of full load | routed netlist, extracted, TT: 7.41% | `make idle-power`, C3A |
+| Routing | no marker, signals on M2 to M7 | 0 router markers; 1,022,614 um, 1,953,748 vias | runs/third-pass.rst, 969779c |
+| DRC, LVS | clean | DRC 0 on the 100 of 500 windows that the deck ran on (48,122 markers in the 16 rules that stock blocks break, not judged); LVS passes as a trace of metal and vias to the cells' pins (the kit has no LVS deck) | sign-off run, C3A |
+| IR drop, static | 2% of the supply | 1.27% (8.9 mV) at the worst supply; 111.0 mW over the workload | sign-off's ir check, C3A |
+| Slew at SS | 320 ps | 0 pins over, worst 291.8 ps | sign-off's electrical check, C3A |
+| Port skew | 47 ps | 25.0 ps | sign-off's clocks check, C3A |
 
 The cell count is over three times the estimate and over the sign-off size limit, which stays open
 (runs/first-synthesis.rst). Open items are listed in `signoff/pending`, and every run in `runs/runs.rst`.
@@ -61,7 +65,7 @@ lanes 0 to 3 (blues and greens) beside them, the seeder (red), the divider (oran
 contexts (purple), the scheduler (pink), and the ring path (black) from the west pins to the east pins. The second
 is the routed metal from the GDS: M2 light blue, M3 blue, M4 green, M5 orange, M6 red, M7 violet, and the grid's
 M8 and M9 straps in grey; the SRAM corners are empty because the kit has no layout for the SRAM. Both are drawn by
-`make picture` from the second pass's final database and GDS.
+`make picture` from the third pass's final database and GDS.
 
 ## Layout of the repository
 
