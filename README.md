@@ -18,7 +18,7 @@ mutant check catches 25 of 30 against 26, a row whose reason starts with 'tool:'
 clock gate, which no port shows; `make gate-monitor` catches both). The row of three was timed again on this
 layout; its figures are in doc/integration.rst.
 
-The whole sign-off run on this layout (`signoff run signoff/minke.toml --record -j 6` at commit C3A, 3,022 s,
+The whole sign-off run on this layout (`signoff run signoff/minke.toml --record -j 6` at commit 36a5032, 3,022 s,
 figures in runs/signoff.csv) ended **SIGNOFF OPEN**: 25 checks passed, and the three that failed, size, clocks and
 mutants, are all on the pending list. Frozen, antenna, rebuilt, levels and faults had nothing to judge, and record
 wrote the figures without comparing them. The insertion and skew limits are judged by our own script, not by
@@ -34,28 +34,28 @@ typical view derated by 10%, so it is an estimate.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Jet interval at R = 3, four lanes | 40 cycles | 40 cycles | bench `workload`, C3A |
-| Latency, header in to result out | 200 cycles | 182 cycles (194 at three lanes) | bench `latency`, C3A (three lanes: 107c3a7) |
-| Ring and chain pass-through | 3 cycles on every bit | 3 cycles | bench `passthrough`, C3A |
-| Setup at SS | 0 ps | routed: +3.3 ps in func (TT +247.6, FF +326.2); -11.0 ps before the ECO stage's 192 swaps | sign-off's timing checks, C3A |
+| Jet interval at R = 3, four lanes | 40 cycles | 40 cycles | bench `workload`, 36a5032 |
+| Latency, header in to result out | 200 cycles | 182 cycles (194 at three lanes) | bench `latency`, 36a5032 (three lanes: 107c3a7) |
+| Ring and chain pass-through | 3 cycles on every bit | 3 cycles | bench `passthrough`, 36a5032 |
+| Setup at SS | 0 ps | routed: +3.3 ps in func (TT +247.6, FF +326.2); -11.0 ps before the ECO stage's 192 swaps | sign-off's timing checks, 36a5032 |
 | Hold | 0 ps | routed: +4.1 ps at FF, +12.7 at TT, +23.9 at SS, func and shift | same |
-| Clock insertion at SS | 350 ps | routed: 346.1 ps latest sink, 314.5 ps mean (5% derate, from the port's driver); views' mean 240.4 ps | `make clock-tree`, `make views`, C3A |
-| Clock skew | 80 ps | routed: 61.2 ps at SS, 50.3 at TT, 49.5 at FF | `make clock-tree`, C3A |
-| Clock slew at TT | 60 ps | 65.2 ps on one pin (`reset_pin`), open | sign-off's clocks check, C3A |
-| Cells | about 50,000 placed; at most 150,000 synthesized | 164,028 by sign-off's count (buffers and ties aside); 177,406 synthesized | sign-off's size check, C3A |
-| SLVT share | 32% of cells | routed: 31.16% | `make slvt-share`, C3A |
+| Clock insertion at SS | 350 ps | routed: 346.1 ps latest sink, 314.5 ps mean (5% derate, from the port's driver); views' mean 240.4 ps | `make clock-tree`, `make views`, 36a5032 |
+| Clock skew | 80 ps | routed: 61.2 ps at SS, 50.3 at TT, 49.5 at FF | `make clock-tree`, 36a5032 |
+| Clock slew at TT | 60 ps | 65.2 ps on one pin (`reset_pin`), open | sign-off's clocks check, 36a5032 |
+| Cells | about 50,000 placed; at most 150,000 synthesized | 164,028 by sign-off's count (buffers and ties aside); 177,406 synthesized | sign-off's size check, 36a5032 |
+| SLVT share | 32% of cells | routed: 31.16% | `make slvt-share`, 36a5032 |
 | Outline | height 1.25 x width; at most 56,929 um2 | 199.6 x 249.5 um (49,793 um2), 51.5% at the start, 58% after the clock tree | runs/third-pass.rst, 969779c |
 | No unknown control output after reset | none | none in 711 cycles | `make four-state`, 309cba1 (CI) |
-| Views against flat timing | 5 ps | routed: 5,508 arcs and connections within 5 ps (worst 1.92 ps); row hold at FF +0.06 ps at its ports, setup at SS +224.1 ps | `make row`, doc/integration.rst, C3A |
-| Mutants caught | 85% of 30, 70% of 20 | 83.3% and 95% (25 of 30, 19 of 20), open; 27 of 30 with the clock-gate monitor, which sign-off's bench may not hold | sign-off run, C3A; build/so-mut |
-| Coverage | 90% of lines and branches | 99.25% and 98.86% | sign-off run, C3A |
-| Scan shift through every chain | 8 chains within one flop | routed netlist: 2,086 to 2,087 flip-flops, every bit out checked | `make scan-shift`, C3A |
-| Idle power | 15% of full load | routed netlist, extracted, TT: 7.41% | `make idle-power`, C3A |
+| Views against flat timing | 5 ps | routed: 5,508 arcs and connections within 5 ps (worst 1.92 ps); row hold at FF +0.06 ps at its ports, setup at SS +224.1 ps | `make row`, doc/integration.rst, 36a5032 |
+| Mutants caught | 85% of 30, 70% of 20 | 83.3% and 95% (25 of 30, 19 of 20), open; 27 of 30 with the clock-gate monitor, which sign-off's bench may not hold | sign-off run, 36a5032; build/so-mut |
+| Coverage | 90% of lines and branches | 99.25% and 98.86% | sign-off run, 36a5032 |
+| Scan shift through every chain | 8 chains within one flop | routed netlist: 2,086 to 2,087 flip-flops, every bit out checked | `make scan-shift`, 36a5032 |
+| Idle power | 15% of full load | routed netlist, extracted, TT: 7.41% | `make idle-power`, 36a5032 |
 | Routing | no marker, signals on M2 to M7 | 0 router markers; 1,022,614 um, 1,953,748 vias | runs/third-pass.rst, 969779c |
-| DRC, LVS | clean | DRC 0 on the 100 of 500 windows that the deck ran on (48,122 markers in the 16 rules that stock blocks break, not judged); LVS passes as a trace of metal and vias to the cells' pins (the kit has no LVS deck) | sign-off run, C3A |
-| IR drop, static | 2% of the supply | 1.27% (8.9 mV) at the worst supply; 111.0 mW over the workload | sign-off's ir check, C3A |
-| Slew at SS | 320 ps | 0 pins over, worst 291.8 ps | sign-off's electrical check, C3A |
-| Port skew | 47 ps | 25.0 ps | sign-off's clocks check, C3A |
+| DRC, LVS | clean | DRC 0 on the 100 of 500 windows that the deck ran on (48,122 markers in the 16 rules that stock blocks break, not judged); LVS passes as a trace of metal and vias to the cells' pins (the kit has no LVS deck) | sign-off run, 36a5032 |
+| IR drop, static | 2% of the supply | 1.27% (8.9 mV) at the worst supply; 111.0 mW over the workload | sign-off's ir check, 36a5032 |
+| Slew at SS | 320 ps | 0 pins over, worst 291.8 ps | sign-off's electrical check, 36a5032 |
+| Port skew | 47 ps | 25.0 ps | sign-off's clocks check, 36a5032 |
 
 The cell count is over three times the estimate and over the sign-off size limit, which stays open
 (runs/first-synthesis.rst). Open items are listed in `signoff/pending`, and every run in `runs/runs.rst`.
