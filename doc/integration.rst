@@ -84,15 +84,16 @@ clock arrival.
 ====== =================== ====================== ======================
 Corner Mean latency (ps)   min_clock_tree_path    max_clock_tree_path
 ====== =================== ====================== ======================
-SS     240.4               209.1                  299.9
-TT     194.8               171.4                  243.2
-FF     171.5               150.1                  216.7
+SS     240.5               212.6                  300.3
+TT     194.9               171.1                  242.4
+FF     171.6               150.2                  215.8
 ====== =================== ====================== ======================
 
-These figures come from the third pass's final database with its extracted parasitics (``make views`` on build/flow,
-RTL and flow of 969779c, run record *Third routed pass*); the two path columns give the lesser and the greater of
-the rise and fall values. The project's own clock report (``make clock-tree``) counts from the clock port driven by
-sign-off's BUFx2 and applies the 5% derate, and so reads more: 314.5 ps mean and 346.1 ps worst at SS. The second
+These figures come from the third pass's final database, with the far clock pin buffered, and its extracted
+parasitics (``make views``, run record *Third routed pass*, section *The far clock pin buffered*); the two path
+columns give the lesser and the greater of the rise and fall values. The project's own clock report (``make
+clock-tree``) counts from the clock port driven by sign-off's BUFx2 and applies the 5% derate, and so reads more:
+314.6 ps mean and 346.3 ps worst at SS. The second
 routed pass's views gave 263.6, 212.7 and 186.8 ps, the first pass's 282.7, 221.3 and 186.7 ps.
 
 Row of three
@@ -123,25 +124,25 @@ SS and TT views and hold with the FF view. Each must agree with flat timing with
 =========== ======= ============================ ==============================================
 Corner      Arcs    Worst arc difference (ps)    Worst connection difference (ps)
 =========== ======= ============================ ==============================================
-SS          1,124   0.02 (``ring_in[96]``)       1.92 (setup, ``u2/ring_in[27]``)
+SS          1,124   0.02 (``ring_in[17]``)       1.91 (setup, ``u2/ring_in[29]``)
 TT          1,124   0.02 (``ring_in[96]``)       1.56 (setup, ``u2/ring_in[27]``)
-FF          1,124   0.02 (``ring_in[2]``)        1.43 (hold, ``u2/ring_in[17]``)
+FF          1,124   0.02 (``ring_in[17]``)       1.42 (hold, ``u2/ring_in[17]``)
 =========== ======= ============================ ==============================================
 
 ================================== ============ ============ ============
 Row WNS (ps)                       Views        Flat         Flat, all paths
 ================================== ============ ============ ============
-setup at SS, between engines       581.18       580.86
-setup at SS, at the row's ports    224.10       224.10       3.33
-hold at FF, between engines        39.02        38.11
-hold at FF, at the row's ports     0.06         0.06         0.06
+setup at SS, between engines       581.10       580.78
+setup at SS, at the row's ports    222.59       222.59       2.12
+hold at FF, between engines        39.26        38.35
+hold at FF, at the row's ports     0.16         0.16         0.16
 ================================== ============ ============ ============
 
-The tables come from the third pass's final database (``make row`` on build/flow, RTL and flow of 969779c, run
-record *Third routed pass*). All 5,508 arcs and connections agree with flat timing within 5 ps, and the row closes
-setup at SS and hold at FF everywhere, at its ports with 0.06 ps to spare (1.26 ps on the second pass). The flat
-figures over all paths are the engine's own slack. The output with the widest spread between its latest and
-earliest arrival is ``scan_out[1]`` (66.6 ps at SS). On the first routed pass the row's ports missed hold at FF by
+The tables come from the third pass's final database with the far clock pin buffered (``make row``, run record
+*Third routed pass*). All 5,508 arcs and connections agree with flat timing within 5 ps, and the row closes setup
+at SS and hold at FF everywhere, at its ports with 0.16 ps to spare (0.06 ps on this pass's first database, 1.26
+ps on the second pass). The flat figures over all paths are the engine's own slack. The output with the widest
+spread between its latest and earliest arrival is ``scan_out[1]`` (66.7 ps at SS). On the first routed pass the row's ports missed hold at FF by
 0.30 ps.
 
 What the row check leaves out:

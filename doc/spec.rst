@@ -308,5 +308,5 @@ gate split by unit (trial)*).
 The one RTL change after the freeze is that split, with that record as its reason (commit 969779c): the
 contexts, the reduction and the scheduler each have their own ``clock_gate`` on the shared enable of
 ``u_hold_context``, and ``clock_gate`` instantiates ICGx2 in place of ICGx1. The flow of the same commit gives each
-SRAM a clock buffer of its own. On the third routed pass the latest sink at SS is 346.1 ps, within the limit (run
+SRAM a clock buffer of its own. On the third routed pass the latest sink at SS is 346.3 ps, within the limit (run
 record *Third routed pass*). The die and the outline goal are unchanged.

@@ -560,3 +560,33 @@ deck where the row says so; the first routed pass is the first run with either.
      - \-
      - \-
      - Third routed pass
+   * - third pass, far clock pin buffered: global route to GDS (build/flow3, moved to build/flow)
+     - 969779c
+     - 1 clock pin buffered; routed in 5 passes, 4,456 s; 207 cells to SLVT; insertion at SS 346.3 ps, skew 57.4
+     - +2.1
+     - 0
+     - +4.7
+     - 0
+     - 0 markers
+     - 28,000
+     - Third routed pass
+   * - third pass, far clock pin buffered: whole sign-off run with --record (build/signoff/minke)
+     - 969779c
+     - SIGNOFF OPEN, 26 passed; open size (164,028 cells) and mutants (25 of 30)
+     - +2.1
+     - 0
+     - +4.7
+     - \-
+     - 0 (100 of 500 windows)
+     - 28,000
+     - Third routed pass
+   * - third pass, far clock pin buffered: views, row of three, clock tree, scan shift, idle power, SLVT share
+     - 969779c
+     - all pass; insertion at SS 346.3 ps; 5,508 arcs within 5 ps (worst 1.91), row port hold at FF +0.16 ps
+     - +2.1
+     - 0
+     - +0.16 (row ports)
+     - \-
+     - \-
+     - \-
+     - Third routed pass

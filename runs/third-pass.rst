@@ -133,3 +133,71 @@ Own checks on this database: ``make clock-tree`` passes (above), the SLVT share 
 idle power 7.41% of full load (``make idle-power``), the scan shift passes through all eight chains (2,086 to
 2,087 flip-flops), and the row of three on its views agrees with flat timing on all 5,508 arcs and connections
 within 5 ps (worst 1.92 ps) and closes hold at FF at its ports with +0.06 ps (``make views row``).
+
+The far clock pin buffered
+--------------------------
+
+The global-route stage now gives a buffer of the tree's own (BUFx8, SLVT) to any register clock pin more than 50
+um from its tree driver, placed beside the register and legalised ahead of the first global route. It found one,
+``reset_pin`` (84.4 um from ``clkbuf_3_4_0_clk_regs``). A first try inserted it inside the incremental route, where
+the repair then stopped on the parasitics' state (EST-0104), so it now comes ahead of the first global route.
+
+The stages from global route on were run again in a copy of the build folder (build/flow3, then moved to
+build/flow; the first database of this pass is kept as build/flow-3a), with the flow of the commit that adds this
+section. Global route read the same slack as before, to the digit, before and after its repair (-36.3 ps and -9.7
+ps at SS, +8.1 ps at FF). While this ran, ``make picture`` in build/flow saw the changed global-route script and
+began the same stages there; it was stopped in its detailed route, and only that folder's 5_1_grt.odb was
+rewritten. The pictures were then drawn by the target's own commands on the first database. Both detailed routes
+shared the machine for some minutes, and the swap file took 21 GB.
+
+.. code-block:: text
+
+   markers after each pass: 49138, 7259, 5261, 136, 4, 0      (4,456 s, 48.8 GB peak)
+   Total wire length = 1022439 um.
+   Total number of vias = 1952935.
+   before: setup at SS: WNS -11.1 ps, TNS -134.7 ps; hold at FF: WNS 4.7 ps, TNS 0.0 ps
+   vt_repair_setup: round 1, 73 paths below the target, 207 cells to SLVT; WNS 2.1 ps, TNS 0.0 ps
+   vt_repair_slew: 0 drivers swapped, 0 pins still over the limit at slow
+   after: setup at SS: WNS 2.1 ps, TNS 0.0 ps; hold at FF: WNS 4.7 ps, TNS 0.0 ps
+
+``make clock-tree`` on this final database, 5% derate (ps):
+
+====== ====== ====== ====== ====== ==========
+Corner Max    Mean   Min    Skew   Verdict
+====== ====== ====== ====== ====== ==========
+SS     346.3  314.6  288.9  57.4   passes
+TT     270.8  243.2  220.5  50.4   passes
+FF     233.9  206.7  184.8  49.1   passes
+====== ====== ====== ====== ====== ==========
+
+The earliest sink is now ``u_ring/ring_out[33]`` (288.9 ps at SS); ``reset_pin`` moved off the earliest place, and
+skew at SS fell from 61.2 to 57.4 ps. The SLVT share is 31.16%.
+
+The whole sign-off run on this database (``signoff run signoff/minke.toml --record -j 12``, 2,117 s, with the
+clocks row taken out of the pending list; it rewrote runs/signoff.csv):
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed        164,028 cells against 150,000
+   OPEN  mutants      1 of 2 items passed        25 of 30 (83.3%), 19 of 20
+   PASS  clocks       10 of 10 items passed      clock slew at TT 27.8 ps at worst; port skew 21.3 ps at SS
+   SIGNOFF OPEN minke (not signed off): 26 passed; open: mutants, size; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+================ ============ ============ ============ ============ ============ ============
+Mode             Setup SS     Setup TT     Setup FF     Hold SS      Hold TT      Hold FF
+================ ============ ============ ============ ============ ============ ============
+func             +2.1 ps      +245.9 ps    +326.3 ps    +23.5 ps     +12.4 ps     +4.7 ps
+shift            +9,061.1 ps  +9,304.9 ps  +9,385.3 ps  +23.5 ps     +12.4 ps     +4.7 ps
+================ ============ ============ ============ ============ ============ ============
+
+TNS is 0 at every corner in both modes. Static IR drop is 1.27% (8.9 mV) on VDD and 1.08% on VSS, power over the
+workload 110.9 mW, the worst slew at SS 288.6 ps against 320, DRC 0 on the 100 of 500 windows that the deck ran on
+(48,137 markers in the 16 rules that stock blocks break, not judged), and LVS passes as a trace of metal and vias
+(0 shorts, 0 of 190,588 nets open).
+
+Own checks on this database: ``make clock-tree`` passes (above), the SLVT share is 31.16%, idle power 7.41% of full
+load, the scan shift passes through all eight chains (2,086 to 2,087 flip-flops, 4,238 shift cycles), and the row
+of three on the new views agrees with flat timing on all 5,508 arcs and connections within 5 ps (worst 1.91 ps) and
+closes hold at FF at its ports with +0.16 ps (``make views row``). The views' mean insertion is 240.5 ps at SS,
+194.9 at TT and 171.6 at FF. The pictures in doc/images are drawn from this database.

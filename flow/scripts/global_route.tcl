@@ -16,6 +16,58 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M2 0.4
+
+# A register clock pin far from its tree driver gets a buffer of the tree's own beside it. On the third pass the
+# tree builder hung the reset input's register, at the south edge, straight on a net of the tree's third level 84 um
+# away, and its clock slew at TT was 65.2 ps against sign-off's 60; no other register lay more than 45 um from its
+# driver (record *Third routed pass*). This comes ahead of the first global route, which then takes the new net:
+# inserted inside the incremental route, the repair stopped on the parasitics' state (EST-0104).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set far_loads {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} continue
+  set driver_box [$driver getBBox]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set inst [$iterm getInst]
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set distance [expr {(abs([$box xMin] - [$driver_box xMin]) + abs([$box yMin] - [$driver_box yMin])) / double($dbu)}]
+    if {$distance > 50.0} {
+      lappend far_loads [list $iterm $driver $distance]
+    }
+  }
+}
+set far_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set far_index 0
+foreach entry $far_loads {
+  lassign $entry iterm driver distance
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $far_master clkbuf_far_$far_index]
+  set buffer_net [odb::dbNet_create $block clknet_far_$far_index]
+  $buffer_net setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+  set box [$inst getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/CLK: %.1f um from %s on %s; buffer %s beside it" [$inst getName] $distance \
+    [$driver getName] [$net getName] [$buffer getName]]
+  incr far_index
+}
+puts "clock pins far from their driver: $far_index buffered"
+detailed_placement
+check_placement -verbose
+
 file mkdir $build/reports
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build/reports/congestion.rpt
