@@ -18,7 +18,7 @@ whose reason starts with 'tool:' (two survivors change only a clock gate, which 
 catches both). The row of three was timed again on this
 layout; its figures are in doc/integration.rst.
 
-The whole sign-off run on this layout (`signoff run signoff/minke.toml --record -j 12` at commit C3B, 2,117 s,
+The whole sign-off run on this layout (`signoff run signoff/minke.toml --record -j 12` at commit ceefea8, 2,117 s,
 figures in runs/signoff.csv) ended **SIGNOFF OPEN**: 26 checks passed, and the two that failed, size and mutants,
 are both on the pending list. Frozen, antenna, rebuilt, levels and faults had nothing to judge, and record
 wrote the figures without comparing them. The insertion and skew limits are judged by our own script, not by
@@ -29,33 +29,33 @@ sign-off, and they pass.
 ## Targets and results
 
 Each row names the commit of its figure. "Routed" figures come from the third pass's final database (RTL of
-969779c, flow of C3B, run record *Third routed pass*) with extracted parasitics; every figure that rests on the SRAM uses its
+969779c, flow of ceefea8, run record *Third routed pass*) with extracted parasitics; every figure that rests on the SRAM uses its
 typical view derated by 10%, so it is an estimate.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Jet interval at R = 3, four lanes | 40 cycles | 40 cycles | bench `workload`, C3B |
-| Latency, header in to result out | 200 cycles | 182 cycles (194 at three lanes) | bench `latency`, C3B (three lanes: 107c3a7) |
-| Ring and chain pass-through | 3 cycles on every bit | 3 cycles | bench `passthrough`, C3B |
-| Setup at SS | 0 ps | routed: +2.1 ps in func (TT +245.9, FF +326.3); -11.1 ps before the ECO stage's 207 swaps | sign-off's timing checks, C3B |
+| Jet interval at R = 3, four lanes | 40 cycles | 40 cycles | bench `workload`, ceefea8 |
+| Latency, header in to result out | 200 cycles | 182 cycles (194 at three lanes) | bench `latency`, ceefea8 (three lanes: 107c3a7) |
+| Ring and chain pass-through | 3 cycles on every bit | 3 cycles | bench `passthrough`, ceefea8 |
+| Setup at SS | 0 ps | routed: +2.1 ps in func (TT +245.9, FF +326.3); -11.1 ps before the ECO stage's 207 swaps | sign-off's timing checks, ceefea8 |
 | Hold | 0 ps | routed: +4.7 ps at FF, +12.4 at TT, +23.5 at SS, func and shift | same |
-| Clock insertion at SS | 350 ps | routed: 346.3 ps latest sink, 314.6 ps mean (5% derate, from the port's driver); views' mean 240.5 ps | `make clock-tree`, `make views`, C3B |
-| Clock skew | 80 ps | routed: 57.4 ps at SS, 50.4 at TT, 49.1 at FF | `make clock-tree`, C3B |
-| Clock slew at TT | 60 ps | 27.8 ps at the worst register clock pin; 65.2 ps on `reset_pin` before it was buffered | sign-off's clocks check, C3B |
-| Cells | about 50,000 placed; at most 150,000 synthesized | 164,028 by sign-off's count (buffers and ties aside); 177,406 synthesized | sign-off's size check, C3B |
-| SLVT share | 32% of cells | routed: 31.16% | `make slvt-share`, C3B |
+| Clock insertion at SS | 350 ps | routed: 346.3 ps latest sink, 314.6 ps mean (5% derate, from the port's driver); views' mean 240.5 ps | `make clock-tree`, `make views`, ceefea8 |
+| Clock skew | 80 ps | routed: 57.4 ps at SS, 50.4 at TT, 49.1 at FF | `make clock-tree`, ceefea8 |
+| Clock slew at TT | 60 ps | 27.8 ps at the worst register clock pin; 65.2 ps on `reset_pin` before it was buffered | sign-off's clocks check, ceefea8 |
+| Cells | about 50,000 placed; at most 150,000 synthesized | 164,028 by sign-off's count (buffers and ties aside); 177,406 synthesized | sign-off's size check, ceefea8 |
+| SLVT share | 32% of cells | routed: 31.16% | `make slvt-share`, ceefea8 |
 | Outline | height 1.25 x width; at most 56,929 um2 | 199.6 x 249.5 um (49,793 um2), 51.5% at the start, 58% after the clock tree | runs/third-pass.rst, 969779c |
 | No unknown control output after reset | none | none in 711 cycles | `make four-state`, 309cba1 (CI) |
-| Views against flat timing | 5 ps | routed: 5,508 arcs and connections within 5 ps (worst 1.91 ps); row hold at FF +0.16 ps at its ports, setup at SS +222.6 ps | `make row`, doc/integration.rst, C3B |
-| Mutants caught | 85% of 30, 70% of 20 | 83.3% and 95% (25 of 30, 19 of 20), open; 27 of 30 with the clock-gate monitor, which sign-off's bench may not hold | sign-off run, C3B; build/so-mut |
-| Coverage | 90% of lines and branches | 99.25% and 98.86% | sign-off run, C3B |
-| Scan shift through every chain | 8 chains within one flop | routed netlist: 2,086 to 2,087 flip-flops, every bit out checked | `make scan-shift`, C3B |
-| Idle power | 15% of full load | routed netlist, extracted, TT: 7.41% | `make idle-power`, C3B |
-| Routing | no marker, signals on M2 to M7 | 0 router markers; 1,022,439 um, 1,952,935 vias | runs/third-pass.rst, C3B |
-| DRC, LVS | clean | DRC 0 on the 100 of 500 windows that the deck ran on (48,137 markers in the 16 rules that stock blocks break, not judged); LVS passes as a trace of metal and vias to the cells' pins (the kit has no LVS deck) | sign-off run, C3B |
-| IR drop, static | 2% of the supply | 1.27% (8.9 mV) at the worst supply; 110.9 mW over the workload | sign-off's ir check, C3B |
-| Slew at SS | 320 ps | 0 pins over, worst 288.6 ps | sign-off's electrical check, C3B |
-| Port skew | 47 ps | 21.3 ps | sign-off's clocks check, C3B |
+| Views against flat timing | 5 ps | routed: 5,508 arcs and connections within 5 ps (worst 1.91 ps); row hold at FF +0.16 ps at its ports, setup at SS +222.6 ps | `make row`, doc/integration.rst, ceefea8 |
+| Mutants caught | 85% of 30, 70% of 20 | 83.3% and 95% (25 of 30, 19 of 20), open; 27 of 30 with the clock-gate monitor, which sign-off's bench may not hold | sign-off run, ceefea8; build/so-mut |
+| Coverage | 90% of lines and branches | 99.25% and 98.86% | sign-off run, ceefea8 |
+| Scan shift through every chain | 8 chains within one flop | routed netlist: 2,086 to 2,087 flip-flops, every bit out checked | `make scan-shift`, ceefea8 |
+| Idle power | 15% of full load | routed netlist, extracted, TT: 7.41% | `make idle-power`, ceefea8 |
+| Routing | no marker, signals on M2 to M7 | 0 router markers; 1,022,439 um, 1,952,935 vias | runs/third-pass.rst, ceefea8 |
+| DRC, LVS | clean | DRC 0 on the 100 of 500 windows that the deck ran on (48,137 markers in the 16 rules that stock blocks break, not judged); LVS passes as a trace of metal and vias to the cells' pins (the kit has no LVS deck) | sign-off run, ceefea8 |
+| IR drop, static | 2% of the supply | 1.27% (8.9 mV) at the worst supply; 110.9 mW over the workload | sign-off's ir check, ceefea8 |
+| Slew at SS | 320 ps | 0 pins over, worst 288.6 ps | sign-off's electrical check, ceefea8 |
+| Port skew | 47 ps | 21.3 ps | sign-off's clocks check, ceefea8 |
 
 The cell count is over three times the estimate and over the sign-off size limit, which stays open
 (runs/first-synthesis.rst). Open items are listed in `signoff/pending`, and every run in `runs/runs.rst`.
