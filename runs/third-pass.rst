@@ -102,9 +102,9 @@ FF     234.7  206.7  185.3  49.5   passes
 Sign-off on this database
 -------------------------
 
-The whole sign-off run (``signoff run signoff/minke.toml --record -j 6``, 3,022 s) on build/flow, at commit
-309cba1 with the pending rows of the commit that adds this record (electrical and insertion taken out, clocks
-added), which wrote runs/signoff.csv:
+The whole sign-off run (``signoff run signoff/minke.toml --record -j 6``, 3,022 s) on build/flow (since kept as
+build/flow-3a), at commit 309cba1 with the pending rows of the commit that adds this record (electrical and
+insertion taken out, clocks added), which wrote runs/signoff.csv then:
 
 .. code-block:: text
 

@@ -8,15 +8,14 @@ times in four SRAM-fed lanes, and returns tau2/tau1 and tau3/tau2 on a 31-bit re
 
 The design is **not signed off**, and the RTL is frozen (doc/spec.rst, section *RTL freeze*) with a die of at
 most 213.408 by 266.760 um; the one change since the freeze splits the context clock gate by unit, for the
-insertion delay. The third routed pass (runs/third-pass.rst, RTL and flow of 969779c) is the current layout: a die
+insertion delay. The third routed pass (runs/third-pass.rst, RTL of 969779c, flow of ceefea8) is the current layout: a die
 of 199.584 by 249.480 um, routed to zero markers, with setup and hold met in both modes at every corner after the
 ECO stage's Vt-twin swaps (+2.1 ps of setup at SS, +4.7 ps of hold at FF by sign-off's timer), no pin over the slew
 limit or the clock slew limit, and the clock tree within our own insertion and skew limits at every corner (346.3
 ps at the latest sink at SS). Two items stay open in `signoff/pending` with their figures: the cell count is over
 sign-off's size limit (164,028 against 150,000), and sign-off's mutant check catches 25 of 30 against 26, a row
 whose reason starts with 'tool:' (two survivors change only a clock gate, which no port shows; `make gate-monitor`
-catches both). The row of three was timed again on this
-layout; its figures are in doc/integration.rst.
+catches both). The row of three was timed again on this layout; its figures are in doc/integration.rst.
 
 The whole sign-off run on this layout (`signoff run signoff/minke.toml --record -j 12` at commit ceefea8, 2,117 s,
 figures in runs/signoff.csv) ended **SIGNOFF OPEN**: 26 checks passed, and the two that failed, size and mutants,
