@@ -39,7 +39,8 @@ $(STAMPS)/$(1): FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call content_stamp,synth,$(RTL) flow/config.mk $(SDC) flow/scripts/unit_cells.tcl flow/scripts/inline_trees.tcl))
+$(eval $(call content_stamp,synth,$(RTL) flow/config.mk $(SDC) flow/scripts/unit_cells.tcl flow/scripts/inline_trees.tcl \
+  flow/scripts/synth.tcl flow/scripts/adder_polarity.py flow/yosys/full_adders.v))
 $(foreach step,floorplan macros pins taps pdn scan_swap,\
   $(eval $(call content_stamp,$(step),flow/scripts/$(step).tcl $(SETTINGS))))
 $(foreach step,global_place scan_stitch place,\
@@ -76,6 +77,7 @@ $(FLOW_DIR)/1_synth.odb: $(STAMPS)/synth
 	$(ORFS) synth 2>&1 | tee $(FLOW_DIR)/logs/1_synth.log
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v
+	cp $(FLOW_DIR)/orfs/reports/asap7/minke/base/full_adder_polarity.txt $(FLOW_DIR)/reports/
 	$(OPENROAD) flow/scripts/unit_cells.tcl | tee $(FLOW_DIR)/reports/unit_cells.txt
 
 $(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.odb $(STAMPS)/floorplan
@@ -184,7 +186,8 @@ own-checks: views row clock-tree scan-shift four-state idle-power slvt-share
 # the four-state run, then the placed database against the floorplan rules and sign-off's early checks
 ci: model-check
 	$(MAKE) --no-print-directory -j 3 function row-reset ci-flow
-	$(MAKE) --no-print-directory four-state four-state-fault check-floorplan-fault gate-monitor-fault
+	$(MAKE) --no-print-directory four-state four-state-fault check-floorplan-fault gate-monitor-fault \
+	  adder-polarity adder-polarity-fault
 	$(MAKE) --no-print-directory early
 
 # layout pictures: the placement by unit (doc/images/placed.png, from PICTURE_DB) and the routed metal from the

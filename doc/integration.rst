@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-The engine goes to chip integration as the hard macro ``minke``, 199.584 by 249.480 um, with the files in the
+The engine goes to chip integration as the hard macro ``minke``, 192.672 by 240.840 um, with the files in the
 table below. ``make views`` writes all of them except the GDS from one database, by default the final one
 (``VIEWS_DB`` names another), into ``build/views``. ``make row`` then places three abstracts side by side, as in a
 row of the chip, and times that row once from the Liberty views and once flat from the netlist and the parasitics.
@@ -65,7 +65,7 @@ Input slew
   sees another slew, and its constraints shift with it.
 
 One clock-to-output delay
-  An arc holds one delay, and the latest and earliest arrival at an output differ by up to 67 ps at SS (most of it
+  An arc holds one delay, and the latest and earliest arrival at an output differ by up to 65 ps at SS (most of it
   the derates along the clock tree). The SS and TT views keep the latest arrival, for setup. The FF view keeps the
   earliest, because it serves the hold checks, so setup timed with the FF view is optimistic by that spread.
 
@@ -84,17 +84,17 @@ clock arrival.
 ====== =================== ====================== ======================
 Corner Mean latency (ps)   min_clock_tree_path    max_clock_tree_path
 ====== =================== ====================== ======================
-SS     240.5               212.6                  300.3
-TT     194.9               171.1                  242.4
-FF     171.6               150.2                  215.8
+SS     236.5               198.4                  291.6
+TT     191.5               160.3                  233.5
+FF     168.5               140.7                  206.7
 ====== =================== ====================== ======================
 
-These figures come from the third pass's final database, with the far clock pin buffered, and its extracted
-parasitics (``make views``, run record *Third routed pass*, section *The far clock pin buffered*); the two path
+These figures come from the fourth pass's final database and its extracted parasitics (``make views``, run record
+*Full adders and the fourth routed pass*); the two path
 columns give the lesser and the greater of the rise and fall values. The project's own clock report (``make
 clock-tree``) counts from the clock port driven by sign-off's BUFx2 and applies the 5% derate, and so reads more:
-314.6 ps mean and 346.3 ps worst at SS. The second
-routed pass's views gave 263.6, 212.7 and 186.8 ps, the first pass's 282.7, 221.3 and 186.7 ps.
+309.3 ps mean and 336.5 ps worst at SS. The third routed pass's views gave 240.5, 194.9 and 171.6 ps, the second
+pass's 263.6, 212.7 and 186.8 ps, the first pass's 282.7, 221.3 and 186.7 ps.
 
 Row of three
 ------------
@@ -124,25 +124,25 @@ SS and TT views and hold with the FF view. Each must agree with flat timing with
 =========== ======= ============================ ==============================================
 Corner      Arcs    Worst arc difference (ps)    Worst connection difference (ps)
 =========== ======= ============================ ==============================================
-SS          1,124   0.02 (``ring_in[17]``)       1.91 (setup, ``u2/ring_in[29]``)
-TT          1,124   0.02 (``ring_in[96]``)       1.56 (setup, ``u2/ring_in[27]``)
-FF          1,124   0.02 (``ring_in[17]``)       1.42 (hold, ``u2/ring_in[17]``)
+SS          1,124   0.02 (``ring_in[124]``)      1.37 (setup, ``u2/ring_in[80]``)
+TT          1,124   0.03 (``ring_in[76]``)       1.25 (setup, ``u2/ring_in[80]``)
+FF          1,124   0.02 (``ring_in[134]``)      1.28 (hold, ``u2/ring_in[115]``)
 =========== ======= ============================ ==============================================
 
 ================================== ============ ============ ============
 Row WNS (ps)                       Views        Flat         Flat, all paths
 ================================== ============ ============ ============
-setup at SS, between engines       581.10       580.78
-setup at SS, at the row's ports    222.59       222.59       2.12
-hold at FF, between engines        39.26        38.35
-hold at FF, at the row's ports     0.16         0.16         0.16
+setup at SS, between engines       571.07       569.96
+setup at SS, at the row's ports    230.16       230.16       5.29
+hold at FF, between engines        51.06        50.19
+hold at FF, at the row's ports     7.05         7.05         4.26
 ================================== ============ ============ ============
 
-The tables come from the third pass's final database with the far clock pin buffered (``make row``, run record
-*Third routed pass*). All 5,508 arcs and connections agree with flat timing within 5 ps, and the row closes setup
-at SS and hold at FF everywhere, at its ports with 0.16 ps to spare (0.06 ps on this pass's first database, 1.26
-ps on the second pass). The flat figures over all paths are the engine's own slack. The output with the widest
-spread between its latest and earliest arrival is ``scan_out[1]`` (66.7 ps at SS). On the first routed pass the row's ports missed hold at FF by
+The tables come from the fourth pass's final database (``make row``, run record *Full adders and the fourth routed
+pass*). All 5,508 arcs and connections agree with flat timing within 5 ps, and the row closes setup at SS and hold
+at FF everywhere, at its ports with 7.05 ps to spare (0.16 ps on the third pass, 1.26 ps on the second). The flat
+figures over all paths are the engine's own slack. The output with the widest spread between its latest and
+earliest arrival is ``scan_out[0]`` (64.5 ps at SS). On the first routed pass the row's ports missed hold at FF by
 0.30 ps.
 
 What the row check leaves out:

@@ -287,6 +287,12 @@ the standard cells take 26,536 um2 and the SRAMs 3,001 um2. At 54% utilization a
 width, this gives a core of 208.4 by 262.4 um in a die of 213.4 by 266.8 um, with 972 rows. The middle band
 between the SRAM rows holds the 178 ring and chain pins of each side in 89 pairs, one on M4 and one on M6.
 
+With the carry-save trees inlined, sign-off's count (buffers and ties aside) was 164,028 cells, over its limit of
+150,000. Synthesis now maps the 3:2 compressors of the lanes, their distance units and their multipliers to the
+kit's full adder, each adder taking true or inverted inputs so that the inverters between adders cancel. The RTL
+is unchanged. Sign-off's count is 146,322 cells and the standard cells take 22,750 um2 (run record *Full adders and
+the fourth routed pass*). The seeder, the reduction and the divider keep ABC's gates, which their timing needs.
+
 RTL freeze
 ----------
 
@@ -310,3 +316,7 @@ contexts, the reduction and the scheduler each have their own ``clock_gate`` on 
 ``u_hold_context``, and ``clock_gate`` instantiates ICGx2 in place of ICGx1. The flow of the same commit gives each
 SRAM a clock buffer of its own. On the third routed pass the latest sink at SS is 346.3 ps, within the limit (run
 record *Third routed pass*). The die and the outline goal are unchanged.
+
+The fourth routed pass keeps that RTL and maps full adders at synthesis (section *Size*). Its standard cells take
+less area, and the same sizing rule gives a die of 192.672 by 240.840 um (46,403 um2), within the goal (run record
+*Full adders and the fourth routed pass*).

@@ -268,7 +268,9 @@ clock gate, which sign-off's bench cannot see; with the clock-gate monitor insid
 caught 27 of 30 and 19 of 20 (build/so-mut), and the design check then refused the bench for reaching inside the
 engine. The monitor now runs outside sign-off (section *Clock gates*), and the check stays open in ``signoff/pending``
 with a reason that starts with 'tool:', since sign-off's rules set aside a mutant that shows only when a clock
-gate's test pin rises, and its analysis did not set this one aside. The table gives the mutants that the ``ties``
+gate's test pin rises, and its analysis did not set this one aside. Tried again alone with the same sign-off
+version (``signoff run signoff/minke.toml --only mutants -j 12``, build/so-mut3, 230 s), the check drew the same 30
+and left the same five survivors. The table gives the mutants that the ``ties``
 set and the monitor catch and every survivor, with the line numbers of those runs.
 
 .. list-table::

@@ -98,3 +98,29 @@ clock-tree-fault: $(FLOW_DIR)/3_place.odb
 	  CLOCK_LOGS=$(CHECKS_DIR)/faults/clock_tree 2>&1 | tee $(CHECKS_DIR)/faults/clock_tree.log
 	grep -q '^failures: no clock tree' $(CHECKS_DIR)/faults/clock_tree.log
 	grep -qx 'CLOCK-TREE FAIL' $(CHECKS_DIR)/faults/clock_tree.log
+
+# full-adder polarity: synthesis's adder mapping (flow/scripts/synth.tcl) on two carry-save trees, proved equal
+# to their RTL; the fault run drops the input inverters of the adders that take inverted inputs
+ADDER_CHECK_DIR := $(CHECKS_DIR)/adder_polarity
+ADDER_CHECK_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+ADDER_CHECK = CHECK_TOP=adder_tree_top CHECK_RTL="rtl/carry_save_tree.sv tests/cases/adder_tree_top.sv" \
+  CHECK_LIBS="$(ADDER_CHECK_LIBS)" FULL_ADDER_POLARITY=flow/scripts/adder_polarity.py \
+  yosys -q -c flow/scripts/adder_polarity_check.tcl
+
+.PHONY: adder-polarity adder-polarity-fault
+adder-polarity:
+	@mkdir -p $(ADDER_CHECK_DIR)
+	CHECK_WORK=$(ADDER_CHECK_DIR) FULL_ADDER_MAP=flow/yosys/full_adders.v $(ADDER_CHECK) 2>&1 \
+	  | tee $(ADDER_CHECK_DIR)/check.log
+	@grep -q 'the mapped netlist equals the RTL' $(ADDER_CHECK_DIR)/check.log
+
+adder-polarity-fault:
+	@mkdir -p $(ADDER_CHECK_DIR)/fault
+	sed 's/\.A(~A\[i\]), \.B(~B\[i\]), \.CI(~C\[i\])/.A(A[i]), .B(B[i]), .CI(C[i])/' flow/yosys/full_adders.v \
+	  > $(ADDER_CHECK_DIR)/fault/full_adders.v
+	! cmp -s flow/yosys/full_adders.v $(ADDER_CHECK_DIR)/fault/full_adders.v
+	! CHECK_WORK=$(ADDER_CHECK_DIR)/fault FULL_ADDER_MAP=$(ADDER_CHECK_DIR)/fault/full_adders.v $(ADDER_CHECK) \
+	  > $(ADDER_CHECK_DIR)/fault/check.log 2>&1
+	grep -q 'proof did fail' $(ADDER_CHECK_DIR)/fault/check.log
+	@echo "adder-polarity-fault: the adders without their input inverters fail the proof"

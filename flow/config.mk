@@ -26,6 +26,14 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
+# Full adders (runs/full-adders.rst): the lanes, their distance units and their multipliers map the 3:2
+# compressors of their carry-save trees to the kit's full adder, each with the polarity that cancels the
+# inverters between adders. The seeder, the reduction and the divider keep ABC's gates, which their timing needs.
+export SYNTH_SCRIPT = $(CURDIR)/flow/scripts/synth.tcl
+export FULL_ADDER_MODULES = lane* distance_unit* pt_multiplier*
+export FULL_ADDER_MAP = $(CURDIR)/flow/yosys/full_adders.v
+export FULL_ADDER_POLARITY = $(CURDIR)/flow/scripts/adder_polarity.py
+
 # Carry-save trees are inlined into their units, so that the constant rows of a tree propagate instead of
 # reaching kept modules as tie cells (194,863 -> 177,412 cells in the trial of runs/inline-trees.rst).
 export SYNTH_CANONICALIZE_TCL = $(CURDIR)/flow/scripts/inline_trees.tcl

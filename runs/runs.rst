@@ -590,3 +590,103 @@ deck where the row says so; the first routed pass is the first run with either.
      - \-
      - \-
      - Third routed pass
+   * - sign-off's mutant check alone, tried again with the same sign-off version (build/so-mut3)
+     - 969779c
+     - the same 30 drawn and the same five survivors: 25 of 30 (83.3%), 19 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Verification plan, section *Surviving mutants*
+   * - synthesis with the platform's adder map (build/syn-fa, removed)
+     - 969779c
+     - synthesis; 152,510 cells by sign-off's count, 11,764 HAxp5 and 38,272 INVx1
+     - not timed
+     - \-
+     - \-
+     - \-
+     - \-
+     - 21,580
+     - Full adders and the fourth routed pass
+   * - synthesis with full adders only, every module, then the seeder left out (build/syn-fa1, build/syn-fa2, removed)
+     - 969779c
+     - synthesis; 151,075 and 151,809 cells by sign-off's count
+     - not timed
+     - \-
+     - \-
+     - \-
+     - \-
+     - 22,665 and 22,870
+     - Full adders and the fourth routed pass
+   * - full adders with polarity, every module (build/syn-p1)
+     - 969779c
+     - placement with repair; 146,497 cells by sign-off's count
+     - -24.4 (-183.4 with no wires)
+     - -925.7
+     - +4.3
+     - \-
+     - \-
+     - 24,957
+     - Full adders and the fourth routed pass
+   * - full adders with polarity, seeder left out (build/syn-p2)
+     - 969779c
+     - placement with repair; 148,864 cells by sign-off's count; SLVT 26.46%
+     - -0.8 (-130.7 with no wires)
+     - -0.9
+     - +4.4
+     - \-
+     - \-
+     - 25,240
+     - Full adders and the fourth routed pass
+   * - the synthesis wrapper with an empty selection (build/syn-p0)
+     - 969779c
+     - synthesis; the third pass's netlist byte for byte
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 24,740
+     - Full adders and the fourth routed pass
+   * - fourth pass: full adders in the lanes, distance units and multipliers, synthesis to placement (build/flow-fa)
+     - 969779c
+     - placement with repair; 146,322 cells by sign-off's count (158,460 in all); die 192.672 x 240.840 um
+     - -2.5
+     - -10.4
+     - +4.4
+     - \-
+     - \-
+     - 24,929
+     - Full adders and the fourth routed pass
+   * - fourth pass: clock tree to GDS (build/flow-fa, moved to build/flow)
+     - 969779c
+     - routed in 9 passes, 2,743 s; 252 cells to SLVT; insertion at SS 336.5 ps, skew 61.4
+     - +5.3
+     - 0
+     - +4.2
+     - 0
+     - 0 markers
+     - 26,120
+     - Full adders and the fourth routed pass
+   * - fourth pass: whole sign-off run with --record (build/signoff/minke)
+     - 969779c
+     - SIGNOFF OPEN, 27 passed; open mutants (25 of 30); size passes at 146,322 cells
+     - +5.3
+     - 0
+     - +4.2
+     - \-
+     - 0 (100 of 500 windows)
+     - 26,120
+     - Full adders and the fourth routed pass
+   * - fourth pass: views, row of three, clock tree, scan shift, four-state, idle power, SLVT share
+     - 969779c
+     - all pass; 5,508 arcs within 5 ps (worst 1.37), row port hold at FF +7.05 ps; idle 7.61%; SLVT 26.58%
+     - +5.3
+     - 0
+     - +7.05 (row ports)
+     - \-
+     - \-
+     - \-
+     - Full adders and the fourth routed pass

@@ -6,15 +6,15 @@ minke,bench_latency_cycles,182
 minke,bench_ring_latency_cycles,3
 minke,bench_steady_end_ns,4564
 minke,bench_steady_start_ns,483
-minke,cell_area_um2,24825.7
-minke,core_area_um2,48082.7
-minke,die_area_um2,49792.2
+minke,cell_area_um2,22955.1
+minke,core_area_um2,44395.8
+minke,die_area_um2,46403.1
 minke,excepted_endpoints,0
 minke,exceptions,2
-minke,hold_slack_ns,0.004711
+minke,hold_slack_ns,0.004218
 minke,period_ns,0.941
-minke,power_mw,110.942
-minke,setup_slack_ns,0.002118
-minke,synth_cells,177406
+minke,power_mw,105.263
+minke,setup_slack_ns,0.005295
+minke,synth_cells,158452
 minke,timed_endpoints,67576
-minke,wire_length_um,1.02244e+06
+minke,wire_length_um,956477
