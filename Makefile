@@ -186,7 +186,7 @@ own-checks: views row clock-tree scan-shift four-state idle-power slvt-share
 # the four-state run, then the placed database against the floorplan rules and sign-off's early checks
 ci: model-check
 	$(MAKE) --no-print-directory -j 3 function row-reset ci-flow
-	$(MAKE) --no-print-directory four-state four-state-fault check-floorplan-fault gate-monitor-fault \
+	$(MAKE) --no-print-directory four-state four-state-fault check-floorplan-fault gate-monitor-fault latency-fault \
 	  adder-polarity adder-polarity-fault
 	$(MAKE) --no-print-directory early
 

@@ -119,8 +119,9 @@ Every run below is in the sign-off list and is repeated at three lanes by ``make
      - second jet never seeded; jet 64 reads the OR of two jets
    * - ``latency``
      - eight isolated jets from all four sets on an empty chain, each sent after the previous result
-     - every result, ``latency_cycles``
-     - latency over 200 at three lanes
+     - every result, each jet's latency against the record of the frozen RTL (``latency_lanes4.mem``,
+       ``latency_lanes3.mem``), ``latency_cycles``
+     - latency over 200 at three lanes; the seeder's retry flag never set
    * - ``idle``
      - the workload's traffic addressed to engine 6, with other results on the chain
      - everything passes unchanged and nothing is inserted, and the run gives the idle activity
@@ -253,6 +254,19 @@ Limits of the bench
 * ``scan_out`` is not checked, since it is tied low in the RTL but carries the chains in the netlist.
 * Verilator simulates two states, so unknown values are left to the four-state simulation and the gate-level
   runs.
+* The latency run compares each isolated jet's latency with a record that the bench wrote from the RTL at
+  freeze (``make latency-record``), not with a figure derived from the specification, which bounds the latency at
+  200 cycles and leaves the exact cycle free. The record pins the seeder's schedule: any RTL change that moves it,
+  right or wrong, fails the run until the record is written again. ``make latency-fault`` runs it on a record with
+  one jet's latency one cycle higher and must see it fail. The record was written from the RTL of commit 969779c;
+  its values are 175 to 182 cycles at four lanes and 187 to 194 at three.
+* The RTL's assertions are not held off until reset has acted. With every register started at a random value
+  (Verilator's ``+verilator+rand+reset+2``), the assertion at ``pass_scheduler.sv:629`` (a read and a write of
+  one bank) fires at time 0 and stops the run before the reset copy is low. Sign-off's bench runs start from
+  zeros and its gate-level runs carry no assertions, so neither meets it; why the row reset runs, which also
+  start from random values, pass was not examined. With
+  assertions off (``+verilator+noassert``), the latency run passes from four random starts with the same
+  latencies.
 
 Surviving mutants
 -----------------
@@ -262,16 +276,23 @@ in control logic. The ``ties`` set was added to the ``edge`` run after we looked
 missed, but its results come from the reference model like those of every other set. With it, the run
 ``signoff run signoff/minke.toml --only coverage,mutants -j 4`` caught 26 of 30 and 19 of 20, and proved one more
 in each draw to change no output. The split of the context gate (specification, section *RTL freeze*) moved the
-draw: it took in lane 3's gate with its test enable stuck at 1, and the check now catches 25 of 30 and fails (83.3%
+draw: it took in lane 3's gate with its test enable stuck at 1, and the check then caught 25 of 30 and failed (83.3%
 against 85, first in the CI run of commit 969779c). That survivor and the divider's stuck hold count change only a
 clock gate, which sign-off's bench cannot see; with the clock-gate monitor inside sign-off's bench, the same command
 caught 27 of 30 and 19 of 20 (build/so-mut), and the design check then refused the bench for reaching inside the
-engine. The monitor now runs outside sign-off (section *Clock gates*), and the check stays open in ``signoff/pending``
-with a reason that starts with 'tool:', since sign-off's rules set aside a mutant that shows only when a clock
+engine. The monitor now runs outside sign-off (section *Clock gates*), and the check stayed open in
+``signoff/pending`` with a reason that started with 'tool:', since sign-off's rules set aside a mutant that shows only when a clock
 gate's test pin rises, and its analysis did not set this one aside. Tried again alone with the same sign-off
 version (``signoff run signoff/minke.toml --only mutants -j 12``, build/so-mut3, 230 s), the check drew the same 30
-and left the same five survivors. The table gives the mutants that the ``ties``
-set and the monitor catch and every survivor, with the line numbers of those runs.
+and left the same five survivors.
+
+The seeder survivor at ``kt_seeder.sv:508`` (the retry flag never set) changes only the cycle in which the seeder
+finishes, and so the cycle in which a result leaves. The latency run now checks each isolated jet's latency
+against the record (section *Limits of the bench*), and fails on that mutant: full jet 0 leaves after 181
+cycles, against 182. With that run, ``signoff run signoff/minke.toml --only mutants -j 12 --out build/so-mut4``
+(231 s, the same 30 and 20 drawn) caught 26 of 30 and 19 of 20, and the check passes. The clock-gate
+survivors stand as before, and ``make gate-monitor`` still catches them. The table gives the mutants that the
+``ties`` set, the monitor and the latency record catch and every survivor, with the line numbers of those runs.
 
 .. list-table::
    :header-rows: 1
@@ -295,11 +316,11 @@ set and the monitor catch and every survivor, with the line numbers of those run
        always 0.
    * - ``kt_seeder.sv:508``
      - ``retry`` never set
-     - Only the seeder's cycle count changes. Without the flag the merge search restarts before pending refreshes
-       are in, but a stale key still enters as a lower bound with the lowest label, so it can force another try
-       and never a wrong merge. The seeder finishes up to four cycles earlier or eight later, the latency and the
-       jet interval stay within their limits (181 and 40 cycles in the ``latency`` and ``workload`` runs with the
-       mutant), and the interface leaves the exact cycle free.
+     - Caught by ``latency`` against its record (build/so-mut4); a survivor before. Only the seeder's cycle count
+       changes. Without the flag the merge search restarts before pending refreshes are in, but a stale key still
+       enters as a lower bound with the lowest label, so it can force another try and never a wrong merge. The
+       seeder finishes up to four cycles earlier or eight later, and the latency and the jet interval stay within
+       their limits (181 and 40 cycles in the ``latency`` and ``workload`` runs with the mutant).
    * - ``kt_seeder.sv:416``
      - the key pipeline writes ``cluster_key`` in every cycle, not only for a request
      - Not visible. With no request in flight the pipeline carries the key of cluster 0, made from its present

@@ -236,4 +236,28 @@ What this pass leaves
   still sets the clock.
 * Hold at FF is +4.2 ps inside the engine. The row of three did not show the 4 to 6 ps by which hold inside a block
   has read worse in a flat top elsewhere, but that margin is thin.
-* Only the mutant check stays open, on its 'tool:' row.
+* Only the mutant check stays open, on its 'tool:' row. (Closed later on this database: see *The latency record
+  and sign-off*.)
+
+The latency record and sign-off
+-------------------------------
+
+The mutant check's survivor at ``kt_seeder.sv:508`` (the seeder's retry flag never set) changes only the cycle in
+which the seeder finishes. The bench's ``latency`` run now compares each of its eight isolated jets' latencies
+with a record of the frozen RTL in ``tests/cases`` (doc/verification.rst, sections *Limits of the bench* and
+*Surviving mutants*). ``make latency-record`` wrote it from RTL 969779c: 175, 175, 178, 182, 175, 175, 178 and 178
+cycles at four lanes, 187 to 194 at three. The RTL, the flow and the database are unchanged.
+
+* ``signoff run signoff/minke.toml --only mutants -j 12 --out build/so-mut4`` (231 s) drew the same 30 and 20
+  mutants and caught 26 of 30 and 19 of 20. The record catches the seeder mutant, where full jet 0 leaves after 181
+  cycles against 182. The check passes, so the mutant row was taken out of ``signoff/pending``. That left no row,
+  and the file was removed.
+* ``make latency-fault`` adds one cycle to full jet 0 in a copy of the record, and the run fails as it must.
+* The whole run, ``signoff run signoff/minke.toml --record -j 10`` (1,934 s), used the fourth pass's final
+  database (build/flow) with the bench and the empty pending list of the commit that adds this section. It
+  ended **SIGNOFF PASS**: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record had nothing
+  to judge. Every figure in runs/signoff.csv is the same as in the run above, so the file did not change.
+* The open survivors are as follows. Two change only a clock gate (``enable_hold.sv:19`` and ``clock_gate.sv:11``),
+  and ``make gate-monitor`` catches both. Two are not reachable (``kt_seeder.sv:60``, ``pass_reduce.sv:106``). The
+  last, ``kt_seeder.sv:416`` in the control draw, is not visible.
+

@@ -690,3 +690,23 @@ deck where the row says so; the first routed pass is the first run with either.
      - \-
      - \-
      - Full adders and the fourth routed pass
+   * - latency record, mutants alone (build/so-mut4)
+     - 969779c
+     - mutants pass: 26 of 30 and 19 of 20; the seeder's retry mutant fails the latency run's record
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Full adders and the fourth routed pass
+   * - fourth pass: whole sign-off run with --record and the latency record (build/signoff/minke)
+     - 969779c
+     - SIGNOFF PASS, 28 passed; nothing pending
+     - +5.3
+     - 0
+     - +4.2
+     - \-
+     - 0 (100 of 500 windows)
+     - 26,120
+     - Full adders and the fourth routed pass

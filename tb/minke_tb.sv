@@ -133,6 +133,7 @@ module minke_tb;
 
   // measurements
   int worst_latency;
+  int last_latency;
   int result_cycles [$];
   int lag_from;
   int lag_to;
@@ -500,6 +501,7 @@ module minke_tb;
                      expected[9:0], seen[28:25], seen[24:20], seen[19:10], seen[9:0]));
     out_history[c & 7]++;
     latency = c + 3 - jet.header_cycle;
+    last_latency = latency;
     if (latency > worst_latency)
       worst_latency = latency;
     result_cycles.push_back(c + 3);
@@ -730,18 +732,43 @@ module minke_tb;
     $display("workload: %0d results, %0d refused offers", count, bench_refusals);
   endtask
 
+  // Each isolated jet's latency must equal its entry in latency_lanesN.mem, a record of the RTL at freeze that
+  // `make latency-record` writes with +record_latency. The specification bounds the latency at 200 cycles and
+  // leaves the exact cycle free; the record pins the seeder's schedule, so that a change in its cycle count fails.
   task automatic run_latency();
     int outcome;
     int tags [$];
+    bit recording;
+    string path;
+    logic [15:0] record [0:7];
     cycle_limit = 8 * 400 + 1000;
+    recording = $test$plusargs("record_latency");
+    path = {case_dir, $sformatf("/latency_lanes%0d.mem", LANES)};
+    foreach (record[i])
+      record[i] = 'x;
+    if (!recording) begin
+      if (!readable(path)) begin
+        fail($sformatf("cannot read %s", path));
+        return;
+      end
+      $readmemh(path, record);
+    end
     bring_up();
     tags = '{tag_of(WORKLOAD, 0), tag_of(WORKLOAD, 1), tag_of(WORKLOAD, 2), tag_of(FULL, 0),
              tag_of(FULL, 1), tag_of(EDGE, 0), tag_of(EDGE, case_jets[EDGE] - 1), tag_of(RANDOM, 0)};
     foreach (tags[i]) begin
+      last_latency = -1;
       offer_jet(tags[i], ENGINE, outcome);
       if (outcome != TAKEN)
         fail($sformatf("isolated %s not taken", tag_name(tags[i])));
       wait_drain();
+      if (recording)
+        $display("RECORD %04h // %s", last_latency, tag_name(tags[i]));
+      else if ($isunknown(record[i]))
+        fail($sformatf("%s holds no latency for isolated jet %0d", path, i));
+      else if (last_latency != int'(record[i]))
+        fail($sformatf("isolated %s: latency %0d cycles, recorded %0d", tag_name(tags[i]), last_latency,
+                       int'(record[i])));
     end
     $display("FIGURE latency_cycles %0d", worst_latency);
   endtask
