@@ -257,6 +257,9 @@ cycles at four lanes, 187 to 194 at three. The RTL, the flow and the database ar
   database (build/flow) with the bench and the empty pending list of the commit that adds this section. It
   ended **SIGNOFF PASS**: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record had nothing
   to judge. Every figure in runs/signoff.csv is the same as in the run above, so the file did not change.
+* ``signoff run signoff/minke.toml --release -j 8 --out build/so-release`` (1,941 s), on the same database at commit
+  0b0e264, ended **SIGNOFF PASS** with 29 checks passed. Record compared all 21 of its items with
+  runs/signoff.csv and passed; frozen, antenna, rebuilt, levels and faults had nothing to judge.
 * The open survivors are as follows. Two change only a clock gate (``enable_hold.sv:19`` and ``clock_gate.sv:11``),
   and ``make gate-monitor`` catches both. Two are not reachable (``kt_seeder.sv:60``, ``pass_reduce.sv:106``). The
   last, ``kt_seeder.sv:416`` in the control draw, is not visible.

@@ -710,3 +710,13 @@ deck where the row says so; the first routed pass is the first run with either.
      - 0 (100 of 500 windows)
      - 26,120
      - Full adders and the fourth routed pass
+   * - fourth pass: sign-off with --release at 0b0e264 (build/so-release)
+     - 969779c
+     - SIGNOFF PASS, 29 passed; record compares 21 items with runs/signoff.csv
+     - +5.3
+     - 0
+     - +4.2
+     - \-
+     - 0 (100 of 500 windows)
+     - 26,120
+     - Full adders and the fourth routed pass

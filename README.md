@@ -21,7 +21,9 @@ The whole sign-off run (`signoff run signoff/minke.toml --record -j 10`, 1,934 s
 the fourth pass's final database with the bench of commit bfbd225. There the latency run checks each isolated jet's
 latency against a record of the frozen RTL, which catches the seeder mutant that survived before (26 of 30 mutants
 caught, against 25). It ended **SIGNOFF PASS**: 28 checks passed. Frozen, antenna, rebuilt, levels and faults had
-nothing to judge, and record wrote the figures without comparing them. The insertion and skew limits are judged by
+nothing to judge, and record wrote the figures without comparing them. The same command with `--release` at commit 0b0e264
+(build/so-release) ended SIGNOFF PASS with 29 checks passed, record among them, comparing all 21 items with
+runs/signoff.csv. The insertion and skew limits are judged by
 our own script, not by sign-off, and they pass. The margins are thin: +5.3 ps of setup at SS, +4.2 ps of hold at FF
 inside the engine, and 2.5% on the cell count.
 
