@@ -320,3 +320,7 @@ record *Third routed pass*). The die and the outline goal are unchanged.
 The fourth routed pass keeps that RTL and maps full adders at synthesis (section *Size*). Its standard cells take
 less area, and the same sizing rule gives a die of 192.672 by 240.840 um (46,403 um2), within the goal (run record
 *Full adders and the fourth routed pass*).
+
+That die is now the outline's limit: at most 46,404 um2 at a height of 1.25 times the width, the die that 54%
+starting utilization gives the frozen netlist. It stands among the specification's limits (``die_area_um2``) and
+replaces the freeze's goal of 56,929 um2.

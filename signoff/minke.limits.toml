@@ -67,3 +67,9 @@ max = 200
 [[goal]]
 figure = "bench_ring_latency_cycles"
 max = 3
+
+# outline at RTL freeze: the die that 54% starting utilization gives the frozen
+# netlist at height 1.25 x width, 192.672 x 240.840 um
+[[goal]]
+figure = "die_area_um2"
+max = 46404

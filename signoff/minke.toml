@@ -29,8 +29,3 @@ hold = { scan_en = 0, "SDFH*/SI" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan cells are swapped in after floorplan and stitched after global placement"
-
-# outline at RTL freeze, 213.408 x 266.760 um
-[[goal]]
-figure = "die_area_um2"
-max = 56929

@@ -47,7 +47,7 @@ typical view derated by 10%, so it is an estimate.
 | Clock slew at TT | 60 ps | 25.7 ps at the worst register clock pin | sign-off's clocks check, ad358e9 |
 | Cells | about 50,000 placed; at most 150,000 synthesized | 146,322 by sign-off's count (buffers and ties aside); 158,460 synthesized, 5,576 of them full adders | sign-off's size check, ad358e9 |
 | SLVT share | 32% of cells | routed: 26.58% | `make slvt-share`, ad358e9 |
-| Outline | height 1.25 x width; at most 56,929 um2 | 192.7 x 240.8 um (46,403 um2), 54% at the start, 59% after the clock tree | runs/fourth-pass.rst, ad358e9 |
+| Outline | height 1.25 x width; at most 46,404 um2 | 192.7 x 240.8 um (46,403 um2), 54% at the start, 59% after the clock tree | runs/fourth-pass.rst, ad358e9 |
 | No unknown control output after reset | none | none in 711 cycles | `make four-state`, ad358e9 |
 | Views against flat timing | 5 ps | routed: 5,508 arcs and connections within 5 ps (worst 1.37 ps); row hold at FF +7.05 ps at its ports, setup at SS +230.2 ps | `make row`, doc/integration.rst, ad358e9 |
 | Mutants caught | 85% of 30, 70% of 20 | 86.7% and 95% (26 of 30, 19 of 20); the two clock-gate survivors are caught by `make gate-monitor`, which sign-off's bench may not hold | sign-off run, bfbd225 |
