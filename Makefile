@@ -187,7 +187,7 @@ own-checks: views row clock-tree scan-shift four-state idle-power slvt-share
 ci: model-check
 	$(MAKE) --no-print-directory -j 3 function row-reset ci-flow
 	$(MAKE) --no-print-directory four-state four-state-fault check-floorplan-fault gate-monitor-fault latency-fault \
-	  adder-polarity adder-polarity-fault
+	  adder-polarity adder-polarity-fault settings-fault reservations-fault first-slot-fault kind-order-fault
 	$(MAKE) --no-print-directory early
 
 # layout pictures: the placement by unit (doc/images/placed.png, from PICTURE_DB) and the routed metal from the

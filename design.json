@@ -55,8 +55,8 @@
       "+test=latency",
       "+test=idle",
       "+test=passthrough",
-      "+test=config",
-      "+test=full",
+      "+test=config,settings",
+      "+test=full,reservations",
       "+test=broken",
       "+test=backtoback",
       "+test=reset_traffic",

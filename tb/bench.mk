@@ -1,7 +1,8 @@
 # Bench builds and runs of minke_tb at four and three lanes
 
 BENCH_DIR := build/bench
-BENCH_RUNS := workload latency idle passthrough config full broken backtoback reset_traffic reset_idle edge transformed
+BENCH_RUNS := workload latency idle passthrough config full broken backtoback reset_traffic reset_idle edge transformed \
+    settings reservations
 BENCH_PERIOD_NS := 0.941
 
 # Sources as design.json lists them (rtl/*.sv before it exists), plus the SRAM model and the clock gate model.
@@ -86,3 +87,62 @@ latency-fault: gate-monitor
 	grep -q "isolated full jet 0: latency [0-9]* cycles, recorded [0-9]*" $(BENCH_DIR)/faults/latency.log
 	grep -v -e '^- ' -e '^FIGURE ' $(BENCH_DIR)/faults/latency.log | tail -n 1 | grep -qx 'BENCH FAIL'
 	@echo "latency-fault: the latency run fails on a record one cycle off"
+
+# Runs on a bad input, each of which must fail with its check's message. One build serves them all.
+.PHONY: settings-fault reservations-fault first-slot-fault kind-order-fault
+
+$(BENCH_DIR)/faults/obj/Vminke_tb: $(filter-out -I%,$(BENCH_SOURCES))
+	@mkdir -p $(BENCH_DIR)/faults
+	$(BENCH_VERILATOR) --Mdir $(BENCH_DIR)/faults/obj -o Vminke_tb $(BENCH_SOURCES) \
+	    > $(BENCH_DIR)/faults/build.log 2>&1 || { grep -m 20 '%Error' $(BENCH_DIR)/faults/build.log; exit 1; }
+
+# $(1) log name, $(2) plusargs, $(3) message
+comma := ,
+define bench_fault
+	$(BENCH_DIR)/faults/obj/Vminke_tb $(2) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/faults/$(1).log 2>&1 || true
+	grep -q "$(3)" $(BENCH_DIR)/faults/$(1).log
+	grep -v -e '^- ' -e '^FIGURE ' $(BENCH_DIR)/faults/$(1).log | tail -n 1 | grep -qx 'BENCH FAIL'
+endef
+
+# expects the header right behind the enable beat to pass
+settings-fault: $(BENCH_DIR)/faults/obj/Vminke_tb
+	$(call bench_fault,settings,+test=settings +fault=settings,header 1 slot behind the enable set: taken$(comma) expected passed)
+	@echo "settings-fault: the settings run fails when a header in the next slot is expected to miss the new enable"
+
+# expects a request into a queue whose last place is reserved to be answered
+reservations-fault: $(BENCH_DIR)/faults/obj/Vminke_tb
+	$(call bench_fault,reservations,+test=reservations +fault=reservation,empty result slot in at [0-9]* passed with 0 results and 1 status words waiting)
+	@echo "reservations-fault: the reservations run fails when a status word is expected past a reservation"
+
+# claims each result of the latency run's second pass ready a cycle early
+first-slot-fault: $(BENCH_DIR)/faults/obj/Vminke_tb
+	$(call bench_fault,first_slot,+test=latency +fault=ready,empty result slot in at [0-9]* passed with 1 results and 0 status words waiting)
+	@echo "first-slot-fault: the latency run fails when a result is claimed ready a cycle early"
+
+# claims one result more queued ahead of every status word
+kind-order-fault: $(BENCH_DIR)/faults/obj/Vminke_tb
+	$(call bench_fault,kind_order,+test=config +fault=order,inserted at [0-9]* after [0-9]* results$(comma) but [0-9]* were queued before it was made)
+	@echo "kind-order-fault: the config run fails when a result is claimed ahead of each status word"
+
+# Every run from random register and memory contents at four seeds, with the RTL's assertions on.
+BENCH_RANDOM_SEEDS := 1 2 3 4
+
+.PHONY: bench-random
+
+bench-random:
+	@mkdir -p $(BENCH_DIR)/random
+	@echo "bench: building random"
+	@$(BENCH_VERILATOR) --x-initial unique --Mdir $(BENCH_DIR)/random/obj -o Vminke_tb $(BENCH_SOURCES) \
+	    > $(BENCH_DIR)/random/build.log 2>&1 || { grep -m 20 '%Error' $(BENCH_DIR)/random/build.log; exit 1; }
+	@failed=0; \
+	for seed in $(BENCH_RANDOM_SEEDS); do \
+	    for run in $(BENCH_RUNS); do \
+	        log=$(BENCH_DIR)/random/$${run}_seed$$seed.log; \
+	        $(BENCH_DIR)/random/obj/Vminke_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
+	            +verilator+rand+reset+2 +verilator+seed+$$seed > $$log 2>&1 || true; \
+	        verdict=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | tail -n 1 || true); \
+	        printf '%-14s seed %-2s %s\n' $$run $$seed "$$verdict"; \
+	        [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	    done; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "bench-random: $$failed runs failed, logs in $(BENCH_DIR)/random"; exit 1; }

@@ -38,6 +38,17 @@ module minke_tb;
   localparam logic [3:0] ENGINE = 4'd5;
   localparam logic [3:0] OTHER = 4'd6;
 
+  localparam int NEVER = 32'h7fffffff;
+  localparam int ACCEPT = 1;
+  localparam int DISCARD = 2;
+
+  // No delay from a status request to its word in the queue is specified. The reservation run takes an accepted
+  // request as queued eight slots after its beat and sends nothing that depends on it sooner.
+  localparam int STATUS_LEAD = 8;
+
+  // isolated jet ready by its header plus this
+  localparam int READY_BOUND = 197;
+
   // case tables
   localparam int SETS = 5;
   localparam int MAX_JETS = 128;
@@ -79,9 +90,11 @@ module minke_tb;
 
   // run control
   string test_name;
+  string fault;
   string case_dir;
   real period_ns;
   int cycle;
+  int cycle_base;
   int cycle_limit;
   int errors;
   bit finished;
@@ -92,6 +105,7 @@ module minke_tb;
   bit stim_valid;
   bit stim_rst;
   int res_mode;
+  int res_gap;
   int last_slot_cycle;
 
   // input history for the three-cycle checks
@@ -108,17 +122,24 @@ module minke_tb;
     logic [3:0] number;
     int rounds;
     int header_cycle;
+    int last_beat;
+    int ready_by;
+    bit exact;
     bit complete;
   } jet_t;
 
   typedef struct packed {
     logic [30:0] word;
     int made_cycle;
+    int ready_by;
+    int results_before;
   } status_t;
 
   jet_t pending [$];
   status_t statuses [$];
   int fate [int];
+  int probe_fate [int];
+  int results_out;
 
   bit numbered;
   logic [3:0] number;
@@ -337,14 +358,32 @@ module minke_tb;
     statuses.delete();
   endtask
 
-  // A status word is owed unless the queue is certainly full. At most CAPACITY pending jets hold a bank slot,
-  // so the rest have their results in the queue.
+  // At most CAPACITY pending jets hold a bank slot, so the oldest of the rest have their results in the queue.
+  // A run may also know that a jet's result is ready by some cycle.
+  function automatic int queued_results(input int c);
+    int count;
+    count = pending.size() - CAPACITY;
+    foreach (pending[i])
+      if (pending[i].ready_by <= c && i + 1 > count)
+        count = i + 1;
+    return (count > 0) ? count : 0;
+  endfunction
+
+  // owed status words
   task automatic push_status(input int c, input logic [30:0] word);
     status_t entry;
-    if (pending.size() - CAPACITY + statuses.size() >= QUEUE_WORDS)
+    if (probe_fate.exists(c)) begin
+      if (probe_fate[c] == DISCARD)
+        return;
+    end else if (pending.size() - CAPACITY + statuses.size() >= QUEUE_WORDS)
       return;
     entry.word = word;
     entry.made_cycle = c;
+    entry.ready_by = probe_fate.exists(c) ? c + STATUS_LEAD : NEVER;
+    entry.results_before = results_out + queued_results(c);
+    // +fault=order
+    if (fault == "order")
+      entry.results_before++;
     statuses.push_back(entry);
   endtask
 
@@ -403,6 +442,9 @@ module minke_tb;
       jet.number = number;
       jet.rounds = rounds;
       jet.header_cycle = c;
+      jet.last_beat = -1;
+      jet.ready_by = NEVER;
+      jet.exact = 0;
       jet.complete = 0;
       pending.push_back(jet);
       next_seq = (next_seq + 1) % 32;
@@ -451,6 +493,7 @@ module minke_tb;
         if (slot == 8) begin
           jet = pending.pop_back();
           jet.complete = 1;
+          jet.last_beat = c;
           pending.push_back(jet);
           receiving = 0;
         end
@@ -494,6 +537,14 @@ module minke_tb;
       return;
     end
     jet = pending.pop_front();
+    results_out++;
+    if (jet.exact && c < jet.ready_by)
+      fail($sformatf("result of %s inserted at %0d, before the cycle %0d at which it is ready", tag_name(jet.tag),
+                     c, jet.ready_by));
+    foreach (statuses[i])
+      if (statuses[i].ready_by <= jet.last_beat)
+        fail($sformatf("result seq %0d inserted at %0d ahead of status word %h, queued by %0d before its last beat at %0d",
+                       jet.seq, c, statuses[i].word, statuses[i].ready_by, jet.last_beat));
     expected = {1'b1, 1'b0, jet.number, jet.seq[4:0], case_ratio[jet.rounds - 1][jet.tag]};
     if (seen != expected)
       fail($sformatf("result of %s (seq %0d, R=%0d): expected engine %0d seq %0d ratios %0d %0d, seen engine %0d seq %0d ratios %0d %0d",
@@ -525,10 +576,31 @@ module minke_tb;
                      seen[28:25], seen[24:20], seen[19:0]));
       match = 0;
     end
+    if (results_out < statuses[match].results_before)
+      fail($sformatf("status word %h inserted at %0d after %0d results, but %0d were queued before it was made",
+                     seen, c, results_out, statuses[match].results_before));
     statuses.delete(match);
   endtask
 
+  // Every word waits in the queue for the first empty slot at the middle stage, but the bench cannot see when a
+  // word becomes ready. So an empty slot may pass unfilled only while no word is certainly queued: no pending jet
+  // beyond the bank capacity, and none that the run knows to be ready.
+  task automatic check_waiting(input int c);
+    int results;
+    int words;
+    results = queued_results(c);
+    words = 0;
+    foreach (statuses[i])
+      if (statuses[i].ready_by <= c)
+        words++;
+    if (results + words > 0)
+      fail($sformatf("empty result slot in at %0d passed with %0d results and %0d status words waiting", c,
+                     results, words));
+  endtask
+
   task automatic check_chain(input int c, input logic [30:0] word, input bit reset_low, input logic [30:0] seen);
+    if (!reset_low && !word[30] && !seen[30])
+      check_waiting(c);
     if (seen == word)
       return;
     if (word[30])
@@ -558,6 +630,10 @@ module minke_tb;
   function automatic logic [30:0] chain_word();
     logic [30:0] word;
     word = 31'($urandom);
+    if (res_gap > 0) begin
+      res_gap--;
+      return '0;
+    end
     case (res_mode)
       RES_SOME: begin
         word[30] = 1'b1;
@@ -597,7 +673,7 @@ module minke_tb;
       tag_history[cycle & 7] = stim_valid ? stim_tag : -1;
       stim_valid = 0;
 
-      if (cycle >= cycle_limit) begin
+      if (cycle - cycle_base >= cycle_limit) begin
         $display("ERROR cycle %0d: watchdog limit of run %s reached", cycle, test_name);
         finished = 1;
         $display("BENCH FAIL");
@@ -741,7 +817,8 @@ module minke_tb;
     bit recording;
     string path;
     logic [15:0] record [0:7];
-    cycle_limit = 8 * 400 + 1000;
+    jet_t jet;
+    cycle_limit = 16 * 400 + 1000;
     recording = $test$plusargs("record_latency");
     path = {case_dir, $sformatf("/latency_lanes%0d.mem", LANES)};
     foreach (record[i])
@@ -771,6 +848,25 @@ module minke_tb;
                        int'(record[i])));
     end
     $display("FIGURE latency_cycles %0d", worst_latency);
+    if (recording)
+      return;
+
+    // Again with other engines' words in the chain. Each result is ready in the cycle that the record gives, and
+    // must take the first empty slot from then on. +fault=ready claims it a cycle early.
+    res_mode = RES_SOME;
+    foreach (tags[i]) begin
+      offer_jet(tags[i], ENGINE, outcome);
+      if (outcome != TAKEN || pending.size() != 1) begin
+        fail($sformatf("isolated %s not taken among other words", tag_name(tags[i])));
+        continue;
+      end
+      jet = pending.pop_back();
+      jet.ready_by = jet.header_cycle + int'(record[i]) - 3 - ((fault == "ready") ? 1 : 0);
+      jet.exact = 1;
+      pending.push_back(jet);
+      wait_drain();
+    end
+    res_mode = RES_EMPTY;
   endtask
 
   task automatic run_idle();
@@ -826,6 +922,7 @@ module minke_tb;
     int outcome;
     cycle_limit = 9000;
     power_up();
+    res_mode = RES_SOME;
 
     // unnumbered engine forwards everything but enumeration
     offer_jet(tag_of(RANDOM, 0), 4'd0, outcome);
@@ -928,6 +1025,7 @@ module minke_tb;
   task automatic run_broken();
     cycle_limit = 6000;
     bring_up();
+    res_mode = RES_SOME;
     send_jets(RANDOM, 30, 1, ENGINE);
 
     // empty slot, wrong index, wrong address, configuration, new header, enumeration
@@ -1022,6 +1120,7 @@ module minke_tb;
     int outcome;
     cycle_limit = 17 * JET_INTERVAL * 2 + 3000;
     bring_up();
+    res_mode = RES_SOME;
     configure(ENGINE, SELECT_ROUNDS, 136'd1);
     send_jets(RANDOM, 0, 17, ENGINE);
     break_jet(tag_of(RANDOM, 17), 3, '0);
@@ -1044,6 +1143,7 @@ module minke_tb;
   task automatic run_edge();
     cycle_limit = (case_jets[EDGE] + 2 * case_jets[TIES] + 6) * JET_INTERVAL * 2 + 3000;
     bring_up();
+    res_mode = RES_SOME;
     send_jets(EDGE, 0, case_jets[EDGE], ENGINE);
     send_jets(TIES, 0, case_jets[TIES], ENGINE);
     wait_drain();
@@ -1066,6 +1166,168 @@ module minke_tb;
     configure(ENGINE, SELECT_ROUNDS, 136'd3);
     send_jets(EDGE, 0, case_jets[EDGE], ENGINE, 1);
     send_jets(EDGE, 0, case_jets[EDGE], ENGINE, 6, 1);
+    wait_drain();
+  endtask
+
+  function automatic string outcome_name(input int outcome);
+    case (outcome)
+      TAKEN: return "taken";
+      REFUSED: return "refused";
+      default: return "passed";
+    endcase
+  endfunction
+
+  // first jet from index on whose ratios differ between two round counts
+  function automatic int differing_jet(input int set, input int index, input int rounds_a, input int rounds_b);
+    int tag;
+    for (int i = index; i < case_jets[set]; i++) begin
+      tag = tag_of(set, i);
+      if (case_ratio[rounds_a - 1][tag] != case_ratio[rounds_b - 1][tag])
+        return i;
+    end
+    return index;
+  endfunction
+
+  task automatic setting_then_header(input logic [146:0] beat, input int gap, input int tag,
+                                     input logic [3:0] address, input int expected, input string what);
+    int outcome;
+    string distance;
+    idle(6);
+    slot(beat);
+    for (int k = 1; k < gap; k++)
+      slot(ring_word(DATA, OTHER, 4'(k), beat_of(tag, k)));
+    offer_jet(tag, address, outcome);
+    distance = $sformatf("%0d slots", gap);
+    if (gap == 1)
+      distance = "1 slot";
+    if (outcome != expected)
+      fail($sformatf("header %s behind %s: %s, expected %s", distance, what, outcome_name(outcome),
+                     outcome_name(expected)));
+  endtask
+
+  // headers 1 to 4 slots behind each setting
+  task automatic run_settings();
+    int index;
+    int previous;
+    int next;
+    cycle_limit = 12000;
+    power_up();
+    res_mode = RES_SOME;
+    enumerate(ENGINE);
+    previous = 3;
+    index = 0;
+    for (int gap = 1; gap <= 4; gap++) begin
+      // +fault=settings expects the first to pass
+      setting_then_header(ring_word(CONFIG, ENGINE, SELECT_ENABLE, 136'd1), gap, tag_of(RANDOM, index), ENGINE,
+                          (gap == 1 && fault == "settings") ? PASSED : TAKEN, "the enable set");
+      index++;
+
+      // ratios differ between the two counts
+      next = previous % 3 + 1;
+      index = differing_jet(RANDOM, index, previous, next);
+      setting_then_header(ring_word(CONFIG, ENGINE, SELECT_ROUNDS, 136'(next)), gap, tag_of(RANDOM, index), ENGINE,
+                          TAKEN, $sformatf("the round count set from %0d to %0d", previous, next));
+      previous = next;
+      index++;
+
+      setting_then_header(ring_word(ENUMERATION, 4'd0, 4'd0, 136'd11), gap, tag_of(RANDOM, index), 4'd11, TAKEN,
+                          "an enumeration, with the new number");
+      index++;
+      setting_then_header(ring_word(ENUMERATION, 4'd0, 4'd0, 136'd12), gap, tag_of(RANDOM, index), 4'd11, PASSED,
+                          "an enumeration, with the old number");
+      index++;
+      enumerate(ENGINE);
+
+      setting_then_header(ring_word(CONFIG, ENGINE, SELECT_ENABLE, 136'd0), gap, tag_of(RANDOM, index), ENGINE,
+                          PASSED, "the enable cleared");
+      index++;
+    end
+    wait_drain();
+  endtask
+
+  // queue fillers behind a full chain
+  task automatic fill_queue(input int count, inout int index);
+    int outcome;
+    jet_t jet;
+    repeat (count) begin
+      offer_jet(tag_of(WORKLOAD, index), ENGINE, outcome);
+      index++;
+      if (outcome != TAKEN)
+        fail($sformatf("filler jet %0d %s", index - 1, outcome_name(outcome)));
+      else begin
+        jet = pending.pop_back();
+        jet.ready_by = jet.header_cycle + READY_BOUND;
+        pending.push_back(jet);
+      end
+      idle(READY_BOUND + 4);
+    end
+  endtask
+
+  task automatic probe(input logic [3:0] select, input logic [135:0] payload, input int expected);
+    slot(ring_word(CONFIG, ENGINE, select, payload));
+    probe_fate[last_slot_cycle] = expected;
+  endtask
+
+  // A jet reserves its place at some cycle between its last beat and its ready bound, and nothing fixes which.
+  // Requests go outside that window, where their fate follows from the rule, or where both fates agree.
+  task automatic run_reservations();
+    int index;
+    int outcome;
+    jet_t jet;
+    cycle_limit = 12000;
+    bring_up();
+    res_mode = RES_FULL;
+    idle(4);
+    index = 0;
+
+    // two places left, the last reserved
+    fill_queue(6, index);
+    offer_jet(tag_of(WORKLOAD, index), ENGINE, outcome);
+    index++;
+    if (outcome != TAKEN)
+      fail($sformatf("jet behind six results %s", outcome_name(outcome)));
+    else begin
+      jet = pending.pop_back();
+      jet.ready_by = jet.header_cycle + READY_BOUND;
+      pending.push_back(jet);
+    end
+    probe(SELECT_STATUS, 136'd0, ACCEPT);
+    idle(READY_BOUND);
+
+    // full, the last place reserved or filled; +fault=reservation expects the first request to be answered
+    probe(4'd9, {120'd0, 16'h0c5a}, (fault == "reservation") ? ACCEPT : DISCARD);
+    probe(SELECT_STATUS, 136'd0, DISCARD);
+    probe(SELECT_ROUNDS, {120'd0, 16'h8000}, DISCARD);
+    idle(8);
+    res_mode = RES_SOME;
+    wait_drain();
+
+    // one place left, taken by a status word, so the next jet waits for room
+    res_mode = RES_FULL;
+    idle(4);
+    fill_queue(7, index);
+    probe(SELECT_STATUS, 136'd0, ACCEPT);
+    idle(STATUS_LEAD);
+    offer_jet(tag_of(WORKLOAD, index), ENGINE, outcome);
+    index++;
+    if (outcome != TAKEN)
+      fail($sformatf("jet behind a full queue %s", outcome_name(outcome)));
+    idle(READY_BOUND);
+    probe(4'd15, {120'd0, 16'hffff}, DISCARD);
+
+    // A result that waits for room claims the last place as it frees, so a status word that finds it free meets
+    // that reservation and loses. Requests go in every slot across one empty chain slot.
+    for (int k = 0; k < 24; k++) begin
+      probe(k[0] ? SELECT_STATUS : 4'd3, {120'd0, 16'(k)}, DISCARD);
+      if (k == 6)
+        res_gap = 1;
+    end
+    idle(READY_BOUND);
+
+    // full again, with the waiting result
+    probe(4'd7, {120'd0, 16'h7777}, DISCARD);
+    idle(8);
+    res_mode = RES_SOME;
     wait_drain();
   endtask
 
@@ -1112,9 +1374,34 @@ module minke_tb;
     end
   end
 
+  task automatic run_one(input string name);
+    cycle_base = cycle;
+    res_mode = RES_EMPTY;
+    case (name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "idle": run_idle();
+      "passthrough": run_passthrough();
+      "config": run_config();
+      "full": run_full();
+      "broken": run_broken();
+      "backtoback": run_backtoback();
+      "reset_traffic": run_reset_traffic();
+      "reset_idle": run_reset_idle();
+      "edge": run_edge();
+      "transformed": run_transformed();
+      "settings": run_settings();
+      "reservations": run_reservations();
+      default: fail($sformatf("unknown run %s", name));
+    endcase
+  endtask
+
   // main
   initial begin
+    int seed;
+    string name;
     cycle = -1;
+    cycle_base = 0;
     cycle_limit = 1000;
     errors = 0;
     finished = 0;
@@ -1124,6 +1411,8 @@ module minke_tb;
     stim_valid = 0;
     stim_rst = 0;
     res_mode = RES_EMPTY;
+    res_gap = 0;
+    results_out = 0;
     last_slot_cycle = 0;
     lag_from = -1;
     lag_to = -1;
@@ -1144,27 +1433,27 @@ module minke_tb;
     scan_en = $test$plusargs("scan_en_high") ? 1'b1 : 1'b0;
     scan_in = '0;
 
+    // seeded chain occupancy
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    if (!$value$plusargs("fault=%s", fault))
+      fault = "";
+
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     load_cases();
     if (errors != 0)
       finish_run();
 
-    case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "idle": run_idle();
-      "passthrough": run_passthrough();
-      "config": run_config();
-      "full": run_full();
-      "broken": run_broken();
-      "backtoback": run_backtoback();
-      "reset_traffic": run_reset_traffic();
-      "reset_idle": run_reset_idle();
-      "edge": run_edge();
-      "transformed": run_transformed();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
+    // Sign-off takes at most twelve runs, so one simulation may hold several, separated by commas.
+    name = "";
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_one(name);
+        name = "";
+      end else
+        name = {name, string'(test_name[i])};
     gates_after_run();
     finish_run();
   end
