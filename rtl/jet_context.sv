@@ -79,13 +79,29 @@ module jet_context (
 
   assign read_axes = axes[read_index];
 
-  always_ff @(posedge clk) begin
-    assert (rst || !(allocate && allocate_index >= 3'(CONTEXTS)))
-      else $error("jet_context: allocation beyond the six contexts");
-    assert (rst || !(refit_valid && refit_index >= 3'(CONTEXTS)))
-      else $error("jet_context: refit result for a context that does not exist");
-    assert (rst || !(refit_valid && allocate && refit_index == allocate_index))
-      else $error("jet_context: refit result for a context being allocated");
+  // context rules
+`ifndef SYNTHESIS
+  // Held off until the reset copy has been high at an edge after the unit's first. At the first edge the copy may
+  // still hold its own start value rather than the pin's, so the other units need not have been reset with it.
+  logic clock_seen = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    clock_seen <= 1'b1;
+    if (rst && clock_seen)
+      reset_seen <= 1'b1;
   end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen) begin
+      assert (rst || !(allocate && allocate_index >= 3'(CONTEXTS)))
+        else $error("jet_context: allocation beyond the six contexts");
+      assert (rst || !(refit_valid && refit_index >= 3'(CONTEXTS)))
+        else $error("jet_context: refit result for a context that does not exist");
+      assert (rst || !(refit_valid && allocate && refit_index == allocate_index))
+        else $error("jet_context: refit result for a context being allocated");
+    end
+  end
+`endif
 
 endmodule

@@ -368,12 +368,25 @@ module lane #(
   end
 
   // Request rules
-  same_bank_access : assert property (@(posedge clk) disable iff (rst)
+`ifndef SYNTHESIS
+  // Held off until the reset copy has been high at an edge after the unit's first. At the first edge the copy may
+  // still hold its own start value rather than the pin's, so the other units need not have been reset with it.
+  logic clock_seen = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    clock_seen <= 1'b1;
+    if (rst && clock_seen)
+      reset_seen <= 1'b1;
+  end
+
+  same_bank_access : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(wr_en && rd_en && wr_bank == rd_bank));
 
   // Loading the next axes while a first word sits between the read and the swap would give that pass the axes
   // of the pass after it.
-  axes_load_in_swap : assert property (@(posedge clk) disable iff (rst)
+  axes_load_in_swap : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(axes_load && pass_valid[1] && pass_first[1]));
+`endif
 
 endmodule

@@ -150,10 +150,23 @@ module pass_reduce #(
   assign out_taus = head[119:0];
 
   // Buffer rules
-  no_overflow : assert property (@(posedge clk) disable iff (rst)
+`ifndef SYNTHESIS
+  // Held off until the reset copy has been high at an edge after the unit's first. At the first edge the copy may
+  // still hold its own start value rather than the pin's, so the other units need not have been reset with it.
+  logic clock_seen = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    clock_seen <= 1'b1;
+    if (rst && clock_seen)
+      reset_seen <= 1'b1;
+  end
+
+  no_overflow : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(pair_valid && entry_valid[1] && !out_release));
 
-  no_release_when_empty : assert property (@(posedge clk) disable iff (rst)
+  no_release_when_empty : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(out_release && !entry_valid[0]));
+`endif
 
 endmodule

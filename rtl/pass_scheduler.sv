@@ -622,8 +622,20 @@ module pass_scheduler #(
                   || result_count != '0 || result_push || slot_release || reserve || start_pulse;
 
   // rules the schedule relies on
+`ifndef SYNTHESIS
+  // Held off until the reset copy has been high at an edge after the unit's first. At the first edge the copy may
+  // still hold its own start value rather than the pin's, so the other units need not have been reset with it.
+  logic clock_seen = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    clock_seen <= 1'b1;
+    if (rst && clock_seen)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       for (int lane = 0; lane < LANES; lane++)
         assert (!(rd_en && wr_en[lane] && wr_bank[lane] == rd_bank))
           else $error("pass_scheduler: read and write of one bank in lane %0d", lane);
@@ -655,5 +667,6 @@ module pass_scheduler #(
         else $error("pass_scheduler: seeder finished without a job");
     end
   end
+`endif
 
 endmodule
