@@ -25,18 +25,25 @@ module result_queue (
   logic [3:0]             reserved;
   logic [3:0]             occupied;
   logic                   status_accept;
+  logic                   evict;
+  logic [2:0]             last;
   logic [DEPTH-1:0]       result_here;
   logic [DEPTH-1:0]       status_here;
 
-  // A reservation in the same cycle comes first, since the scheduler made it on can_reserve. A place freed by
-  // an insertion counts from the next cycle.
+  // A reservation arriving in the same cycle comes first. A place freed by an insertion counts from the next
+  // cycle.
   assign occupied = count + reserved;
   assign can_reserve = occupied != 4'(DEPTH);
   assign status_accept = !rst && status_push && occupied + 4'(reserve) < 4'(DEPTH);
-  assign status_place = tail + 3'(result_push);
+
+  // The scheduler registers its reservation, so a status word accepted in the cycle of the choice can take the
+  // place that was chosen for. The reservation wins: that word, the newest, is dropped again on arrival.
+  assign evict = reserve && occupied == 4'(DEPTH);
+  assign last = tail - 3'(evict);
+  assign status_place = last + 3'(result_push);
 
   // insertion into an empty slot
-  assign insert = !rst && count != 4'd0 && !res_mid[30];
+  assign insert = !rst && count != 4'(evict) && !res_mid[30];
 
   // Places are selected one-hot and combined by AND-OR, which maps to about one complex gate a bit and takes a
   // third fewer cells than priority multiplexers.
@@ -54,8 +61,8 @@ module result_queue (
       reserved <= '0;
     end else begin
       head <= head + 3'(insert);
-      tail <= tail + 3'(result_push) + 3'(status_accept);
-      count <= count + 4'(result_push) + 4'(status_accept) - 4'(insert);
+      tail <= last + 3'(result_push) + 3'(status_accept);
+      count <= count + 4'(result_push) + 4'(status_accept) - 4'(insert) - 4'(evict);
       reserved <= reserved + 4'(reserve) - 4'(result_push);
     end
   end
@@ -63,7 +70,7 @@ module result_queue (
   // result first, then status
   always_comb begin
     for (int place = 0; place < DEPTH; place++) begin
-      result_here[place] = result_push && tail == 3'(place);
+      result_here[place] = result_push && last == 3'(place);
       status_here[place] = status_accept && status_place == 3'(place);
     end
   end
