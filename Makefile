@@ -171,13 +171,18 @@ model-check:
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# The whole sign-off on the final layout, recorded in runs/signoff.csv, then the project's own
-# scripts for what the command does not measure. Both always run; the target fails if either does.
+# The whole sign-off on the final layout, recorded in runs/signoff.csv, and the project's own scripts for what the
+# command does not measure, side by side, each into its own log, printed when both have ended. Both always run;
+# the target fails if either does.
+SIGNOFF_JOBS ?= 10
+
 signoff: $(FLOW_DIR)/6_final.gds
 	@mkdir -p build/signoff
 	status=0; \
-	$(SIGNOFF) --record 2>&1 | tee build/signoff/run.log || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) --record > build/signoff/run.log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory -k -j 3 own-checks > build/signoff/own-checks.log 2>&1 || status=1; \
+	wait $$run || status=1; \
+	cat build/signoff/run.log build/signoff/own-checks.log; \
 	exit $$status
 
 own-checks: views row clock-tree scan-shift four-state idle-power slvt-share
@@ -187,7 +192,7 @@ own-checks: views row clock-tree scan-shift four-state idle-power slvt-share
 ci: model-check
 	$(MAKE) --no-print-directory -j 3 function row-reset ci-flow
 	$(MAKE) --no-print-directory four-state four-state-fault check-floorplan-fault gate-monitor-fault latency-fault \
-	  adder-polarity adder-polarity-fault settings-fault reservations-fault first-slot-fault kind-order-fault
+	  adder-polarity adder-polarity-fault settings-fault reservations-fault first-slot-fault kind-order-fault bench-random
 	$(MAKE) --no-print-directory early
 
 # layout pictures: the placement by unit (doc/images/placed.png, from PICTURE_DB) and the routed metal from the
