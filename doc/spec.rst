@@ -204,7 +204,20 @@ The latency is therefore about 141 cycles plus the seeder's time, which is 37 to
 the seeder's unit vectors) against the plan's 36, because a merge is retried when the cluster it picked was
 waiting for a new key. The bench's worst isolated jet (``latency`` run) takes 182 cycles against the limit of 200,
 and 194 at three lanes, where a pass takes 11 reads. The reduction's pair stage and the divider's rounding stage,
-added for placed timing, cost eight of these cycles.
+added for placed timing, cost eight of these cycles. The seeder's 53 cycles are the worst of its unit vectors,
+not a bound: a seeded search of 400,000 generated vectors, run outside the repository against the model, found
+inputs that take up to 57 (899 took 54 or more). Such a jet would leave the three-lane engine about 2 cycles
+inside the limit, and no bench run drives one.
+
+A retry moves only the cycle in which the seeder finishes, never a merge. Each cluster holds a key, P^2 times the
+squared distance to its nearest live axis, and the smallest key names the next pair. When a merge removes the
+axis that a cluster had as its nearest, that cluster waits for a new key, and until it arrives the old key stays
+in the search with the lowest pair label. A merge only removes axes, so the old key is a lower bound of the new one,
+and with its label it also wins every tie. If it comes out smallest, the decision is refused. If another key comes
+out smallest, that key lies below every old key and so below every new one, and it names the pair that the model
+merges. The retry flag only holds the next search until every waiting key is in, so that one more search is
+enough. Without it the search repeats at once and is refused again while the old key is still the smallest, which
+changes how many searches are made but not their outcome.
 
 A sustained stream is limited by the seeder: the next jet's leading constituents are loaded while the seeder
 works on the previous one, and it starts in the previous jet's done cycle, which gives one jet every 40 cycles at
@@ -320,6 +333,13 @@ record *Third routed pass*). The die and the outline goal are unchanged.
 The fourth routed pass keeps that RTL and maps full adders at synthesis (section *Size*). Its standard cells take
 less area, and the same sizing rule gives a die of 192.672 by 240.840 um (46,403 um2), within the goal (run record
 *Full adders and the fourth routed pass*).
+
+The second RTL change after the freeze is in the result queue, with the bench's ``reservations`` run as its reason
+(run record *Status words against reservations*). The scheduler registers its reservation, so a status word
+accepted in the cycle of the choice could take the last place, and the result was then written over the oldest
+word. The queue now drops that status word again when the reservation reaches a full queue, so the reservation
+wins the last place, as the interface says. The RTL's assertions are also held off until each unit's reset copy
+has acted, in code that synthesis never reads.
 
 That die is now the outline's limit: at most 46,404 um2 at a height of 1.25 times the width, the die that 54%
 starting utilization gives the frozen netlist. It stands among the specification's limits (``die_area_um2``) and

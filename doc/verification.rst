@@ -72,6 +72,15 @@ ratios for that round count. A dropped jet owes no result. Status words made in 
 order. A status word is not owed when the queue is certainly full, that is when the capacity plus eight jets are
 outstanding. Nothing may be inserted into a slot that entered during reset.
 
+Every word waits in the result queue for the first empty slot at the middle result stage, but the ports do not
+show when a word is ready. The bench therefore fails a run when an empty slot passes unfilled while a word is
+certainly queued: a result of a jet beyond the bank capacity, a result that the run knows to be ready, or a status
+word that the run knows to be queued (eight slots after its request, since no delay is specified). Results and
+status words are checked against each other in the same way: a status word may not leave ahead of a result that
+was certainly queued when the status word was made, and a result may not leave ahead of a status word that was
+known to be queued before the result's last beat. Several runs put other engines' words into a random share of
+the chain's slots (``+seed=N``, 1 unless given), so that these checks meet occupied slots.
+
 At the end of each run the bench waits for every owed word, with a limit that grows with the number owed, and then
 watches a few more idle cycles. Any mismatch prints one line with the cycle and the fields that differ and counts
 an error. A cycle limit set by each run stops a hung run with ``BENCH FAIL``.
@@ -101,7 +110,13 @@ all 12 runs (1,151 edges in the idle run's window), and bit 0 of every hold coun
 Runs
 ----
 
-Every run below is in the sign-off list and is repeated at three lanes by ``make bench-lanes3``.
+Every run below is in the sign-off list and is repeated at three lanes by ``make bench-lanes3``. Sign-off takes at
+most twelve runs, so ``settings`` and ``reservations`` share a simulation with ``config`` and ``full``
+(``+test=config,settings``, ``+test=full,reservations``). Four targets in CI show the newer checks failing on a bad
+input: ``make settings-fault`` expects the first header behind the enable to pass, ``make reservations-fault``
+expects the first request after the last place is reserved to be answered, ``make first-slot-fault`` counts each
+result of the latency run ready one cycle early, and ``make kind-order-fault`` claims one result more ahead of
+every status word. Each must end ``BENCH FAIL`` with its own message.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +137,10 @@ Every run below is in the sign-off list and is repeated at three lanes by ``make
      - every result, each jet's latency against the record of the frozen RTL (``latency_lanes4.mem``,
        ``latency_lanes3.mem``), ``latency_cycles``
      - latency over 200 at three lanes; the seeder's retry flag never set
+   * - ``latency``, second pass
+     - the same eight jets again with other engines' words in a random share of the chain's slots
+     - each result in the first empty slot from the cycle that the record gives
+     -
    * - ``idle``
      - the workload's traffic addressed to engine 6, with other results on the chain
      - everything passes unchanged and nothing is inserted, and the run gives the idle activity
@@ -138,12 +157,28 @@ Every run below is in the sign-off list and is repeated at three lanes by ``make
      - results against the model at each round count, status replies and invalid-setting words, results
        keeping their captured number and round count
      - enumeration beat numbers no engine; round count changed with jets in flight
+   * - ``settings`` (simulated with ``config``)
+     - a header for this engine 1, 2, 3 and 4 slots behind each of these beats, with other engines' data beats
+       between: a configuration beat that sets the enable, one that clears it, one that changes the round count
+       (on a jet whose ratios differ between the two counts), and an enumeration beat (headers carrying the new
+       number and the old)
+     - each header taken or passed as the new setting decides, and the ratios of the jet against the model at
+       the new round count
+     - enumeration beat numbers no engine; round count changed with jets in flight
    * - ``full``
      - jets back to back while every chain slot is full, until the engine refuses, then a status request while
        the queue is full, then the chain released
      - exactly capacity plus eight jets taken, every refusal legal, the status reply discarded, all results in
        order, the refused count
      - second jet never seeded; 5-bit sequence number with 64 jets outstanding
+   * - ``reservations`` (simulated with ``full``)
+     - the chain held full of other engines' words while isolated jets fill the result queue: with two places
+       left and the last one reserved, and with one place left, taken by a status word so that the next result
+       waits for room; status requests and invalid configuration beats sent there, and then in every slot while
+       one empty chain slot opens
+     - which status words leave and which are discarded, as the queue's rule decides (a reservation wins the last
+       place), and every result in acceptance order
+     -
    * - ``broken``
      - jets broken by an empty slot (first and fourth beat slots), a wrong beat index (two ways), a wrong
        address, a configuration beat, a new header in a beat slot and an enumeration beat in the last slot
@@ -244,13 +279,17 @@ itself with its own models of kit cells, so the clock-gate model is not in ``des
 Limits of the bench
 -------------------
 
-* The bench does not check that a result takes the first empty slot, only that whatever is inserted is owed.
-  The latency run, with an empty chain, is where a late insertion would show.
-* Results and status words are each checked in order, but not against each other.
-* Configuration and enumeration beats are followed by at least four slots before traffic that depends on them,
-  so the exact cycle in which a setting acts is not tested.
-* A status request is never sent while the result queue may hold reservations without being certainly full,
-  because the interface does not say whether a reservation counts as a full place.
+* The check of the first empty slot holds a word only once the bench knows that it is queued. In practice it bites
+  in ``full``, ``reservations`` and the latency run's second pass, where results are certainly queued; in the other
+  runs a word is seldom certainly queued, and a status word's exact slot is never checked.
+* A result and a status word made in one cycle must leave with the result first, but the ports do not show when
+  either word is made, so that order is not checked. Nor is the cycle in which a reservation is made: the
+  ``reservations`` run sends its requests outside the window in which a jet may reserve, or where either outcome
+  is the same.
+* The delay from a status request to its word in the queue is not specified. The bench takes an accepted request
+  as queued eight slots after its beat.
+* No run drives a jet whose seeding takes longer than the 53 cycles of the seeder's unit vectors, although
+  generated inputs take up to 57 (specification, section *Latency*).
 * ``scan_out`` is not checked, since it is tied low in the RTL but carries the chains in the netlist.
 * Verilator simulates two states, so unknown values are left to the four-state simulation and the gate-level
   runs.
@@ -260,13 +299,12 @@ Limits of the bench
   right or wrong, fails the run until the record is written again. ``make latency-fault`` runs it on a record with
   one jet's latency one cycle higher and must see it fail. The record was written from the RTL of commit 969779c;
   its values are 175 to 182 cycles at four lanes and 187 to 194 at three.
-* The RTL's assertions are not held off until reset has acted. With every register started at a random value
-  (Verilator's ``+verilator+rand+reset+2``), the assertion at ``pass_scheduler.sv:629`` (a read and a write of
-  one bank) fires at time 0 and stops the run before the reset copy is low. Sign-off's bench runs start from
-  zeros and its gate-level runs carry no assertions, so neither meets it; why the row reset runs, which also
-  start from random values, pass was not examined. With
-  assertions off (``+verilator+noassert``), the latency run passes from four random starts with the same
-  latencies.
+* The RTL's assertions are held off until the unit's reset copy has been high at a clock edge after the unit's
+  first (simulation-only code, which synthesis never reads; the netlist is the same byte for byte). Before that,
+  with every register started at a random value, the scheduler's rule against a read and a write of one bank
+  fired at time 0. ``make bench-random`` runs every bench run from random register and memory contents
+  (``+verilator+rand+reset+2``) at four seeds with the assertions on. On the RTL before the change, 24 of its 48
+  runs stopped at time 0. The row bench never met this because it turns assertions off until ``rst_n`` rises.
 
 Surviving mutants
 -----------------
@@ -347,7 +385,11 @@ survivors stand as before, and ``make gate-monitor`` still catches them. The tab
 
 For the three seeder survivors we also simulated ``kt_seeder`` against a copy with the mutant on 100,000 generated
 vectors of ties, zero pT and unsorted constituents, outside the repository. The mutants at lines 60 and 416 never
-changed an axis or the cycle of ``done``, and the one at line 508 changed only that cycle.
+changed an axis or the cycle of ``done``, and the one at line 508 changed only that cycle. No directed case for
+line 508 can exist, because the flag only delays the search that follows a refused decision, and a search made
+while old keys still wait picks the same pair as the model (specification, section *Latency*). A seeded search of
+400,000 further vectors, also outside the repository, agreed: in 128,162 of them the mutant took a merge while other clusters still waited for a
+new key, and every axis matched the model.
 
 Row reset runs
 --------------
