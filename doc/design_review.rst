@@ -64,14 +64,17 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
      - serious
      - A clock gate opens while its unit has work or its reset copy is asserted, and the reset copies sit on the
        ungated branch.
-     - ``reset_idle`` (first jet after the reset gets sequence 0); gate-level runs of sign-off from random starts
+     - ``reset_idle`` (first jet after the reset gets sequence 0); gate-level runs of sign-off from random starts;
+       ``make gate-monitor`` (no gated edge while the ring carries only other engines' words)
    * - 8
      - Contexts holding axes and sums of six jets need 3,492 bits, and all named storage comes to about 7,100
        flip-flops. With hold buffers, 5,500 um2 of cells and a 112 by 140 um outline cannot hold the design.
      - serious
      - Contexts hold axes only, and sums sit in two 462-bit buffers ahead of the divider. Every unit is recounted
        at the first synthesis, and the outline is sized from the SRAMs' LEF area.
-     - First synthesis with cells counted per unit; floorplan utilization check
+     - First synthesis with cells counted per unit; floorplan utilization check; sign-off's size check and the
+       outline's limit on every routed pass (146,322 cells against 150,000 and a die of 46,403 um2 on the fourth
+       routed pass, commit ad358e9)
    * - 9
      - The ring path's port registers sit on an ungated branch while most sinks are behind a gate, so they are
        clocked about 56 ps ahead of the mean against 47 ps. The north banks' clock pins are about 184 um from the
@@ -80,16 +83,18 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
      - The ring branch is delay-matched to a gate level, the north banks are flipped so that their clock pins face
        the middle band, insertion is budgeted to the farthest sink, and clock nets use LVT or SLVT buffers on M5
        and above.
-     - Clock-tree run with sign-off's port skew and the project's insertion and skew report at every corner
-       (not run yet)
+     - ``make clock-tree`` on the routed database (fourth routed pass, commit ad358e9): insertion at SS 336.5 ps
+       at the latest sink and 309.3 ps on average, against 350; skew 61.4, 51.3 and 48.2 ps at SS, TT and FF,
+       against 80. Sign-off's clocks check: port skew 26.9 ps at SS, against 47. Run records *First clock tree*
+       and *Full adders and the fourth routed pass*
    * - 10
      - A 41-bit restoring step takes about 457 ps at SS, so two chained steps need about 1,090 ps against 941.
        One quotient bit a stage adds 24 cycles and gives 201 cycles of latency.
      - serious
      - Each radix-4 stage compares the remainder with D, 2D and 3D in parallel (3D formed once) with a single carry
        chain, and one stage was timed at SS before the divider was written.
-     - Run record *Divider stage at SS* (one stage, +428 ps at SS with no wires), then placed timing at SS of the
-       whole engine
+     - Run record *Divider stage at SS* (one stage, +428 ps at SS with no wires), then sign-off's setup check at
+       SS on every routed pass (+5.3 ps on the fourth, whose five worst paths all lie in the seeder)
    * - 11
      - A row of four engines has 12 unreset ring stages and 12 unreset chain stages. A row-wide reset of three
        cycles flushes only the first engine, so a stale result word can leave as a result of a jet that never
@@ -114,7 +119,8 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
      - serious
      - When the seeder is free, ingest feeds it beats 0 and 1 directly, and the seeds are discarded if the jet
        breaks. Only queued jets are read back, with three reads at three lanes.
-     - ``latency`` at both sizes
+     - ``latency`` at both sizes, each isolated jet against the record of the frozen RTL (182 cycles at most at
+       four lanes and 194 at three)
    * - 14
      - The plan does not say whether a dropped jet uses a sequence number, so dispatcher and engine can disagree
        by one for every later jet. Nor does it say whether the remaining beats of a broken jet are taken.

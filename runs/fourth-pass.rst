@@ -264,3 +264,99 @@ cycles at four lanes, 187 to 194 at three. The RTL, the flow and the database ar
   and ``make gate-monitor`` catches both. Two are not reachable (``kt_seeder.sv:60``, ``pass_reduce.sv:106``). The
   last, ``kt_seeder.sv:416`` in the control draw, is not visible.
 
+
+Worst paths
+-----------
+
+The tables give the five worst setup paths at SS and the five worst hold paths at FF in the ``func`` mode of the
+whole sign-off run above (``--record -j 10``, commit bfbd225, the fourth pass's database), as sign-off's timer
+printed them in timing/func/SS/setup.rpt and timing/func/FF/hold.rpt. The delays are the three largest stages of
+each data path. ``scripts/worst_paths.py REPORT`` writes each table from its report.
+
+Setup at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Unit
+     - Slack (ps)
+     - Largest delays (ps)
+   * - ``u_seeder/search_select[0]$_DFF_P_``
+     - ``u_seeder/cluster_partner[14]$_DFFE_PP_``
+     - u_seeder
+     - +5.3
+     - 76.2 ``search_select[0]`` QN (SDFHx1, LVT), 64.1 OA211x2, 63.7 BUFx4f
+   * - ``u_seeder/bank_select[3]$_SDFF_PP0_``
+     - ``u_seeder/closer[100]$_DFFE_PP_``
+     - u_seeder
+     - +5.9
+     - 74.1 BUFx2, 68.5 ``bank_select[3]`` QN (SDFHx1, LVT), 66.8 MAJx2
+   * - ``u_seeder/cluster_partner[2]$_DFFE_PP_``
+     - ``u_seeder/half_tree_value[51]$_DFF_P_``
+     - u_seeder
+     - +6.4
+     - 69.4 ``cluster_partner[2]`` QN (SDFHx1, LVT), 64.1 OR4x2, 51.0 OA211x2
+   * - ``u_seeder/cluster_partner[12]$_DFFE_PP_``
+     - ``u_seeder/half_tree_value[100]$_DFF_P_``
+     - u_seeder
+     - +6.4
+     - 99.7 ``cluster_partner[12]`` QN (SDFHx1, LVT), 67.9 AO32x1, 60.8 INVx1
+   * - ``u_seeder/bank_select[1]$_SDFF_PP0_``
+     - ``u_seeder/tied[51]$_DFFE_PP_``
+     - u_seeder
+     - +6.6
+     - 94.9 AND5x1, 59.9 OA222x2, 58.5 BUFx2
+
+Hold at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Unit
+     - Slack (ps)
+     - Largest delays (ps)
+   * - ``u_scheduler/wr_data[62]$_DFF_P_``
+     - ``u_seeder/fresh_key[11]$_DFFE_PP_``
+     - u_scheduler to u_seeder
+     - +4.2
+     - 38.3 ``wr_data[62]`` QN (SDFHx1), 0.9 wire to SI
+   * - ``u_seeder/tied[14]$_DFFE_PP_``
+     - ``u_seeder/tied[161]$_DFFE_PP_``
+     - u_seeder
+     - +5.8
+     - 32.6 ``tied[14]`` QN (SDFHx1, SLVT), 0.6 wire to SI
+   * - ``g_lane[3].u_lane/g_bank[0].u_bank/address[0]$_DFF_P_``
+     - ``g_lane[3].u_lane/g_bank[1].u_bank/write_data[33]$_DFF_P_``
+     - ``g_lane[3].u_lane``
+     - +6.0
+     - 30.0 ``address[0]`` QN (SDFHx1), 0.1 wire to SI
+   * - ``g_lane[3].u_lane/g_bank[1].u_bank/write_data[23]$_DFF_P_``
+     - ``g_lane[3].u_lane/g_bank[0].u_bank/write_data[22]$_DFF_P_``
+     - ``g_lane[3].u_lane``
+     - +6.4
+     - 31.0 ``write_data[23]`` QN (SDFHx1), 0.2 wire to SI
+   * - ``g_lane[3].u_lane/g_bank[0].u_bank/write_data[32]$_DFF_P_``
+     - ``g_lane[3].u_lane/g_bank[1].u_bank/write_data[31]$_DFF_P_``
+     - ``g_lane[3].u_lane``
+     - +7.0
+     - 30.7 ``write_data[32]`` QN (SDFHx1), 0.2 wire to SI
+
+All five hold paths are scan hops, a flip-flop's QN straight into its neighbour's SI with no cell between, which
+the ``func`` mode times because only ``scan_en`` is held by case analysis. The margin is the flip-flop's
+clock-to-output against the skew between the two leaves, so a delay cell on the hops under 10 ps would add
+margin without touching a functional path.
+
+All five setup paths lie in the seeder. The worst one spends 854 ps between the clock pin and D: 76 ps in the
+launching flip-flop, 224 ps in four buffers that carry ``search_select[0]`` to 19, then 10 and 10 loads, 276 ps in
+the nearest-cluster search (``u_nearest``), and 278 ps in the select logic into ``cluster_partner``. For setup
+margin in the seeder we would try, in this order:
+
+* A copy of ``search_select`` and ``bank_select`` for each group of their loads, which takes two of the four
+  buffer levels out of the worst path (about 110 ps). It is an RTL change, with this table as its reason.
+* SLVT flip-flops where these paths start. The ECO stage swaps only logic cells, and the seeder's launching
+  SDFHx1 cells are LVT, with 69 to 100 ps from clock to QN at SS.
+* A placement region that keeps ``u_nearest`` next to the ``cluster_partner`` and ``closer`` registers.
