@@ -101,7 +101,7 @@ Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3 and 
 | `make latency-record`, `make latency-fault` | rewrite the latency run's record (tests/cases/latency_lanes4.mem and latency_lanes3.mem) from the RTL, only for an RTL change whose report explains the new cycle counts; and the latency run on a record with one jet one cycle off, which must fail |
 | `make place` | synthesis, floorplan, SRAMs, pins, taps, grid, scan cells, global placement, chains, placement with repair |
 | `make function` | sign-off's function checks |
-| `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | clock tree with repair, global route with repair, detailed route (needs about 48 GB: give the machine swap), setup and hold repair by Vt-twin swaps and Vt recovery by slack on the extracted routed database, fill with netlist, DEF and SPEF, GDS; each stage saves its database |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | clock tree with repair, global route with repair, detailed route (peaks at about 49 GB, over the 47 GiB of the machine: add a 64 GB swap file first, as runs/route-memory.rst shows), setup and hold repair by Vt-twin swaps and Vt recovery by slack on the extracted routed database, fill with netlist, DEF and SPEF, GDS; each stage saves its database |
 | `make views`, `make row` | hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order) and the row of three against them |
 | `make adder-polarity`, `make adder-polarity-fault` | synthesis's full-adder mapping, with each adder's polarity, on two carry-save trees (tests/cases/adder_tree_top.sv), proved equal to their RTL; and the same with the inverted adders' input inverters dropped, which must fail the proof |
 | `make clock-tree`, `make slvt-share`, `make four-state`, `make scan-shift`, `make idle-power` | our own checks of insertion and skew, SLVT share, unknown outputs after reset, the scan chains and idle power; each has a `-fault` target that must fail |
