@@ -50,7 +50,8 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
        enumeration beat pass every engine, so none is numbered.
      - minor
      - An unnumbered engine acts on enumeration beats, and takes no jet or configuration beat.
-     - ``config`` (enumeration from reset, unnumbered engine)
+     - ``config`` (enumeration from reset, unnumbered engine); ``settings`` (headers carrying the new number
+       and the old, 1 to 4 slots behind an enumeration beat)
    * - 6
      - Engine 1 of a row is reset alone. Clearing its ring stages loses engine 0's passing result and four beats of
        engine 3's jet. A 5-bit sequence number also cannot tell apart two of 64 outstanding jets.
@@ -111,7 +112,8 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
      - serious
      - The round count is captured with each taken header, and a jet's final pass starts only after those of all
        older jets.
-     - ``config`` (round-count change with jets in flight)
+     - ``config`` (round-count change with jets in flight); ``settings`` (a header 1 to 4 slots behind a
+       round-count change, its ratios against the model)
    * - 13
      - At three lanes, seed reads collide with the jet's own writes (lanes 0 and 1 receive 11 words over cycles 4
        to 14), and eight constituents need three reads, so the seeder starts at cycle 18 and the latency reaches

@@ -2,14 +2,14 @@ Hand-off views
 ==============
 
 The engine goes to chip integration as the hard macro ``minke``, 192.672 by 240.840 um, with the files in the
-table below. ``make views`` writes all of them except the GDS from one database, by default the final one
-(``VIEWS_DB`` names another), into ``build/views``. ``make row`` then places three abstracts side by side, as in a
+table below. ``make views`` writes all of them from one database, by default the final one (``VIEWS_DB`` names
+another, and the GDS is then left out), into ``build/views``. ``make row`` then places three abstracts side by side, as in a
 row of the chip, and times that row once from the Liberty views and once flat from the netlist and the parasitics.
 
 =========================== ===========================================================================
 File                        Contents
 =========================== ===========================================================================
-``6_final.gds``             the layout, from the flow's final stage
+``minke.gds``               the layout, a copy of the flow's ``6_final.gds``
 ``minke.lef``               abstract: size, pins and obstructions, written by ``write_abstract_lef``
 ``minke_ss.lib``            timing view at SS (0.63 V, 100 C), the one to close setup with
 ``minke_tt.lib``            timing view at TT
@@ -151,3 +151,25 @@ What the row check leaves out:
   not judged.
 * Hold with the SS and TT views and setup with the FF view, which carry the other arrival (see above).
 * The west end of a row, whose inputs come from the dispatcher at a slew that this check does not know.
+
+Reset of a row
+--------------
+
+The ring and chain registers have no reset and hold random words at power-up, and while ``rst_n`` is low they pass
+those words on. A row of N engines is clean only once the first engine's ``ring_in`` and ``res_in`` have carried
+empty slots for 3N cycles, so a row-wide reset must hold ``rst_n`` low for at least 3N + 2 cycles with empty slots
+at the first engine: 14 cycles for a row of four (interface specification, section *Reset*). The row bench shows
+both sides of the rule on four engines from random registers: after 14 cycles no stale word leaves, and after 3
+cycles stale words do (``make row-reset``). A reset of one engine alone needs one cycle.
+
+Left to the integrator
+----------------------
+
+* The input slew at the west end of a row. The views' constraints assume the slew of a twin engine's output, and
+  the dispatcher drives the first engine's ``ring_in`` and ``res_in`` with its own. Time those inputs with the
+  dispatcher's output slew, or check them flat.
+* The scan wires between engines. The 16 scan connections of each pair leave on the south edge and need a wire
+  at the row level, whose delay is in neither timing of the row. Their hold must be checked with that wire.
+* The chip's clock tree. The views count from the ``clk`` pin, and the tree must deliver the clock to each
+  engine's pin with the skew that the chip budgets between engines.
+* Every figure that rests on the SRAM uses its typical view derated by 10%, so it is an estimate.

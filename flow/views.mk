@@ -14,6 +14,8 @@ export VIEWS_DIR VIEWS_THREADS VIEWS_CLOCK ROW_THREADS
 VIEWS_BASE = $(addprefix $(VIEWS_DIR)/minke.,lef v spef sdc pins)
 VIEWS_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/minke_$(corner).lib)
 VIEWS_NOTES = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/insertion_$(corner).txt $(VIEWS_DIR)/input_slew_$(corner).sdc)
+# the layout goes with the views of the final database only
+VIEWS_GDS = $(if $(filter $(FLOW_DIR)/6_final.odb,$(VIEWS_DB)),$(VIEWS_DIR)/minke.gds)
 ROW_REPORTS = $(foreach corner,$(VIEWS_CORNERS),$(ROW_TIMING)/views_$(corner).tsv $(ROW_TIMING)/flat_$(corner).tsv)
 
 # one session, logged with its run time and peak memory: environment, tool, script, log
@@ -25,7 +27,7 @@ endef
 .PHONY: views views-fault row row-fault
 .SECONDARY: $(VIEWS_NOTES)
 
-views: $(VIEWS_BASE) $(VIEWS_LIBS) $(VIEWS_NOTES)
+views: $(VIEWS_BASE) $(VIEWS_LIBS) $(VIEWS_NOTES) $(VIEWS_GDS)
 	scripts/check_lef_pins.py $(VIEWS_DIR)/minke.lef minke
 	@for corner in $(VIEWS_CORNERS); do \
 	  echo "insertion delay at $$corner: $$(cat $(VIEWS_DIR)/insertion_$$corner.txt) ps"; \
@@ -41,6 +43,10 @@ $(VIEWS_DIR)/database: FORCE
 $(VIEWS_BASE) &: $(VIEWS_DIR)/database flow/scripts/views.tcl scripts/pin_order.tcl $(SETTINGS) \
   constraints/func.sdc constraints/clock.sdc constraints/ports.sdc
 	$(call views_session,VIEWS_DB=$(VIEWS_DB),$(OPENROAD),flow/scripts/views.tcl,$(VIEWS_DIR)/logs/views.log)
+
+$(VIEWS_DIR)/minke.gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 # one corner a session
 $(VIEWS_DIR)/minke_%.lib $(VIEWS_DIR)/insertion_%.txt $(VIEWS_DIR)/input_slew_%.sdc: $(VIEWS_DIR)/minke.spef flow/scripts/views_model.tcl \

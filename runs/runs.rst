@@ -720,3 +720,45 @@ deck where the row says so; the first routed pass is the first run with either.
      - 0 (100 of 500 windows)
      - 26,120
      - Full adders and the fourth routed pass
+   * - bench with the settings and reservations runs, four and three lanes (build/bench-h1)
+     - 969779c
+     - the reservations run fails at both sizes: a status word and a reservation both take the last place, and
+       a result is written over the oldest word
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Status words against reservations
+   * - detailed route, first pass only, with a fixed mmap threshold and with a layer option (/var/cache/drt-exp)
+     - 969779c
+     - first pass ends at 43.4 GB, peak 44.4 GB (44.1 and 46.2 GB in the fourth pass); -top_routing_layer is
+       refused (DRT-0509)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Detailed route memory
+   * - result queue change: bench at four and three lanes, gate monitor, bench-random at four seeds (build/bench-fix)
+     - f756553
+     - every run passes, bench-random 56 of 56; latency 182 and 194 cycles, equal to the record
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Status words against reservations
+   * - result queue change: sign-off's design, bench, coverage and mutants (build/so-fn2)
+     - f756553
+     - all pass; 15 of 15 bench items, mutants with the same five survivors
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Status words against reservations
