@@ -74,8 +74,8 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
      - Contexts hold axes only, and sums sit in two 462-bit buffers ahead of the divider. Every unit is recounted
        at the first synthesis, and the outline is sized from the SRAMs' LEF area.
      - First synthesis with cells counted per unit; floorplan utilization check; sign-off's size check and the
-       outline's limit on every routed pass (146,322 cells against 150,000 and a die of 46,403 um2 on the fourth
-       routed pass, commit ad358e9)
+       outline's limit on every routed pass (145,684 cells against 150,000 and a die of 46,403 um2 in the release
+       1.0 build, commit 431c1f0)
    * - 9
      - The ring path's port registers sit on an ungated branch while most sinks are behind a gate, so they are
        clocked about 56 ps ahead of the mean against 47 ps. The north banks' clock pins are about 184 um from the
@@ -84,10 +84,10 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
      - The ring branch is delay-matched to a gate level, the north banks are flipped so that their clock pins face
        the middle band, insertion is budgeted to the farthest sink, and clock nets use LVT or SLVT buffers on M5
        and above.
-     - ``make clock-tree`` on the routed database (fourth routed pass, commit ad358e9): insertion at SS 336.5 ps
-       at the latest sink and 309.3 ps on average, against 350; skew 61.4, 51.3 and 48.2 ps at SS, TT and FF,
-       against 80. Sign-off's clocks check: port skew 26.9 ps at SS, against 47. Run records *First clock tree*
-       and *Full adders and the fourth routed pass*
+     - ``make clock-tree`` on the routed database (release 1.0 build, commit 431c1f0): insertion at SS 346.1 ps
+       at the latest sink and 313.1 ps on average, against 350; skew 61.4, 54.1 and 51.7 ps at SS, TT and FF,
+       against 80. Sign-off's clocks check: port skew 18.1 ps at SS, against 47. Run records *First clock tree*
+       and *Release 1.0*
    * - 10
      - A 41-bit restoring step takes about 457 ps at SS, so two chained steps need about 1,090 ps against 941.
        One quotient bit a stage adds 24 cycles and gives 201 cycles of latency.
@@ -95,7 +95,8 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
      - Each radix-4 stage compares the remainder with D, 2D and 3D in parallel (3D formed once) with a single carry
        chain, and one stage was timed at SS before the divider was written.
      - Run record *Divider stage at SS* (one stage, +428 ps at SS with no wires), then sign-off's setup check at
-       SS on every routed pass (+5.3 ps on the fourth, whose five worst paths all lie in the seeder)
+       SS on every routed pass (+5.3 ps on the fourth, whose five worst paths all lie in the seeder; +4.5 ps in the
+       release 1.0 build)
    * - 11
      - A row of four engines has 12 unreset ring stages and 12 unreset chain stages. A row-wide reset of three
        cycles flushes only the first engine, so a stale result word can leave as a result of a jet that never

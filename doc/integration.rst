@@ -1,10 +1,12 @@
 Hand-off views
 ==============
 
-The engine goes to chip integration as the hard macro ``minke``, 192.672 by 240.840 um, with the files in the
-table below. ``make views`` writes all of them from one database, by default the final one (``VIEWS_DB`` names
-another, and the GDS is then left out), into ``build/views``. ``make row`` then places three abstracts side by side, as in a
-row of the chip, and times that row once from the Liberty views and once flat from the netlist and the parasitics.
+The engine goes to chip integration as the hard macro ``minke``, 192.672 by 240.840 um, with the files in the table
+below. The views for release 1.0 come from the clean build of commit 431c1f0 (run record *Release 1.0*), which is
+not signed off: one pin's slew is 0.2 ps over the limit at SS. Its figures are given below. ``make views`` writes
+all of them from one database, by default the final one (``VIEWS_DB`` names another, and the GDS is then left out),
+into ``build/views``. ``make row`` then places three abstracts side by side, as in a row of the chip, and times
+that row once from the Liberty views and once flat from the netlist and the parasitics.
 
 =========================== ===========================================================================
 File                        Contents
@@ -84,17 +86,16 @@ clock arrival.
 ====== =================== ====================== ======================
 Corner Mean latency (ps)   min_clock_tree_path    max_clock_tree_path
 ====== =================== ====================== ======================
-SS     236.5               198.4                  291.6
-TT     191.5               160.3                  233.5
-FF     168.5               140.7                  206.7
+SS     237.1               204.5                  298.8
+TT     192.7               166.4                  246.2
+FF     170.0               146.7                  219.6
 ====== =================== ====================== ======================
 
-These figures come from the fourth pass's final database and its extracted parasitics (``make views``, run record
-*Full adders and the fourth routed pass*); the two path
-columns give the lesser and the greater of the rise and fall values. The project's own clock report (``make
-clock-tree``) counts from the clock port driven by sign-off's BUFx2 and applies the 5% derate, and so reads more:
-309.3 ps mean and 336.5 ps worst at SS. The third routed pass's views gave 240.5, 194.9 and 171.6 ps, the second
-pass's 263.6, 212.7 and 186.8 ps, the first pass's 282.7, 221.3 and 186.7 ps.
+These figures come from the release 1.0 build's final database and its extracted parasitics (``make views`` in
+``make signoff``); the two path columns give the lesser and the greater of the rise and fall values. The project's
+own clock report (``make clock-tree``) counts from the clock port driven by sign-off's BUFx2 and applies the 5%
+derate, and so reads more: 313.1 ps mean and 346.1 ps at the latest sink at SS. The fourth routed pass's views gave
+236.5, 191.5 and 168.5 ps.
 
 Row of three
 ------------
@@ -124,26 +125,25 @@ SS and TT views and hold with the FF view. Each must agree with flat timing with
 =========== ======= ============================ ==============================================
 Corner      Arcs    Worst arc difference (ps)    Worst connection difference (ps)
 =========== ======= ============================ ==============================================
-SS          1,124   0.02 (``ring_in[124]``)      1.37 (setup, ``u2/ring_in[80]``)
-TT          1,124   0.03 (``ring_in[76]``)       1.25 (setup, ``u2/ring_in[80]``)
-FF          1,124   0.02 (``ring_in[134]``)      1.28 (hold, ``u2/ring_in[115]``)
+SS          1,124   0.03 (``ring_in[82]``)       1.35 (setup, ``u2/ring_in[131]``)
+TT          1,124   0.03 (``ring_in[82]``)       1.08 (setup, ``u2/ring_in[80]``)
+FF          1,124   0.03 (``ring_in[82]``)       1.32 (hold, ``u2/ring_in[131]``)
 =========== ======= ============================ ==============================================
 
 ================================== ============ ============ ============
 Row WNS (ps)                       Views        Flat         Flat, all paths
 ================================== ============ ============ ============
-setup at SS, between engines       571.07       569.96
-setup at SS, at the row's ports    230.16       230.16       5.29
-hold at FF, between engines        51.06        50.19
-hold at FF, at the row's ports     7.05         7.05         4.26
+setup at SS, between engines       558.46       558.03
+setup at SS, at the row's ports    232.46       232.45       4.53
+hold at FF, between engines        55.19        54.36
+hold at FF, at the row's ports     6.27         6.27         2.12
 ================================== ============ ============ ============
 
-The tables come from the fourth pass's final database (``make row``, run record *Full adders and the fourth routed
-pass*). All 5,508 arcs and connections agree with flat timing within 5 ps, and the row closes setup at SS and hold
-at FF everywhere, at its ports with 7.05 ps to spare (0.16 ps on the third pass, 1.26 ps on the second). The flat
-figures over all paths are the engine's own slack. The output with the widest spread between its latest and
-earliest arrival is ``scan_out[0]`` (64.5 ps at SS). On the first routed pass the row's ports missed hold at FF by
-0.30 ps.
+The tables come from the release 1.0 build (``make row`` in ``make signoff``). All 5,508 arcs and connections agree
+with flat timing within 5 ps, and the row closes setup at SS and hold at FF everywhere, at its ports with 6.27 ps
+to spare (7.05 ps on the fourth routed pass). The flat figures over all paths are the engine's own slack by the
+row's timer. The output with the widest spread between its latest and earliest arrival is ``scan_out[2]``
+(59.9 ps at SS).
 
 What the row check leaves out:
 

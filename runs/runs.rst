@@ -762,3 +762,14 @@ deck where the row says so; the first routed pass is the first run with either.
      - \-
      - \-
      - Status words against reservations
+   * - release 1.0: make signoff from a clean checkout (/var/cache/rel-build)
+     - 431c1f0
+     - GDS in 2 h 11 min, detailed route 3,784 s at 49.0 GB; SIGNOFF FAIL, 26 passed, electrical failed (1 pin at
+       320.2 ps against 320); every own script passes
+     - +4.5
+     - 0
+     - +1.0
+     - 0
+     - 0 (100 of 500 windows)
+     - 25,857
+     - Release 1.0
