@@ -771,5 +771,5 @@ deck where the row says so; the first routed pass is the first run with either.
      - +1.0
      - 0
      - 0 (100 of 500 windows)
-     - 25,857
+     - 26,021
      - Release 1.0
