@@ -79,7 +79,13 @@ Every own script passed: CLOCK-TREE, FOUR-STATE, SLVT-SHARE, SCAN-SHIFT, ARCS (5
 ``signoff/pending``. The fix is a larger driver for that net in the ECO stage, with an incremental route of the
 net, and then a clean build again.
 
-RELEASE_RUN
+``signoff run signoff/minke.toml --release -j 8 --out build/so-release`` on the same build, at the same commit,
+ended the same way: **SIGNOFF FAIL**, 27 checks passed (record among them, comparing the figures with the
+runs/signoff.csv that the run above wrote), and electrical failed on the same two items. It took 34 minutes.
+
+The hand-off views were written by ``make views`` inside ``make signoff`` at this commit, whose ``make views`` does
+not yet copy the GDS. The copy (``build/views/minke.gds``) comes with the commit after it, and ``make views`` of
+that commit was not run on this build: the layout for hand-off is the build's ``build/flow/6_final.gds``.
 
 The ECO stage's log also shows a setup WNS of -844.5 ps right after its hold swaps, on a single endpoint, while
 the stage's own setup repair had ended at +4.5 ps and the final stage and sign-off both read +4.5 ps on the

@@ -19,7 +19,7 @@ commit, with an empty build folder, built every stage from synthesis to GDS and 
 `--record` beside our own scripts (runs/release-1.0.rst). Every own script passed. Sign-off ended **SIGNOFF FAIL**
 on one item in two modes: one pin in the reduction has a slew of 320.2 ps at SS against the limit of 320 ps, and
 its driver has no faster Vt twin for the ECO stage to swap in. The two slew items stand in `signoff/pending`; the
-fix is a larger driver in the ECO stage and a clean build again. RELEASE_LINE
+fix is a larger driver in the ECO stage and a clean build again. `signoff run signoff/minke.toml --release` on the same build ended SIGNOFF FAIL on the same two items.
 
 Timing closes in both modes at every corner, with thin margins: +4.5 ps of setup at SS and +1.0 ps of hold at FF
 inside the engine. The earlier passes, including the fourth pass that was signed off on a database built stage by
