@@ -47,7 +47,7 @@ $(foreach step,global_place scan_stitch place,\
   $(eval $(call content_stamp,$(step),flow/scripts/$(step).tcl $(SETTINGS) $(SDC))))
 $(foreach step,cts global_route detail_route final,\
   $(eval $(call content_stamp,$(step),flow/scripts/$(step).tcl $(SETTINGS) flow/scripts/late_settings.tcl $(SDC) constraints/func.sdc)))
-$(eval $(call content_stamp,eco,flow/scripts/eco.tcl flow/scripts/vt_recover.tcl flow/scripts/vt_repair.tcl flow/scripts/extract.tcl $(SETTINGS) flow/scripts/late_settings.tcl $(SDC)))
+$(eval $(call content_stamp,eco,flow/scripts/eco.tcl flow/scripts/vt_recover.tcl flow/scripts/vt_repair.tcl flow/scripts/eco_resize.tcl flow/scripts/extract.tcl $(SETTINGS) flow/scripts/late_settings.tcl $(SDC)))
 
 .PHONY: FORCE
 FORCE:

@@ -1,11 +1,13 @@
 # ECO on the routed database, timed on its extracted parasitics: setup and hold repair by swaps between Vt twins,
-# then Vt recovery by setup slack, then slew repair by swaps of the drivers of pins over the slew limit. The
+# then Vt recovery by setup slack, then slew repair by swaps of the drivers of pins over the slew limit, and by a
+# larger drive in the same place where a driver has no faster twin. The
 # SLVT share of the synthesized netlist is over the specification's 32%, and SLVT cells with slack go to their
 # LVT twins, which need no placement or routing change (flow/scripts/vt_recover.tcl).
 
 source flow/scripts/late_settings.tcl
 source flow/scripts/vt_recover.tcl
 source flow/scripts/vt_repair.tcl
+source flow/scripts/eco_resize.tcl
 
 # extracted in a session of its own, since extraction drops the router's patches from the database
 set env(EXTRACT_DB) $build/5_route.odb
@@ -44,6 +46,11 @@ vt_recover 31.0 20 4000
 # slew limit at SS after this stage (run record *Second routed pass*), driven by LVT and RVT cells among others.
 set slew_swapped [vt_repair_slew slow 3]
 puts "eco: $slew_swapped drivers swapped to SLVT for slew"
+
+# Drivers still over the limit are SLVT already: a larger drive of the same function in the same place, its routes
+# kept (flow/scripts/eco_resize.tcl). The final stage extracts the parasitics again.
+set slew_resized [eco_resize_slew slow 0.9]
+puts "eco: $slew_resized drivers resized for slew"
 
 puts [format "after: setup at SS: WNS %.1f ps, TNS %.1f ps; hold at FF: WNS %.1f ps, TNS %.1f ps" \
   [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \

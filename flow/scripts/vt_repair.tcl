@@ -163,10 +163,10 @@ proc vt_slew_violators {corner} {
         || [regexp {^-+$} $line]} {
       continue
     }
-    if {![regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)$} $line -> pin slew]} {
+    if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)$} $line -> pin limit slew]} {
       error "vt_slew_violators: unparsed line in the slew report: $line"
     }
-    lappend pins [list $pin $slew]
+    lappend pins [list $pin $slew $limit]
   }
   return $pins
 }
