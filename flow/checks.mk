@@ -124,3 +124,16 @@ adder-polarity-fault:
 	  > $(ADDER_CHECK_DIR)/fault/check.log 2>&1
 	grep -q 'proof did fail' $(ADDER_CHECK_DIR)/fault/check.log
 	@echo "adder-polarity-fault: the adders without their input inverters fail the proof"
+
+# The ECO stage's resize must stop on a size that does not fit and on a via with no M2 to land under. It needs
+# the routed database and its SPEF, so it runs on a build, not in CI.
+.PHONY: eco-fault
+eco-fault: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef
+	@mkdir -p $(CHECKS_DIR)/eco-fault
+	for case in moved no_m2; do \
+	  FAULT_CASE=$$case FAULT_DB=$(FLOW_DIR)/5_route.odb FAULT_SPEF=$(FLOW_DIR)/5_route.spef \
+	    $(OPENROAD) tests/faults/eco_resize.tcl > $(CHECKS_DIR)/eco-fault/$$case.log 2>&1 || true; \
+	  grep -q "eco_resize fault $$case: CAUGHT" $(CHECKS_DIR)/eco-fault/$$case.log \
+	    || { tail -5 $(CHECKS_DIR)/eco-fault/$$case.log; exit 1; }; \
+	  grep "eco_resize fault $$case" $(CHECKS_DIR)/eco-fault/$$case.log; \
+	done
