@@ -75,7 +75,7 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
        at the first synthesis, and the outline is sized from the SRAMs' LEF area.
      - First synthesis with cells counted per unit; floorplan utilization check; sign-off's size check and the
        outline's limit on every routed pass (145,684 cells against 150,000 and a die of 46,403 um2 in the release
-       1.0 build, commit 431c1f0)
+       1.0 build, commit fbd1539)
    * - 9
      - The ring path's port registers sit on an ungated branch while most sinks are behind a gate, so they are
        clocked about 56 ps ahead of the mean against 47 ps. The north banks' clock pins are about 184 um from the
@@ -84,7 +84,7 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
      - The ring branch is delay-matched to a gate level, the north banks are flipped so that their clock pins face
        the middle band, insertion is budgeted to the farthest sink, and clock nets use LVT or SLVT buffers on M5
        and above.
-     - ``make clock-tree`` on the routed database (release 1.0 build, commit 431c1f0): insertion at SS 346.1 ps
+     - ``make clock-tree`` on the routed database (release 1.0 build, commit fbd1539): insertion at SS 346.1 ps
        at the latest sink and 313.1 ps on average, against 350; skew 61.4, 54.1 and 51.7 ps at SS, TT and FF,
        against 80. Sign-off's clocks check: port skew 18.1 ps at SS, against 47. Run records *First clock tree*
        and *Release 1.0*

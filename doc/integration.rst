@@ -2,8 +2,8 @@ Hand-off views
 ==============
 
 The engine goes to chip integration as the hard macro ``minke``, 192.672 by 240.840 um, with the files in the table
-below. The views for release 1.0 come from the clean build of commit 431c1f0 (run record *Release 1.0*), which is
-not signed off: one pin's slew is 0.2 ps over the limit at SS. Its figures are given below. ``make views`` writes
+below. The views for release 1.0 come from the clean build of commit fbd1539 (run record *Release 1.0*), which ended
+SIGNOFF PASS; the GDS in the table is that build's. Its figures are given below. ``make views`` writes
 all of them from one database, by default the final one (``VIEWS_DB`` names another, and the GDS is then left out),
 into ``build/views``. ``make row`` then places three abstracts side by side, as in a row of the chip, and times
 that row once from the Liberty views and once flat from the netlist and the parasitics.
@@ -91,7 +91,7 @@ TT     192.7               166.4                  246.2
 FF     170.0               146.7                  219.6
 ====== =================== ====================== ======================
 
-These figures come from the release 1.0 build's final database and its extracted parasitics (``make views`` in
+These figures come from the release 1.0 build's final database (commit fbd1539) and its extracted parasitics (``make views`` in
 ``make signoff``); the two path columns give the lesser and the greater of the rise and fall values. The project's
 own clock report (``make clock-tree``) counts from the clock port driven by sign-off's BUFx2 and applies the 5%
 derate, and so reads more: 313.1 ps mean and 346.1 ps at the latest sink at SS. The fourth routed pass's views gave

@@ -762,10 +762,53 @@ deck where the row says so; the first routed pass is the first run with either.
      - \-
      - \-
      - Status words against reservations
-   * - release 1.0: make signoff from a clean checkout (/var/cache/rel-build)
+   * - release 1.0, first clean build: make signoff from a clean checkout (/var/cache/rel-build)
      - 431c1f0
      - GDS in 2 h 11 min, detailed route 3,784 s at 49.0 GB; SIGNOFF FAIL, 26 passed, electrical failed (1 pin at
        320.2 ps against 320); every own script passes
+     - +4.5
+     - 0
+     - +1.0
+     - 0
+     - 0 (100 of 500 windows)
+     - 26,021
+     - Release 1.0
+   * - release 1.0, first clean build: sign-off with --release (/var/cache/rel-build/so-release)
+     - 431c1f0
+     - SIGNOFF FAIL, 27 passed, electrical failed on the same pin; 34 min
+     - +4.5
+     - 0
+     - +1.0
+     - 0
+     - 0 (100 of 500 windows)
+     - 26,021
+     - Release 1.0
+   * - ECO stage's slew resize on a copy of the first clean build's ECO database, then final, GDS and sign-off's
+       placement, structure, lvs, routing, drc, electrical and slack checks (/var/cache/eco-exp)
+     - 30e8ff9
+     - u_reduce/_19129_ BUFx2 to BUFx3 in place, one via moved 54 nm; those checks pass (electrical failed only on
+       the stale pending rows; equiv not run, no netlist in the folder); the deck's 100 windows miss the moved via
+     - +4.5
+     - 0
+     - +1.0
+     - 0
+     - 0 (100 of 500 windows)
+     - 26,021
+     - Slew resize in the ECO stage
+   * - release 1.0, release build: make signoff from a clean checkout (/var/cache/rel-build-1.1)
+     - fbd1539
+     - GDS in 2 h 20 min, detailed route 3,983 s at 49.0 GB; SIGNOFF PASS, 27 passed; every own script passes;
+       worst slew at SS 292.8 ps
+     - +4.5
+     - 0
+     - +1.0
+     - 0
+     - 0 (100 of 500 windows)
+     - 26,021
+     - Release 1.0
+   * - release 1.0, release build: sign-off with --release (/var/cache/rel-build-1.1/so-release)
+     - fbd1539
+     - SIGNOFF PASS, 28 passed, record 21 of 21; 40 min 18 s
      - +4.5
      - 0
      - +1.0

@@ -14,20 +14,28 @@ has no layout for the SRAM. doc/images/placed.png shows the same build's placeme
 
 ## Status
 
-**Release 1.0 is commit 431c1f0, and it is not signed off.** One `make signoff` from a clean checkout of that
+**Release 1.0 is commit fbd1539, signed off: SIGNOFF PASS.** One `make signoff` from a clean checkout of that
 commit, with an empty build folder, built every stage from synthesis to GDS and ran the whole sign-off with
-`--record` beside our own scripts (runs/release-1.0.rst). Every own script passed. Sign-off ended **SIGNOFF FAIL**
-on one item in two modes: one pin in the reduction has a slew of 320.2 ps at SS against the limit of 320 ps, and
-its driver has no faster Vt twin for the ECO stage to swap in. The two slew items stand in `signoff/pending`; the
-fix is a larger driver in the ECO stage and a clean build again. `signoff run signoff/minke.toml --release` on the same build ended SIGNOFF FAIL on the same two items.
+`--record` beside our own scripts, which all passed; `signoff run signoff/minke.toml --release` on the same build
+ended SIGNOFF PASS as well (runs/release-1.0.rst). A first clean build, of commit 431c1f0, had failed on one pin's
+slew; the ECO stage now gives such a driver a larger drive in its place (runs/eco-resize.rst).
 
 Timing closes in both modes at every corner, with thin margins: +4.5 ps of setup at SS and +1.0 ps of hold at FF
-inside the engine. The earlier passes, including the fourth pass that was signed off on a database built stage by
-stage, are in runs/runs.rst.
+inside the engine. What stays open:
+
+- The ECO stage's hold repair stops on the timer's incremental figures, which after its swaps read +2.1 ps where
+  a full new timing reads -2.5 ps with the flow's constraints (runs/eco-resize.rst). Sign-off, with the hand-off
+  port budgets, reads +1.0 ps. The repair should time the design anew before each round.
+- Sign-off's DRC deck runs on 100 of the die's 500 windows, and none of them held the via that the ECO stage
+  moved; the routing check's LEF rules and LVS passed on it.
+- The seeder can take up to 57 cycles against the 53 quoted, which leaves about 2 cycles of latency margin at
+  three lanes (doc/spec.rst); no bench run drives such a jet.
+
+The history of the passes is in runs/runs.rst.
 
 ## Targets and results
 
-Every figure comes from the release 1.0 build (commit 431c1f0, runs/release-1.0.rst), by sign-off's run with
+Every figure comes from the release 1.0 build (commit fbd1539, runs/release-1.0.rst), by sign-off's run with
 `--record` unless the row names one of our scripts. Figures that rest on the SRAM use its typical view derated by
 10%, so they are estimates.
 
@@ -54,7 +62,7 @@ Every figure comes from the release 1.0 build (commit 431c1f0, runs/release-1.0.
 | Routing | no marker, signals on M2 to M7 | 0 markers; 951,597 um, 1,768,461 vias | sign-off's routing check |
 | DRC, LVS | clean | DRC 0 on the 100 of 500 windows that the deck ran on (45,777 markers in the 17 rules that stock blocks break, not judged); LVS passes as a trace of metal and vias (the kit has no LVS deck) | sign-off's drc and lvs checks |
 | IR drop, static | 2% of the supply | 1.32% (9.2 mV); 105.3 mW over the workload | sign-off's ir check |
-| Slew at SS | 320 ps | **1 pin over: 320.2 ps** (pending) | sign-off's electrical check |
+| Slew at SS | 320 ps | 292.8 ps worst (`u_reduce/_20381_/A`) | sign-off's electrical check |
 
 ## Layout of the repository
 
@@ -87,8 +95,8 @@ Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3 and 
 | `make latency-record`, `make latency-fault` | rewrite the latency run's record (tests/cases/latency_lanes4.mem and latency_lanes3.mem) from the RTL, only for an RTL change whose report explains the new cycle counts; and the latency run on a record with one jet one cycle off, which must fail |
 | `make place` | synthesis, floorplan, SRAMs, pins, taps, grid, scan cells, global placement, chains, placement with repair |
 | `make function` | sign-off's function checks |
-| `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | clock tree with repair, global route with repair, detailed route (peaks at about 49 GB, over the 47 GiB of the machine: add a 64 GB swap file first, as runs/route-memory.rst shows), setup and hold repair by Vt-twin swaps and Vt recovery by slack on the extracted routed database, fill with netlist, DEF and SPEF, GDS; each stage saves its database |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | clock tree with repair, global route with repair, detailed route (peaks at about 49 GB, over the 47 GiB of the machine: add a 64 GB swap file first, as runs/route-memory.rst shows), setup and hold repair by Vt-twin swaps, Vt recovery by slack and slew repair (Vt swaps, then a larger drive in the same place, `make eco-fault` for its two stops) on the extracted routed database, fill with netlist, DEF and SPEF, GDS; each stage saves its database |
 | `make views`, `make row` | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order) and the row of three against them |
 | `make adder-polarity`, `make adder-polarity-fault` | synthesis's full-adder mapping, with each adder's polarity, on two carry-save trees (tests/cases/adder_tree_top.sv), proved equal to their RTL; and the same with the inverted adders' input inverters dropped, which must fail the proof |
 | `make clock-tree`, `make slvt-share`, `make four-state`, `make scan-shift`, `make idle-power` | our own checks of insertion and skew, SLVT share, unknown outputs after reset, the scan chains and idle power; each has a `-fault` target that must fail |
-| `make signoff` | everything to GDS, then the whole sign-off with `--record` (10 cores) beside our own checks; about 2 h 10 min to GDS and 41 min for the rest on 15 cores, with the 64 GB swap file for the detailed route |
+| `make signoff` | everything to GDS, then the whole sign-off with `--record` (10 cores) beside our own checks; about 2 h 20 min to GDS and 37 min for the rest on 15 cores, with the 64 GB swap file for the detailed route |
