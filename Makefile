@@ -159,6 +159,7 @@ early: $(EARLY_DB)
 include tb/bench.mk
 include tb/row.mk
 include flow/views.mk flow/checks.mk flow/gate.mk
+include eco/eco.mk
 
 SIGNOFF = signoff run signoff/minke.toml
 
@@ -172,8 +173,8 @@ function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # The whole sign-off on the final layout, recorded in runs/signoff.csv, and the project's own scripts for what the
-# command does not measure, side by side, each into its own log, printed when both have ended. Both always run;
-# the target fails if either does.
+# command does not measure, side by side, each into its own log, printed when both have ended. Release 1.0 comes
+# first, then the ECO level (eco/eco.mk). Every part always runs; the target fails if any does.
 SIGNOFF_JOBS ?= 10
 
 signoff: $(FLOW_DIR)/6_final.gds
@@ -183,6 +184,7 @@ signoff: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory -k -j 3 own-checks > build/signoff/own-checks.log 2>&1 || status=1; \
 	wait $$run || status=1; \
 	cat build/signoff/run.log build/signoff/own-checks.log; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
 
 own-checks: views row clock-tree scan-shift four-state idle-power slvt-share

@@ -3,6 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by reviewers who had no part in it and
 who worked concrete cases through it. A second reading of the plan against the requirements gave findings 11 to 14.
+The plan of ECO 1 (broadcast configuration, release 1.1) was reviewed in the same way and gave findings E1 to E8.
 Each finding below has its failing case, its severity, the fix that the plan took, and the test or run that
 covers it. Bench runs are named by their ``+test=`` argument (see the verification plan).
 
@@ -131,3 +132,66 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
      - A taken header always uses its sequence number, the jet-dropped status word reports it, and the remaining
        beats are not expected, so they pass unchanged.
      - ``broken``
+   * - E1
+     - A routing round opened on release 1.0's final database reroutes nothing at global route, since no net has
+       guides of its own, and the detailed router then assigns tracks to all wires of the block. All nets are
+       rerouted, and timing moves where the margins are +4.5 and +1.0 ps.
+     - serious
+     - The changed nets are routed in a session where every other net is held as special wiring (its wire
+       detached, its shapes kept as fixed metal), and each held wire is checked unchanged afterwards.
+     - ECO route step (``eco/scripts/route.py``): track-assignment count and held-wire comparison in the route
+       log; ``nets_rerouted`` from sign-off's frozen check; run record *ECO 1*
+   * - E2
+     - A full timing update with the flow's placement constraints reads -2.5 ps of hold at FF from
+       ``scan_in[7]`` on the untouched release layout, where sign-off reads +1.0 ps. A repair on those figures
+       adds hold cells that the ECO does not need, and ``cells_added`` fails.
+     - serious
+     - Each corner and mode is timed in a session of its own with sign-off's mode constraints and port budgets,
+       and only a path that fails there is repaired. The goals leave room for a bounded hold repair.
+     - ECO timing at every corner and mode (``eco/scripts/timing.tcl``, ``make eco1-timing``)
+   * - E3
+     - A broadcast status request reaches an engine whose result queue is full. Its reply is discarded, as any
+       status word would be, so a row of four returns three replies and a dispatcher that waits for four hangs.
+     - serious
+     - Up to N replies come back from a row of N, and the interface tells the dispatcher not to wait for N.
+     - ``broadcast_full`` (status request with the result queue full, the reply discarded and the beat
+       forwarded)
+   * - E4
+     - The bench's view of the ring lets a configuration beat act only when its address equals the engine
+       number. The random words of ``passthrough`` include configuration beats to address 15, which now act and
+       queue status words, and ``config`` addresses an engine numbered 15, so both fail on the patched RTL.
+     - serious
+     - The broadcast rule goes into the bench's view of the ring and the configuration as well as into the
+       model, and ``passthrough`` keeps its random beats to address 15.
+     - Every bench run of release 1.0 on the patched copy (``make eco1-bench``), ``passthrough`` with its
+       random configuration beats to address 15
+   * - E5
+     - Synthesis of the whole patched copy is not local (an earlier change in one unit moved each lane by about
+       130 cells), so equivalence would have to prove the lanes' multiplier and adder cones across two
+       structures, where an undecided point fails.
+     - serious
+     - The equivalence reference is release 1.0's netlist with only ``engine_config`` and ``minke`` from the new
+       synthesis, after a module-by-module comparison.
+     - Module comparison (``build/eco1/modules.txt``, written by ``eco/compare_modules.py``); sign-off's
+       equivalence check on the ECO level
+   * - E6
+     - Final fill occupies all free sites, so the new cells find no site.
+     - minor
+     - The ECO placement removes the fill near the new cells and puts back what they do not overlap.
+     - ECO placement step (``eco/scripts/place.tcl``): fill removed, put back and left out, in the placement
+       log
+   * - E7
+     - A row of four numbered from 12 has an engine numbered 15, which release 1.0 allows. A beat meant for
+       that engine alone acts on the whole row.
+     - minor
+     - The number 15 is reserved, and a row of N engines is numbered from at most 15 - N.
+     - Interface specification, section *Enumeration*; ``broadcast_numbers`` (the engine renumbered from 0 to
+       15, with a status request to every address at each number)
+   * - E8
+     - The plan's row bench had three engines where the row bench has four, and the plan did not have ``minke``
+       connect the new take signal.
+     - minor
+     - The plan now has four engines in the row bench, and ``minke`` feeds ``cfg_empty`` to the ring path's
+       ``take``.
+     - Row bench ``broadcast`` (one broadcast beat enables all four engines and another brings back four
+       replies), by ``make eco1-row``

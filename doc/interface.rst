@@ -4,7 +4,8 @@ Minke-TRE interface
 This is what a user of the ``minke`` macro sees at its ports: the ring and result-chain words, the
 configuration registers, the status words, and the outcome wherever two requests meet. It is written to be
 verified from. The arithmetic behind the results is in the specification's Arithmetic section, and the reference
-model (``model/minke_model.py``) computes every result and status bit from the same rules.
+model (``model/minke_model.py``) computes every result and status bit from the same rules. Release 1.1 adds
+the broadcast address (section *Broadcast configuration*), and everything else is the same in both releases.
 
 Ports
 -----
@@ -89,8 +90,10 @@ which carries the number captured with the dropped jet's header.
 Configuration registers
 -----------------------
 
-A configuration beat (kind 2) addressed to this numbered engine is taken. Its effect is seen by the word in the
-next slot, so a header right behind a beat that sets the enable is judged with the new enable.
+A configuration beat (kind 2) addressed to this numbered engine is taken, which means that it acts and leaves as
+an empty slot. Its effect is seen by the word in the next slot, so a header right behind a beat that sets the
+enable is judged with the new enable. In release 1.1 a beat to the broadcast address also acts, but it is not
+taken (section *Broadcast configuration*).
 
 ======== ============== ========= ======================================================================
 Select   Register       Reset     Effect of the payload
@@ -101,7 +104,8 @@ Select   Register       Reset     Effect of the payload
 3 to 15  \-             \-        invalid
 ======== ============== ========= ======================================================================
 
-An invalid configuration beat is taken, changes no register and queues an invalid-setting status word.
+An invalid configuration beat is handled like a valid one, except that it changes no register and queues an
+invalid-setting status word.
 The round count is captured with each jet when its header is taken, so a change applies to later jets only.
 Clearing the enable stops the engine from taking headers. A jet whose header is already taken completes and
 returns its result.
@@ -112,15 +116,52 @@ Enumeration
 An engine out of reset takes the number in payload bits [3:0] of every enumeration beat (kind 3) that passes
 its middle stage, and forwards the beat with those bits replaced by the number plus one, modulo 16. The beat is
 not taken. Numbered or not, every engine renumbers itself this way, so one enumeration beat from the dispatcher
-numbers a whole row from 0. A result keeps the number captured with its jet. After reset the engine is
-unnumbered. An unnumbered engine acts on enumeration beats only and forwards every other beat unchanged.
+numbers a whole row with consecutive numbers, starting from the number that it carries. A result keeps the number
+captured with its jet. After reset the engine is unnumbered. An unnumbered engine acts on enumeration beats only
+and forwards every other beat unchanged.
+
+In release 1.1 the number 15 is reserved, because 15 is the broadcast address (section *Broadcast configuration*)
+and an engine numbered 15 cannot be addressed alone. The dispatcher must therefore number a row of N engines
+from at most 15 - N. A row of four, for example, can start from any number up to 11, and an enumeration beat
+carrying 11 numbers it 11 to 14.
+
+Broadcast configuration (release 1.1)
+-------------------------------------
+
+Release 1.1 lets the dispatcher set a register in all engines of a row with one beat, where release 1.0 needs
+one beat per engine. In a configuration beat (kind 2), engine address 15 is the broadcast address. A broadcast
+beat acts on every numbered engine that it passes and is taken by none, so it travels the whole ring unchanged.
+At the end of the ring the dispatcher discards it, as it does any beat that no engine took. Headers, data beats
+and enumeration beats with address 15 behave as in release 1.0, and so does a configuration beat with any other
+address. In release 1.0 a configuration beat to address 15 is an ordinary beat, taken by an engine numbered 15.
+
+=========================================== ==========================================================================
+Broadcast beat at this engine               Outcome
+=========================================== ==========================================================================
+Numbered and out of reset                   Acts exactly as a configuration beat addressed to this engine, from the
+                                            next slot on. It sets the round count or the enable, or queues a status
+                                            reply or an invalid-setting word. The beat leaves on ``ring_out``
+                                            unchanged three cycles later.
+Unnumbered, or in reset                     Passes unchanged and does nothing.
+In the first cycle after its reset ends     Passes unchanged and does nothing, because the engine is unnumbered
+                                            until an enumeration beat reaches it.
+In a beat slot of a jet that it is taking   The jet breaks and a jet-dropped status word is queued, as for any
+                                            other word in that slot (section *Where requests meet*). The
+                                            broadcast beat then acts and leaves unchanged.
+Status request in a row of N engines        Every numbered engine queues a status reply with its engine number.
+                                            An engine whose result queue has no free place discards its reply, as
+                                            it does any status word, so up to N replies come back and a dispatcher
+                                            must not wait for N.
+Numbered 15 (see *Enumeration*)             Acts as at any other numbered engine and leaves unchanged. A beat
+                                            meant for this engine alone therefore acts on the whole row.
+=========================================== ==========================================================================
 
 Normal operation
 ----------------
 
 The ring and the result chain each pass through three registers, so every bit of ``ring_in`` appears on
 ``ring_out`` exactly three cycles later, and every bit of ``res_in`` on ``res_out`` exactly three cycles later,
-unless the engine acts on the word in its middle stage.
+unless the engine changes the word in its middle stage.
 
 A header (kind 1) addressed to this engine is taken when the engine is numbered, enabled, out of reset and has
 room for a whole jet (see Full banks). The header and each of the next eight beats leave as empty slots. The
@@ -149,7 +190,8 @@ than the expected beat                      with its sequence number. The word i
                                             merits (a header for this engine may be taken). The remaining beats of
                                             the dropped jet are not expected, so they pass unchanged.
 Configuration beat during a jet's beats     It occupies a beat slot, so the jet breaks as above, and the
-                                            configuration beat is taken and acts.
+                                            configuration beat acts. It is taken unless it is a broadcast beat
+                                            (release 1.1).
 Enumeration beat during a jet's beats       As above: the jet breaks and the engine renumbers itself. Beats that
                                             follow carry the old address and pass unchanged.
 Configuration during traffic                Acts at once. A new round count applies to jets taken later, and jets in

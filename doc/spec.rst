@@ -344,3 +344,83 @@ has acted, in code that synthesis never reads.
 That die is now the outline's limit: at most 46,404 um2 at a height of 1.25 times the width, the die that 54%
 starting utilization gives the frozen netlist. It stands among the specification's limits (``die_area_um2``) and
 replaces the freeze's goal of 56,929 um2.
+
+ECO 1: broadcast configuration
+------------------------------
+
+Release 1.1 adds one function to release 1.0, made as an ECO on the released layout. A configuration beat to
+engine address 15 acts on every numbered engine of a row and travels on unchanged, so the dispatcher can set a
+register in a whole row with one beat (interface specification, section *Broadcast configuration*). Release 1.0's
+RTL, flow scripts and constraints stay as they are, so ``make`` still rebuilds release 1.0, and the ECO is built
+beside it from release 1.0's final database.
+
+Change
+~~~~~~
+
+In release 1.0 one signal of ``engine_config``, ``cfg_take``, made a configuration beat act and also emptied its
+slot. The ECO splits it in two. ``cfg_take`` now makes the beat act when its address equals the engine number or
+15. A new output, ``cfg_empty``, is asserted when the address equals the number and is not 15, and ``minke``
+feeds it to the ``take`` input of ``ring_path`` in place of ``cfg_take``. Both still need a valid configuration
+beat at a numbered engine out of reset. No register is added or removed, so the scan chains, the clock tree and
+every register name stay as released.
+
+The RTL change is the patch ``eco/rtl.patch``, and the model, the bench and ``design.json`` get theirs in
+``eco/bench.patch``. ``make eco1-src`` applies both to a copy of the sources in ``build/eco1/src``. Every bench
+run of release 1.0 runs on the copy beside the new broadcast runs (``make eco1-bench`` and ``make eco1-row``).
+
+Method
+~~~~~~
+
+We synthesize the patched copy with release 1.0's settings and compare it with release 1.0's synthesized netlist
+module by module (``eco/compare_modules.py``, which writes ``build/eco1/modules.txt``). Synthesis is not local,
+since an earlier change in one unit moved each lane by about 130 cells, and an equivalence check across two
+structures of the lanes' multipliers and adders can leave points undecided. The reference netlist for the
+equivalence check is therefore release 1.0's netlist with only ``engine_config`` and ``minke`` taken from the new
+synthesis, and the comparison lists any other module that differs.
+
+The layout is then changed by the ECO stage, in these steps:
+
+1. ``eco/scripts/edit.tcl`` opens release 1.0's final database, finds the decode's cells and nets by name and
+   adds the seven cells below, one connection per line. No tool computes the edit. Sign-off's equivalence check
+   against the reference netlist proves it.
+2. ``eco/scripts/place.tcl`` starts each new cell at the mean position of the cells it connects to. Final fill
+   takes all free sites, so the fill and decap cells near the new cells are removed. The new cells are placed in
+   the freed sites with every released cell locked, and the removed fill that they do not overlap is put back in
+   its place.
+3. ``eco/scripts/route.py`` routes the sixteen changed nets. A detailed router started on a routed database
+   assigns tracks to all nets of the block, which amounts to a whole detailed route (run record *Second routed
+   pass*, section *ECO trials on the first pass's routed database*). Every other net is therefore held as special
+   wiring while the router runs. Its wire is detached and a copy of its shapes is stored as special wires, which
+   the router treats as fixed metal. Afterwards the held wires and their guides are put back, and the step fails
+   if any held wire differs from its state before the route. The route log keeps the router's track-assignment
+   counts.
+4. ``eco/scripts/fill.tcl`` runs the antenna check and fills the freed sites again, and the flow's extraction
+   script writes the parasitics.
+5. ``eco/scripts/timing.tcl`` times each corner in each mode in a session of its own, so that each figure comes
+   from a full timing update. It reads the mode constraints that sign-off uses (``constraints/func.sdc`` and
+   ``constraints/shift.sdc``, with the port budgets). The flow's placement constraints leave ``scan_en`` free and
+   read -2.5 ps of hold at FF from ``scan_in[7]`` on the untouched release layout, where sign-off reads +1.0 ps,
+   so a repair driven by them would add cells that the ECO does not need. Only a path that fails in this timing
+   is repaired, and only by changes that keep the released cells in place.
+
+====================================== ===================== =====================================================
+Cells                                  Master                Function
+====================================== ===================== =====================================================
+``u_config/eco_broadcast``             AND4x1_ASAP7_75t_L    broadcast term, the AND of address bits 143:140
+``u_config/eco_address_140`` to 143    OR2x2_ASAP7_75t_L     one after each address-compare XOR, so that each
+                                                             product of the decode also acts on a broadcast beat
+``u_config/eco_not_broadcast``         INVx1_ASAP7_75t_L     inverse of the broadcast term
+``u_config/eco_empty``                 AND2x2_ASAP7_75t_L    ``cfg_empty``, which empties the slot only for a beat
+                                                             to this engine alone
+====================================== ===================== =====================================================
+
+The ring-path mux that empties a slot keeps its cells and gets ``cfg_empty`` as its new select. The GDS is written
+by release 1.0's rule, and the project's own scripts run on the ECO's final files (``make eco1-own-checks``).
+
+The ECO level is signed off as ``minke_eco1``, with the same limits as ``minke``. Its frozen table starts from
+release 1.0's final database and keeps the ports, pins, pin order, outline, clock tree and placement. Its
+goals allow 11 added cells, no moved cell and 24 rerouted nets. That is the seven cells and sixteen nets of the
+patch, with room for a hold repair of up to four delay cells on the ECO's own paths. ``make signoff`` builds and
+signs off release 1.0 and then the ECO level from a clean checkout.
+
+The ECO's figures are given in the run record *ECO 1*.

@@ -1,0 +1,51 @@
+# Minke-TRE engine macro after ECO 1 (broadcast configuration): sign-off configuration of the ECO level
+include = "signoff/minke_eco1.limits.toml"
+design = "build/eco1/design.json"
+patience = 4
+
+# The equivalence reference is release 1.0's synthesized netlist with engine_config and minke from the synthesis of
+# the patched copy (build/eco1/modules.txt has the module comparison).
+[files]
+synth = "build/eco1/reference.v"
+odb = "build/eco1/build/flow/6_final.odb"
+gds = "build/eco1/build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# simulation model with a plain overwrite; the kit's model ORs each write into the old word
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/fakeram7_256x34.v"]
+
+# scan ports stand in the RTL and are wired when the chains are stitched
+[[inserted]]
+hold = { scan_en = 0, "SDFH*/SI" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan cells are swapped in after floorplan and stitched after global placement"
+
+# the ECO starts from release 1.0's final database
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "a functional ECO on the released layout: seven cells added beside the decode, no released cell moved"
+
+# Seven cells from the patch. The kit's LEF has no antenna values, so no diode is planned. Room is left for a hold
+# repair of up to four delay cells on the ECO's own paths, each of which would add one net and change another.
+[[goal]]
+figure = "cells_added"
+max = 11
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 24
