@@ -189,10 +189,10 @@ signoff: $(FLOW_DIR)/6_final.gds
 
 own-checks: views row clock-tree scan-shift four-state idle-power slvt-share
 
-# what CI runs at every landing: the RTL checks beside the flow through global placement,
+# what CI runs at every landing: the RTL checks of both levels beside the flow through global placement,
 # the four-state run, then the placed database against the floorplan rules and sign-off's early checks
 ci: model-check
-	$(MAKE) --no-print-directory -j 3 function row-reset ci-flow
+	$(MAKE) --no-print-directory -j 4 function eco1-function row-reset ci-flow
 	$(MAKE) --no-print-directory four-state four-state-fault check-floorplan-fault gate-monitor-fault latency-fault \
 	  adder-polarity adder-polarity-fault settings-fault reservations-fault first-slot-fault kind-order-fault bench-random
 	$(MAKE) --no-print-directory early

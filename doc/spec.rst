@@ -372,9 +372,10 @@ Method
 ~~~~~~
 
 We synthesize the patched copy with release 1.0's settings and compare it with release 1.0's synthesized netlist
-module by module (``eco/compare_modules.py``, which writes ``build/eco1/modules.txt``). Synthesis is not local,
-since an earlier change in one unit moved each lane by about 130 cells, and an equivalence check across two
-structures of the lanes' multipliers and adders can leave points undecided. The reference netlist for the
+module by module (``eco/compare_modules.py``, which writes ``build/eco1/modules.txt``). Synthesis is not local:
+the four lanes and their twelve multipliers come out different although the patch does not touch them, while an
+unpatched copy gives every module as released. An equivalence check across two structures of the lanes'
+multipliers and adders can leave points undecided. The reference netlist for the
 equivalence check is therefore release 1.0's netlist with only ``engine_config`` and ``minke`` taken from the new
 synthesis, and the comparison lists any other module that differs.
 

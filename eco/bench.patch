@@ -145,7 +145,7 @@ index 1ef2ba4..aa6588e 100644
  	done; \
  	[ $$failed -eq 0 ] || { echo "bench $(1): $$failed runs failed, logs in $(BENCH_DIR)/$(1)"; exit 1; }
 diff --git a/tb/minke_tb.sv b/tb/minke_tb.sv
-index 3d84481..94beab3 100644
+index 3d84481..1b08679 100644
 --- a/tb/minke_tb.sv
 +++ b/tb/minke_tb.sv
 @@ -37,6 +37,7 @@ module minke_tb;
@@ -589,8 +589,8 @@ index 3d84481..94beab3 100644
 +    wait_drain();
 +  endtask
 +
-+  // Renumbered from 0 to 15, with a status request to every address at each number. Up to 14 only the
-+  // engine's own address and 15 answer; numbered 15, the engine is reached only by broadcast.
++  // Renumbered from 0 to 15, with a status request to every address at each number. Up to 14, only the engine's
++  // own address and 15 answer. Numbered 15, the engine is reached only by broadcast.
 +  task automatic run_broadcast_numbers();
 +    string label;
 +    cycle_limit = 16 * 400 + 1000;
@@ -668,7 +668,7 @@ index 68a9189..775952f 100644
 +	done; \
 +	[ $$failed -eq 0 ] || { echo "row-broadcast: $$failed failures, logs in $(ROW_DIR)"; exit 1; }
 diff --git a/tb/row_tb.sv b/tb/row_tb.sv
-index d8178c7..7810107 100644
+index d8178c7..750d4fe 100644
 --- a/tb/row_tb.sv
 +++ b/tb/row_tb.sv
 @@ -1,4 +1,4 @@
@@ -686,7 +686,7 @@ index d8178c7..7810107 100644
 +  localparam logic [4:0] STATUS_REPLY = 5'd1;
 +
 +  // A row of N is numbered from at most 15 - N, since 15 is the broadcast address.
-+  localparam int LAST_FIRST_NUMBER = 15 - ENGINES;
++  localparam int HIGHEST_FIRST_NUMBER = 15 - ENGINES;
  
    localparam int MAX_JETS = 128;
    localparam int HISTORY = 32;
@@ -798,7 +798,7 @@ index d8178c7..7810107 100644
 +    int limit;
 +
 +    cycle_limit = ROW_RESET_CYCLES + CLEAN_CYCLES + 200 + 3 * RESULT_WAIT_CYCLES;
-+    first_number = 4'(LAST_FIRST_NUMBER);
++    first_number = 4'(HIGHEST_FIRST_NUMBER);
 +    power_up(ROW_RESET_CYCLES);
 +    idle(CLEAN_CYCLES);
 +

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Writes the design.json of the patched copy for sign-off, which runs from the project's root: every path of the
-copy's own design.json gets the copy's folder in front. The bench reads its test cases from tests/cases under the
-folder that it runs in; the patch leaves them as they are (the make target that writes the copy compares them), so
-the root's folder serves both.
+copy's own design.json gets the copy's folder in front, except the specification, which is the project's own and
+covers both releases. The bench reads its test cases from tests/cases under the folder that it runs in. The patch
+leaves them as they are (the make target that writes the copy compares them), so the root's folder serves both.
 
 usage: design_json.py COPY_FOLDER > OUT.json
 """
@@ -22,7 +22,6 @@ d["inc"] = [moved(p) for p in d.get("inc") or []]
 b = d["bench"]
 b["files"] = [moved(p) for p in b["files"]]
 b["inc"] = [moved(p) for p in b.get("inc") or []]
-d["spec"] = moved(d["spec"])
 d["model"] = moved(d["model"])
 d["flow"]["config"] = moved(d["flow"]["config"])
 d["flow"]["sdc"] = [moved(p) for p in d["flow"]["sdc"]]

@@ -140,3 +140,24 @@ eco1-signoff: $(addprefix $(ECO_FLOW)/,$(ECO_FINAL_FILES)) $(ECO_DIR)/reference.
 # the ECO level's lock, design and bench checks, which need only the patched sources
 eco1-function: $(ECO_DIR)/design.json
 	$(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/eco1-function
+
+# The edit must refuse a database that is not release 1.0's final one: here the ECO's own, which holds its nets.
+.PHONY: eco1-edit-fault
+eco1-edit-fault: $(ECO_FLOW)/6_final.odb
+	@mkdir -p $(ECO_FLOW)/faults
+	! ECO_START_DB=$< ECO_EDIT_DB=$(ECO_FLOW)/faults/edit.odb ECO_CHANGED_NETS=$(ECO_FLOW)/faults/changed_nets.txt \
+	  $(OPENROAD) eco/scripts/edit.tcl > $(ECO_FLOW)/faults/edit.log 2>&1
+	grep -q 'eco: u_config/broadcast is taken' $(ECO_FLOW)/faults/edit.log
+	@echo "eco1-edit-fault: the edit refuses a database that already holds its nets"
+
+# pictures: the ECO's cells and wires (doc/images/eco1.png) and the ECO database's placement by unit
+# (doc/images/placed.png); both files are made by this target
+ECO_WINDOW = 39.0 73.0 50.5 80.0
+
+.PHONY: eco1-picture
+eco1-picture: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/changed_nets.txt
+	openroad -python -no_init -no_splash -exit eco/picture_dump.py $< $(ECO_FLOW)/changed_nets.txt \
+	  $(ECO_FLOW)/reports/eco_picture.tsv $(ECO_WINDOW)
+	klayout -zz -r eco/picture.py -rd tsv=$(ECO_FLOW)/reports/eco_picture.tsv -rd png=doc/images/eco1.png
+	PICTURE_DB=$< PICTURE_TSV=$(ECO_FLOW)/reports/placement.tsv $(OPENROAD) scripts/placement_dump.tcl
+	klayout -zz -r scripts/layout_picture.py -rd tsv=$(ECO_FLOW)/reports/placement.tsv -rd png=doc/images/placed.png

@@ -1,11 +1,11 @@
 # ECO 1 route: only the nets whose pins changed are routed. A detailed router started on a routed database assigns
-# tracks to every net of the block, so every other net is held here as special wiring (a copy of its own wires and
-# vias, which the router treats as fixed metal), and the copies are removed once the changed nets are routed. Each
-# held net's wire is compared before and after, and the step fails if any of them changed.
+# tracks to every net of the block, so every other net is held here as special wiring: a copy of its own wires and
+# vias, which the router treats as fixed metal, while its wire is detached and its guides are set aside. The copies
+# go once the changed nets are routed, and the step fails if any held net's wire differs from before.
 
 import hashlib
 import os
-import re
+import sys
 
 import odb
 from openroad import Design, Tech
@@ -95,3 +95,7 @@ print("eco route: %d held nets changed, %d changed nets unrouted" % (len(moved),
 if moved or unrouted:
     raise SystemExit("eco route: held nets changed %s, unrouted %s" % (moved[:20], unrouted))
 design.writeDb(os.environ["ECO_ROUTE_DB"])
+
+# Leave without tearing down the saved guide boxes, for which the bindings print a line each.
+sys.stdout.flush()
+os._exit(0)

@@ -75,7 +75,8 @@ Every figure comes from the release 1.0 build (commit fbd1539, runs/release-1.0.
 | `flow/` | ORFS synthesis settings, our own OpenROAD stages from floorplan to the final database, the views |
 | `row/` | the row of three abutted engines and its timing against the views |
 | `scripts/` | the floorplan and scan rule check, and our own checks for what sign-off does not measure |
-| `signoff/` | sign-off configuration and locked limits |
+| `eco/` | ECO 1 (broadcast configuration): the patches to the sources, the ECO stage's scripts, its make targets and bench faults |
+| `signoff/` | sign-off configuration of both levels (`minke`, `minke_eco1`) and locked limits |
 | `doc/` | specification, interface, design review, verification plan |
 | `runs/` | run table and records |
 
@@ -89,7 +90,7 @@ Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3 and 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, sign-off's lock, design, bench, coverage and mutant checks, the row reset runs, the four-state run (and its deliberate failure), the clock-gate monitor (and its deliberate failure), the latency record's deliberate failure, the deliberate failures of the settings, reservations, first-slot and kind-order checks, every bench run from random starts at four seeds (`make bench-random`), the full-adder mapping proved on two carry-save trees (and its deliberate failure), the flow through global placement and scan stitching, the floorplan rule check (and its deliberate failure), and sign-off's early checks on the placed database |
+| `make ci` | the test command: model self-check, sign-off's lock, design, bench, coverage and mutant checks, the ECO level's lock, design and bench checks on the patched copy, the row reset runs, the four-state run (and its deliberate failure), the clock-gate monitor (and its deliberate failure), the latency record's deliberate failure, the deliberate failures of the settings, reservations, first-slot and kind-order checks, every bench run from random starts at four seeds (`make bench-random`), the full-adder mapping proved on two carry-save trees (and its deliberate failure), the flow through global placement and scan stitching, the floorplan rule check (and its deliberate failure), and sign-off's early checks on the placed database |
 | `make bench`, `make bench-lanes3` | all bench runs at four and at three lanes |
 | `make gate-monitor`, `make gate-monitor-fault` | all bench runs with a monitor on every clock-gate cell, which fails a run on a gated edge while no unit has work (kept out of sign-off's bench, which may not reach inside the engine), and the idle run with the gates' test enable held at 1, which must fail |
 | `make latency-record`, `make latency-fault` | rewrite the latency run's record (tests/cases/latency_lanes4.mem and latency_lanes3.mem) from the RTL, only for an RTL change whose report explains the new cycle counts; and the latency run on a record with one jet one cycle off, which must fail |
@@ -99,4 +100,8 @@ Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3 and 
 | `make views`, `make row` | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order) and the row of three against them |
 | `make adder-polarity`, `make adder-polarity-fault` | synthesis's full-adder mapping, with each adder's polarity, on two carry-save trees (tests/cases/adder_tree_top.sv), proved equal to their RTL; and the same with the inverted adders' input inverters dropped, which must fail the proof |
 | `make clock-tree`, `make slvt-share`, `make four-state`, `make scan-shift`, `make idle-power` | our own checks of insertion and skew, SLVT share, unknown outputs after reset, the scan chains and idle power; each has a `-fault` target that must fail |
-| `make signoff` | everything to GDS, then the whole sign-off with `--record` (10 cores) beside our own checks; about 2 h 20 min to GDS and 37 min for the rest on 15 cores, with the 64 GB swap file for the detailed route |
+| `make eco1-src`, `make eco1-synth` | release 1.0's sources with the ECO 1 patches (`eco/rtl.patch`, `eco/bench.patch`) in `build/eco1/src`, its synthesis with release 1.0's settings, the module-by-module comparison (`build/eco1/modules.txt`) and the reference netlist |
+| `make eco1-final`, `make eco1-timing`, `make eco1-gds` | the ECO stage on release 1.0's final database (edit, place, route with every other net held, fill, extraction), timing at every corner and mode, and the GDS |
+| `make eco1-bench`, `make eco1-row`, `make eco1-model-check`, `make eco1-bench-faults` | the patched bench, row bench and model check, and the broadcast runs under two planted faults, which must fail |
+| `make eco1-function`, `make eco1-signoff`, `make eco1-own-checks`, `make eco1-edit-fault`, `make eco1-picture` | the ECO level's lock, design and bench checks, its whole sign-off beside our own scripts on the ECO database, the edit refusing a database that is not release 1.0's, and the pictures |
+| `make signoff` | everything to GDS, then the whole sign-off with `--record` (10 cores) beside our own checks, then the ECO and the ECO level's sign-off in the same way; about 2 h 20 min to GDS and 37 min for the rest on 15 cores, with the 64 GB swap file for the detailed route |
