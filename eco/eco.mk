@@ -98,7 +98,7 @@ eco1-timing: $(ECO_TIMING)
 	@! grep -h ' worst -' $^
 
 # the GDS by release 1.0's own rule, run in the copy on the ECO's DEF
-$(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.def
+$(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.def | $(ECO_DIR)/design.json
 	rm -f $@
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -o build/flow/6_final.def build/flow/6_final.gds
 
@@ -122,7 +122,7 @@ ECO_ASSUME = $(foreach file,$(ECO_FINAL_FILES),-o build/flow/$(file))
 
 .PHONY: eco1-own-checks eco1-signoff eco1-function
 
-eco1-own-checks: $(addprefix $(ECO_FLOW)/,$(ECO_FINAL_FILES))
+eco1-own-checks: $(addprefix $(ECO_FLOW)/,$(ECO_FINAL_FILES)) | $(ECO_DIR)/design.json
 	$(MAKE) --no-print-directory -C $(ECO_SRC) $(ECO_ASSUME) -k -j 3 own-checks
 
 # the ECO level's sign-off, recorded in runs/signoff.csv, beside its own scripts
