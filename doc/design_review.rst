@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by reviewers who had no part in it and
 who worked concrete cases through it. A second reading of the plan against the requirements gave findings 11 to 14.
-The plan of ECO 1 (broadcast configuration, release 1.1) was reviewed in the same way and gave findings E1 to E8.
+The findings on the plan of ECO 1 (broadcast configuration, release 1.1) are E1 to E8.
 Each finding below has its failing case, its severity, the fix that the plan took, and the test or run that
 covers it. Bench runs are named by their ``+test=`` argument (see the verification plan).
 
@@ -166,9 +166,9 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
      - Every bench run of release 1.0 on the patched copy (``make eco1-bench``), ``passthrough`` with its
        random configuration beats to address 15
    * - E5
-     - Synthesis of the whole patched copy is not local (an earlier change in one unit moved each lane by about
-       130 cells), so equivalence would have to prove the lanes' multiplier and adder cones across two
-       structures, where an undecided point fails.
+     - Synthesis of the whole patched copy is not local (the four lanes and their twelve multipliers come out
+       different although the patch does not touch them), so equivalence would have to prove the lanes'
+       multiplier and adder cones across two structures, where an undecided point fails.
      - serious
      - The equivalence reference is release 1.0's netlist with only ``engine_config`` and ``minke`` from the new
        synthesis, after a module-by-module comparison.

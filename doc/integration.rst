@@ -2,11 +2,14 @@ Hand-off views
 ==============
 
 The engine goes to chip integration as the hard macro ``minke``, 192.672 by 240.840 um, with the files in the table
-below. The views for release 1.0 come from the clean build of commit fbd1539 (run record *Release 1.0*), which ended
-SIGNOFF PASS; the GDS in the table is that build's. Its figures are given below. ``make views`` writes
-all of them from one database, by default the final one (``VIEWS_DB`` names another, and the GDS is then left out),
-into ``build/views``. ``make row`` then places three abstracts side by side, as in a row of the chip, and times
-that row once from the Liberty views and once flat from the netlist and the parasitics.
+below. Release 1.1 (commit f355a1b) is release 1.0 with ECO 1, the broadcast configuration, made on release 1.0's
+routed layout: seven cells beside the configuration decode and sixteen rerouted nets, with every released cell,
+pin and clock-tree cell where it was (run record *ECO 1*). Its views come from the ECO's final database in the
+clean build of run record *Release 1.1*, and their figures below are that build's, which equal release 1.0's.
+``make views`` writes all of them from one database, by default the final one (``VIEWS_DB`` names another, and
+the GDS is then left out), into ``build/views``; ``make eco1-own-checks`` runs it in the patched copy on the ECO's
+database. ``make row`` then places three abstracts side by side, as in a row of the chip, and times that row once
+from the Liberty views and once flat from the netlist and the parasitics.
 
 =========================== ===========================================================================
 File                        Contents
@@ -91,8 +94,8 @@ TT     192.7               166.4                  246.2
 FF     170.0               146.7                  219.6
 ====== =================== ====================== ======================
 
-These figures come from the release 1.0 build's final database (commit fbd1539) and its extracted parasitics (``make views`` in
-``make signoff``); the two path columns give the lesser and the greater of the rise and fall values. The project's
+These figures come from the release 1.1 build's ECO database and its extracted parasitics (``make views`` in
+``make signoff``), and equal those of release 1.0 (commit fbd1539); the two path columns give the lesser and the greater of the rise and fall values. The project's
 own clock report (``make clock-tree``) counts from the clock port driven by sign-off's BUFx2 and applies the 5%
 derate, and so reads more: 313.1 ps mean and 346.1 ps at the latest sink at SS. The fourth routed pass's views gave
 236.5, 191.5 and 168.5 ps.
@@ -139,7 +142,8 @@ hold at FF, between engines        55.19        54.36
 hold at FF, at the row's ports     6.27         6.27         2.12
 ================================== ============ ============ ============
 
-The tables come from the release 1.0 build (``make row`` in ``make signoff``). All 5,508 arcs and connections agree
+The tables come from the release 1.1 build's ECO database (``make row`` in ``make signoff``), and equal release
+1.0's to the hundredth of a picosecond. All 5,508 arcs and connections agree
 with flat timing within 5 ps, and the row closes setup at SS and hold at FF everywhere, at its ports with 6.27 ps
 to spare (7.05 ps on the fourth routed pass). The flat figures over all paths are the engine's own slack by the
 row's timer. The output with the widest spread between its latest and earliest arrival is ``scan_out[2]``
@@ -151,6 +155,17 @@ What the row check leaves out:
   not judged.
 * Hold with the SS and TT views and setup with the FF view, which carry the other arrival (see above).
 * The west end of a row, whose inputs come from the dispatcher at a slew that this check does not know.
+
+Broadcast and numbering (release 1.1)
+-------------------------------------
+
+A configuration beat to engine address 15 acts on every numbered engine of a row and leaves each engine
+unchanged, so one beat sets a register in the whole row and returns to the dispatcher, which discards it. The
+number 15 is therefore reserved: the dispatcher numbers a row of N engines from at most 15 - N (a row of four
+from 11 at most). A broadcast status request brings back up to N replies, each with its engine number, since an
+engine whose result queue is full discards its reply. The dispatcher must not wait for N. The rules are in the
+interface specification, section *Broadcast configuration*, and the row bench's ``broadcast`` run
+(``make eco1-row``) sets four engines with one beat and collects four replies.
 
 Reset of a row
 --------------

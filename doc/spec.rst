@@ -424,4 +424,8 @@ goals allow 11 added cells, no moved cell and 24 rerouted nets. That is the seve
 patch, with room for a hold repair of up to four delay cells on the ECO's own paths. ``make signoff`` builds and
 signs off release 1.0 and then the ECO level from a clean checkout.
 
-The ECO's figures are given in the run record *ECO 1*.
+On the release build the ECO added exactly the seven cells, moved none and rerouted the sixteen nets, by
+sign-off's frozen check. The route took 2 min 36 s at 6.0 GB, against 66 min at 49 GB for the block's own
+detailed route, and its track assignment handled 92 wires. Setup at SS stays at +4.5 ps and hold at FF at +1.0
+ps, and the paths through the new cells have at least +108 ps of setup at SS and +62 ps of hold at FF, so
+nothing was repaired. The runs are in the run records *ECO 1* and *Release 1.1*.

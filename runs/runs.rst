@@ -816,3 +816,80 @@ deck where the row says so; the first routed pass is the first run with either.
      - 0 (100 of 500 windows)
      - 26,021
      - Release 1.0
+   * - ECO 1: the patched copy synthesized with release 1.0's settings and compared module by module
+       (/var/cache/rel-build-1.1/eco1)
+     - 7faebeb
+     - synthesis; 115 modules, 18 differ (engine_config, minke, the four lanes and twelve multipliers); an
+       unpatched copy gives all 115 equal
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ECO 1
+   * - ECO 1: the ECO stage on the release build's final database (/var/cache/rel-build-1.1/eco1/build/flow)
+     - 7faebeb
+     - seven cells placed in freed fill sites, sixteen nets routed with every other net held (2 min 36 s at
+       6.0 GB, 92 wires in the first track assignment), no held wire changed; timing at every corner and mode
+       equal to release 1.0's worst figures
+     - +4.5
+     - 0
+     - +1.0
+     - 0
+     - 0 (router)
+     - 26,021 + 0.58
+     - ECO 1
+   * - ECO 1: sign-off of the ECO level without the function checks (/var/cache/rel-build-1.1/signoff/eco1-layout)
+     - 7faebeb
+     - 22 passed (equiv, rtl, frozen with 7 cells added, 0 moved, 16 nets rerouted, routing, drc, lvs, slack
+       among them); goals not judged, since the bench was not run; antenna N/A
+     - +4.5
+     - 0
+     - +1.0
+     - 0
+     - 0 (100 of 500 windows)
+     - 26,021 + 0.58
+     - ECO 1
+   * - ECO 1: sign-off's function checks on the patched copy (/var/cache/rel-build-1.1/signoff/eco1-bench)
+     - 7faebeb's RTL, f355a1b's bench
+     - design, bench, coverage pass (99.26% and 98.89%); mutants 25 of 30 (bar 26) and 18 of 20, left pending
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ECO 1
+   * - release 1.1, clean build: release 1.0's flow, then make signoff (/var/cache/rel-build-1.1b)
+     - d40220a, then f355a1b
+     - GDS in 2 h 14 min, detailed route 3,647 s at 48.9 GB; minke SIGNOFF PASS, 27 passed, every own script
+       passes; the ECO stage ran and make stopped at the ECO's GDS (the patched copy not yet written)
+     - +4.5
+     - 0
+     - +1.0
+     - 0
+     - 0 (100 of 500 windows)
+     - 26,021
+     - Release 1.1
+   * - release 1.1, clean build: make eco1-signoff in the same build folder (/var/cache/rel-build-1.1b)
+     - 92c4607
+     - minke_eco1 SIGNOFF OPEN, 27 passed, mutants open (25 of 30); frozen 7 added, 0 moved, 16 nets rerouted;
+       every own script passes on the ECO's database; 1 h 3 min at 17.7 GB
+     - +4.5
+     - 0
+     - +1.0
+     - 0
+     - 0 (100 of 500 windows)
+     - 26,021 + 0.58
+     - Release 1.1
+   * - release 1.1, clean build: minke with --release (/var/cache/rel-build-1.1b/so-release)
+     - 92c4607
+     - SIGNOFF PASS, 28 passed, record 21 of 21; 51 min 31 s beside the ECO level's run
+     - +4.5
+     - 0
+     - +1.0
+     - 0
+     - 0 (100 of 500 windows)
+     - 26,021
+     - Release 1.1

@@ -6,60 +6,77 @@ the jets addressed to it, seeds one, two and three axes by exclusive kT clusteri
 times in four SRAM-fed lanes, and returns tau2/tau1 and tau3/tau2 on a 31-bit result chain. The clock is
 941 ps (1.0625 GHz) at SS.
 
-<img src="doc/images/routed.png" alt="routed metal of the release 1.0 build" width="320">
+<img src="doc/images/placed.png" alt="placement of the release 1.1 build by unit" width="320">
 
-The picture is the routed metal of the release 1.0 build, drawn from its GDS: M2 light blue, M3 blue, M4 green,
-M5 orange, M6 red, M7 violet, and the grid's M8 and M9 straps in grey. The SRAM corners are empty because the kit
-has no layout for the SRAM. doc/images/placed.png shows the same build's placement by unit.
+The picture is the placement of the release 1.1 build by unit: the four lanes in blue and green, the seeder in
+red, the divider in orange, the reduction in yellow, the contexts in violet, the scheduler in pink and the ring in
+black, with the eight SRAMs in dark blue at the corners. doc/images/routed.png shows release 1.0's routed metal,
+and doc/images/eco1.png the seven cells and sixteen nets of ECO 1.
 
 ## Status
 
-**Release 1.0 is commit fbd1539, signed off: SIGNOFF PASS.** One `make signoff` from a clean checkout of that
-commit, with an empty build folder, built every stage from synthesis to GDS and ran the whole sign-off with
-`--record` beside our own scripts, which all passed; `signoff run signoff/minke.toml --release` on the same build
-ended SIGNOFF PASS as well (runs/release-1.0.rst). A first clean build, of commit 431c1f0, had failed on one pin's
-slew; the ECO stage now gives such a driver a larger drive in its place (runs/eco-resize.rst).
+**Release 1.1 is commit 92c4607: release 1.0 with ECO 1, the broadcast configuration** (a configuration beat to
+engine address 15 acts on every numbered engine of a row and passes on unchanged; doc/interface.rst, section
+*Broadcast configuration*). It was made as an ECO on release 1.0's routed database: seven cells beside the
+configuration decode and sixteen nets routed with every other net held, so that no released cell, pin or clock
+tree cell moved (runs/eco1.rst).
 
-Timing closes in both modes at every corner, with thin margins: +4.5 ps of setup at SS and +1.0 ps of hold at FF
-inside the engine. What stays open:
+Its clean build (runs/release-1.1.rst) signed off both levels:
 
-- The ECO stage's hold repair stops on the timer's incremental figures, which after its swaps read +2.1 ps where
-  a full new timing reads -2.5 ps with the flow's constraints (runs/eco-resize.rst). Sign-off, with the hand-off
-  port budgets, reads +1.0 ps. The repair should time the design anew before each round.
-- Sign-off's DRC deck runs on 100 of the die's 500 windows, and none of them held the via that the ECO stage
-  moved; the routing check's LEF rules and LVS passed on it.
+- `minke`, release 1.0 rebuilt from an empty build folder: **SIGNOFF PASS** (27 passed), with every own script
+  passing; `--release` on the same build: **SIGNOFF PASS** (28 passed, record 21 of 21).
+- `minke_eco1`, the ECO level: **SIGNOFF OPEN** (27 passed, mutants open), with every own script passing on
+  the ECO's database, so release 1.1 is not signed off; `--release` on the same build was still running when this status was written.
+
+What stays open:
+
+- The ECO level's mutant draw over all modules catches 25 of 30, one short of the bar (signoff/pending). The
+  patch moved one draw to lane 2's clock-gate activity, a change that only costs power and that no port shows;
+  the other four survivors are release 1.0's.
+- The clean build did not run in one piece: release 1.0's flow was started before the ECO's files landed, and
+  `make signoff` stopped at the ECO's GDS on a missing prerequisite, fixed in 92c4607 and finished with `make
+  eco1-signoff` in the same build folder.
+- The ECO stage's hold repair of release 1.0 stops on the timer's incremental figures, which after its swaps read
+  +2.1 ps where a full new timing reads -2.5 ps with the flow's constraints (runs/eco-resize.rst). Sign-off, with
+  the port budgets, reads +1.0 ps. ECO 1 timed every corner in a session of its own and needed no repair.
+- Sign-off's DRC deck runs on 100 of the die's 500 windows.
+- Margins stay thin: +4.5 ps of setup at SS and +1.0 ps of hold at FF inside the engine.
 - The seeder can take up to 57 cycles against the 53 quoted, which leaves about 2 cycles of latency margin at
   three lanes (doc/spec.rst); no bench run drives such a jet.
+
+Release 1.0 is commit fbd1539 (runs/release-1.0.rst); `make` still rebuilds it unchanged, and its level `minke`
+still passes.
 
 The history of the passes is in runs/runs.rst.
 
 ## Targets and results
 
-Every figure comes from the release 1.0 build (commit fbd1539, runs/release-1.0.rst), by sign-off's run with
-`--record` unless the row names one of our scripts. Figures that rest on the SRAM use its typical view derated by
-10%, so they are estimates.
+Every figure comes from the ECO level `minke_eco1` of the release 1.1 build (commit 92c4607,
+runs/release-1.1.rst), by sign-off's run with `--record` unless the row names one of our scripts, which ran on the
+ECO's database. Figures that rest on the SRAM use its typical view derated by 10%, so they are estimates. Where
+release 1.0's figure differs, the row gives it too.
 
-| Target | Limit | Release 1.0 | From |
+| Target | Limit | Release 1.1 | From |
 |---|---|---|---|
 | Jet interval at R = 3, four lanes | 40 cycles | 40 cycles | bench `workload` |
 | Latency, header in to result out | 200 cycles | 182 cycles (194 at three lanes, `make bench-lanes3`); each jet equal to the record | bench `latency` |
 | Ring and chain pass-through | 3 cycles on every bit | 3 cycles | bench `passthrough` |
-| Setup at SS | 0 ps | +4.5 ps in func (TT +247.1, FF +329.5) | sign-off's slack check |
-| Hold | 0 ps | +1.0 ps at FF, +9.1 at TT, +18.9 at SS, func and shift | same |
+| Setup at SS | 0 ps | +4.5 ps in func (TT +247.2, FF +329.5) | sign-off's slack check |
+| Hold | 0 ps | +1.0 ps at FF, +9.1 at TT, +20.8 at SS (release 1.0: +18.9), func and shift | same |
 | Clock insertion at SS | 350 ps | 346.1 ps latest sink, 313.1 ps mean; views' mean 237.1 ps | `make clock-tree`, `make views` |
 | Clock skew | 80 ps | 61.4 ps at SS, 54.1 at TT, 51.7 at FF | `make clock-tree` |
 | Clock slew at TT | 60 ps | 31.2 ps | sign-off's clocks check |
 | Port skew | 47 ps | 18.1 ps | sign-off's clocks check |
-| Cells | about 50,000 placed; at most 150,000 synthesized | 145,684 by sign-off's count (buffers and ties aside); 157,863 synthesized | sign-off's size check |
+| Cells | about 50,000 placed; at most 150,000 synthesized | 145,659 in the reference netlist by sign-off's count (buffers and ties aside), 157,830 in all (release 1.0: 145,684 and 157,863); the ECO added 7 cells, moved none and rerouted 16 nets | sign-off's size and frozen checks |
 | SLVT share | 32% of cells | 26.87% | `make slvt-share` |
 | Outline | height 1.25 x width; at most 46,404 um2 | 192.672 x 240.840 um (46,403 um2) | sign-off's goals |
 | No unknown control output after reset | none | none in 711 cycles | `make four-state` |
 | Views against flat timing | 5 ps | 5,508 arcs and connections within 5 ps; row hold at FF +6.27 ps at its ports | `make row`, doc/integration.rst |
-| Mutants caught | 85% of 30, 70% of 20 | 86.7% and 95% (26 of 30, 19 of 20) | sign-off's mutants check |
+| Mutants caught | 85% of 30, 70% of 20 | 83.3% and 90% (25 of 30, 18 of 20), open (release 1.0: 26 of 30, 19 of 20) | sign-off's mutants check |
 | Coverage | 90% of lines and branches | 99.26% and 98.89% | sign-off's coverage check |
 | Scan shift through every chain | 8 chains within one flop | 2,086 to 2,087 flip-flops a chain, every bit out checked on the routed netlist | `make scan-shift` |
 | Idle power | 15% of full load | 7.64% | `make idle-power` |
-| Routing | no marker, signals on M2 to M7 | 0 markers; 951,597 um, 1,768,461 vias | sign-off's routing check |
+| Routing | no marker, signals on M2 to M7 | 0 markers; 951,617 um, 1,768,527 vias (release 1.0: 951,597 um, 1,768,461 vias) | sign-off's routing check |
 | DRC, LVS | clean | DRC 0 on the 100 of 500 windows that the deck ran on (45,777 markers in the 17 rules that stock blocks break, not judged); LVS passes as a trace of metal and vias (the kit has no LVS deck) | sign-off's drc and lvs checks |
 | IR drop, static | 2% of the supply | 1.32% (9.2 mV); 105.3 mW over the workload | sign-off's ir check |
 | Slew at SS | 320 ps | 292.8 ps worst (`u_reduce/_20381_/A`) | sign-off's electrical check |
@@ -104,4 +121,4 @@ Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3 and 
 | `make eco1-final`, `make eco1-timing`, `make eco1-gds` | the ECO stage on release 1.0's final database (edit, place, route with every other net held, fill, extraction), timing at every corner and mode, and the GDS |
 | `make eco1-bench`, `make eco1-row`, `make eco1-model-check`, `make eco1-bench-faults` | the patched bench, row bench and model check, and the broadcast runs under two planted faults, which must fail |
 | `make eco1-function`, `make eco1-signoff`, `make eco1-own-checks`, `make eco1-edit-fault`, `make eco1-picture` | the ECO level's lock, design and bench checks, its whole sign-off beside our own scripts on the ECO database, the edit refusing a database that is not release 1.0's, and the pictures |
-| `make signoff` | everything to GDS, then the whole sign-off with `--record` (10 cores) beside our own checks, then the ECO and the ECO level's sign-off in the same way; about 2 h 20 min to GDS and 37 min for the rest on 15 cores, with the 64 GB swap file for the detailed route |
+| `make signoff` | everything to GDS, then the whole sign-off with `--record` (10 cores) beside our own checks, then the ECO and the ECO level's sign-off in the same way; about 2 h 15 min to GDS, 40 min for release 1.0's sign-off and an hour for the ECO and its sign-off on 15 cores, with the 64 GB swap file for the detailed route |
