@@ -449,3 +449,34 @@ The engines' own assertions are turned off until ``rst_n`` rises, because random
 assertions in ``pass_scheduler`` and ``pass_reduce`` during the first cycles of reset. The runs therefore say
 nothing about the engines' internal state during reset. Only seeds 1 to 8 and a row of four engines are run,
 and the random start is the two-state one of Verilator.
+
+ECO 1 runs (release 1.1)
+------------------------
+
+The broadcast configuration of release 1.1 is tested on the patched copy (``make eco1-src``), whose bench keeps
+every run of release 1.0 and adds five, folded into the twelve plusargs entries. The bench's own view of the ring
+and of the status words follows the broadcast rule, and the pass-through run keeps its random configuration beats
+to address 15.
+
+======================= =============================================================================
+Run                     What it checks
+======================= =============================================================================
+``broadcast``           broadcast writes of the round count and the enable, a status request, an invalid
+                        select and a round count of 0, each acting from the next slot and seen unchanged on
+                        ``ring_out`` three cycles later
+``broadcast_jet``       broadcast beats in beat slots 4, 8 and 1 of jets being taken: the jet breaks, its
+                        jet-dropped word is queued, and the beat still acts and passes on
+``broadcast_reset``     broadcast beats while unnumbered, in reset, and in the first cycle after a 4-cycle
+                        and a 1-cycle reset, each passing and doing nothing
+``broadcast_full``      a broadcast status request and invalid setting with the result queue full, both
+                        discarded and forwarded, then answered once the queue has room
+``broadcast_numbers``   the engine renumbered from 0 to 15 with a status request to every address at each
+                        number: up to 14 only its own address and 15 answer, numbered 15 only the beat to 15
+row ``broadcast``       a row of four numbered 11 to 14: a request to each engine alone, then one broadcast
+                        enable beat and one broadcast status request, four replies, and one jet per engine
+======================= =============================================================================
+
+``make eco1-bench-faults`` plants two faults in the copy's ``engine_config`` (every beat to 15 emptied, and
+broadcast beats ignored) and requires every new run, the row run at every seed, to fail under each with its own
+message and to pass without them. The copy's mutant draw over all modules catches 25 of 30, one short of the
+bar. The survivors are described in the run record *ECO 1*.
