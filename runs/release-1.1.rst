@@ -76,8 +76,19 @@ Verdicts
    levels, faults, record
    signoff run signoff/minke.toml --release -j 6:  SIGNOFF PASS minke: 28 passed (record 21 of 21), 51 min 31 s
 
-``signoff run signoff/minke_eco1.toml --release -j 12 --out build/so-release-eco1`` on the same build was still
-running when this record was written. Lock is N/A in the clone, since the clone has no locked limits beside it; ``make ci`` and the development runs
+``signoff run signoff/minke_eco1.toml --release -j 12 --out build/so-release-eco1`` first stopped when the disk
+filled (``OSError: [Errno 28] No space left on device`` in the drc and routing checks), beside a CI run and the
+bench faults. With room made, it ran again alone and ended as expected for a release with an open item:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 403 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL minke_eco1 (not signed off): 28 passed; failed: mutants; not applicable: lock, antenna, rebuilt,
+   levels, faults
+   (32 min 12 s)
+
+Lock is N/A in the clone, since the clone has no locked limits beside it; ``make ci`` and the development runs
 check the lock in the project's own checkout. The ``--record`` run of the ECO level wrote its 19 figures to
 ``runs/signoff.csv``, and those of ``minke`` were unchanged.
 

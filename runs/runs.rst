@@ -893,3 +893,14 @@ deck where the row says so; the first routed pass is the first run with either.
      - 0 (100 of 500 windows)
      - 26,021
      - Release 1.1
+   * - release 1.1, clean build: minke_eco1 with --release (/var/cache/rel-build-1.1b/so-release-eco1)
+     - 92c4607
+     - SIGNOFF FAIL, 28 passed (record 21 of 21), failed: mutants (25 of 30, open items fail a release); a first
+       attempt stopped on a full disk; 32 min 12 s
+     - +4.5
+     - 0
+     - +1.0
+     - 0
+     - 0 (100 of 500 windows)
+     - 26,021 + 0.58
+     - Release 1.1

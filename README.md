@@ -26,7 +26,8 @@ Its clean build (runs/release-1.1.rst) signed off both levels:
 - `minke`, release 1.0 rebuilt from an empty build folder: **SIGNOFF PASS** (27 passed), with every own script
   passing; `--release` on the same build: **SIGNOFF PASS** (28 passed, record 21 of 21).
 - `minke_eco1`, the ECO level: **SIGNOFF OPEN** (27 passed, mutants open), with every own script passing on
-  the ECO's database, so release 1.1 is not signed off; `--release` on the same build was still running when this status was written.
+  the ECO's database, so release 1.1 is not signed off; `--release` on the same build: SIGNOFF FAIL on the same item alone (28 passed, record 21 of 21), since
+  a release admits no open item.
 
 What stays open:
 
