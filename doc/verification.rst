@@ -480,3 +480,16 @@ row ``broadcast``       a row of four numbered 11 to 14: a request to each engin
 broadcast beats ignored) and requires every new run, the row run at every seed, to fail under each with its own
 message and to pass without them. The copy's mutant draw over all modules catches 25 of 30, one short of the
 bar. The survivors are described in the run record *ECO 1*.
+
+Three of the copy's five survivors change only a clock gate's enable: lane 2's activity with the lane's write
+enable inverted (survivor 23, the one that the patch drew), lane 3's test enable stuck at 1 (22) and the
+divider's hold count reloaded with bit 0 set (18). Sign-off's mutant check replaces a power-saving enable whose
+extra loads nothing uses by proof, with the gates set aside, but its proofs of all five survivors ended with
+empty logs at their 20-second CPU limit on this design. The item stays open with a reason that starts with
+'tool:', and ``make eco1-gate-survivors`` stands in for the missing proofs as far as a test can: it plants 22 and
+23 as source edits (``eco/survivors/*.sed``) in a copy of the patched copy and runs the idle run under the
+clock-gate monitor, which must pass unplanted and fail under each. Both fail in the window in which the ring
+carries only another engine's jets (1,151 gated edges) and in the window after the run's last result (31 of 32
+cycles). Survivor 18 keeps the divider's gate open for one cycle more, which ends before the monitor's windows
+open 24 cycles after a run's last result; the target prints its verdict (BENCH PASS) and does not judge it, and
+no check of the project catches it.

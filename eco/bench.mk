@@ -74,3 +74,46 @@ eco1-bench-faults: $(ECO_FAULT_DIR)/none/runs $(ECO_FAULTS:%=$(ECO_FAULT_DIR)/%/
 	$(call eco_fails,broadcast_ignored,bench/lanes4/broadcast_full,status words never left$(comma) the first [0-9a-f]*$(comma) made by the broadcast status request to an empty queue)
 	$(call eco_fails,broadcast_ignored,bench/lanes4/broadcast_numbers,made by the broadcast status request at engine 0 in at)
 	$(call eco_row_fails,broadcast_ignored,reply of engine 0 to the broadcast status request never left the row)
+
+# Mutant survivors of the ECO level's draw that change only a clock gate's enable, planted one at a time as source
+# edits (eco/survivors/*.sed) in a copy of the copy, under the project's clock-gate monitor (make gate-monitor),
+# which reaches inside the engine and so cannot be part of sign-off's bench. The idle run must pass unplanted and
+# fail with survivor 22 (lane 3's test enable stuck at 1) and 23 (lane 2's write enable inverted in its gate's
+# activity). Survivor 18 (the divider's hold of 13 cycles for 12) ends before the monitor's windows open, 24
+# cycles after a run's last result: its verdict is printed and not judged.
+ECO_SURVIVOR_DIR = $(ECO_DIR)/survivors
+ECO_SURVIVORS := lane3_test_enable lane2_write_activity divider_hold
+
+.PHONY: eco1-gate-survivors
+
+$(ECO_SURVIVOR_DIR)/%/runs: $(ECO_DIR)/design.json $(wildcard eco/survivors/*.sed)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(addprefix $(ECO_SRC)/,design.json rtl tb tests) $(@D)/
+	if [ $* != none ]; then \
+	    sed -i -f eco/survivors/$*.sed $(@D)/rtl/minke.sv; \
+	    if cmp -s $(ECO_SRC)/rtl/minke.sv $(@D)/rtl/minke.sv; then \
+	        echo "eco/survivors/$*.sed changed nothing"; exit 1; \
+	    fi; \
+	fi
+	$(MAKE) --no-print-directory -C $(@D) -f tb/bench.mk gate-monitor BENCH_RUNS=idle || true
+	touch $@
+
+# $(1) survivor, $(2) gate that the monitor must name
+define eco_gate_fails
+	grep -q "clock gate minke_tb\.dut\.$(2)\.u_cell\.u_edge_monitor passed [0-9]* edges" \
+	  $(ECO_SURVIVOR_DIR)/$(1)/build/bench/gate_monitor/idle.log
+	grep -v -e '^- ' -e '^FIGURE ' $(ECO_SURVIVOR_DIR)/$(1)/build/bench/gate_monitor/idle.log | tail -n 1 \
+	  | grep -qx 'BENCH FAIL'
+	@echo "eco1-gate-survivors: the gate monitor fails the idle run under $(1)"
+endef
+
+eco1-gate-survivors: $(ECO_SURVIVOR_DIR)/none/runs $(ECO_SURVIVORS:%=$(ECO_SURVIVOR_DIR)/%/runs)
+	grep -v -e '^- ' -e '^FIGURE ' $(ECO_SURVIVOR_DIR)/none/build/bench/gate_monitor/idle.log | tail -n 1 \
+	  | grep -qx 'BENCH PASS'
+	@echo "eco1-gate-survivors: the gate monitor passes the idle run unplanted"
+	$(call eco_gate_fails,lane3_test_enable,g_lane\[3\]\.u_gate_lane)
+	$(call eco_gate_fails,lane2_write_activity,g_lane\[2\]\.u_gate_lane)
+	@echo "eco1-gate-survivors: under divider_hold the idle run ends" \
+	  "$$(grep -v -e '^- ' -e '^FIGURE ' $(ECO_SURVIVOR_DIR)/divider_hold/build/bench/gate_monitor/idle.log | tail -n 1)" \
+	  "(not judged)"

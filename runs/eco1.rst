@@ -168,6 +168,22 @@ which reaches inside the engine and so cannot be sign-off's bench. The other fou
 count and a test enable that only cost power). No port-level test was found for any of them, so the item stays
 in ``signoff/pending`` with this figure, and the design is left as it is.
 
+The mutant check's proof logs of the release run (``mutants/proofs/proof0.log`` to ``proof23.log`` of the ECO
+level's ``--release`` run) are empty for all five survivors: each proof stopped at its 20-second CPU limit.
+Three of them (18, 22, 23) reach no output once the clock gates are set aside, which is the case that the check
+means to replace by proof, so the pending row's reason now starts with 'tool:'. ``make eco1-gate-survivors``
+(run once in the development build, on the commit that added it) planted survivors 22 and 23 as source edits and the clock-gate
+monitor failed the idle run under each, and passed it unplanted; under survivor 18 the run passed (9 min 37 s
+with two jobs, four Verilator builds):
+
+.. code-block:: text
+
+   ERROR cycle 1169: the clock gate minke_tb.dut.g_lane[2].u_gate_lane.u_cell.u_edge_monitor passed 1151 edges
+   while the ring carried only another engine's jets
+   ERROR cycle 1169: the clock gate minke_tb.dut.g_lane[3].u_gate_lane.u_cell.u_edge_monitor passed 1151 edges
+   while the ring carried only another engine's jets
+   eco1-gate-survivors: under divider_hold the idle run ends BENCH PASS (not judged)
+
 Own scripts on the ECO database
 -------------------------------
 

@@ -31,9 +31,12 @@ Its clean build (runs/release-1.1.rst) signed off both levels:
 
 What stays open:
 
-- The ECO level's mutant draw over all modules catches 25 of 30, one short of the bar (signoff/pending). The
-  patch moved one draw to lane 2's clock-gate activity, a change that only costs power and that no port shows;
-  the other four survivors are release 1.0's.
+- The ECO level's mutant draw over all modules catches 25 of 30, one short of the bar (signoff/pending, a
+  'tool:' row). The patch moved one draw to lane 2's clock-gate activity, a change that only costs power and that
+  no port shows; the other four survivors are release 1.0's. Three of the five change only a clock gate's enable,
+  which the mutant check means to replace by proof, but its proofs end undecided on this design. Our own check
+  stands in for it: `make eco1-gate-survivors` plants survivors 22 and 23 and the clock-gate monitor fails on
+  each; survivor 18 (the divider's hold of 13 cycles for 12) is not caught by it.
 - The clean build did not run in one piece: release 1.0's flow was started before the ECO's files landed, and
   `make signoff` stopped at the ECO's GDS on a missing prerequisite, fixed in 92c4607 and finished with `make
   eco1-signoff` in the same build folder.
@@ -121,5 +124,6 @@ Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3 and 
 | `make eco1-src`, `make eco1-synth` | release 1.0's sources with the ECO 1 patches (`eco/rtl.patch`, `eco/bench.patch`) in `build/eco1/src`, its synthesis with release 1.0's settings, the module-by-module comparison (`build/eco1/modules.txt`) and the reference netlist |
 | `make eco1-final`, `make eco1-timing`, `make eco1-gds` | the ECO stage on release 1.0's final database (edit, place, route with every other net held, fill, extraction), timing at every corner and mode, and the GDS |
 | `make eco1-bench`, `make eco1-row`, `make eco1-model-check`, `make eco1-bench-faults` | the patched bench, row bench and model check, and the broadcast runs under two planted faults, which must fail |
+| `make eco1-gate-survivors` | the clock-gate monitor's idle run on the patched copy, unplanted (must pass) and with mutant survivors 22 and 23 planted as source edits (each must fail); survivor 18's verdict is printed, not judged; about 10 minutes, not in CI |
 | `make eco1-function`, `make eco1-signoff`, `make eco1-own-checks`, `make eco1-edit-fault`, `make eco1-picture` | the ECO level's lock, design and bench checks, its whole sign-off beside our own scripts on the ECO database, the edit refusing a database that is not release 1.0's, and the pictures |
 | `make signoff` | everything to GDS, then the whole sign-off with `--record` (10 cores) beside our own checks, then the ECO and the ECO level's sign-off in the same way; about 2 h 15 min to GDS, 40 min for release 1.0's sign-off and an hour for the ECO and its sign-off on 15 cores, with the 64 GB swap file for the detailed route |
