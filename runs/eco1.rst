@@ -171,10 +171,10 @@ in ``signoff/pending`` with this figure, and the design is left as it is.
 The mutant check's proof logs of the release run (``mutants/proofs/proof0.log`` to ``proof23.log`` of the ECO
 level's ``--release`` run) are empty for all five survivors: each proof stopped at its 20-second CPU limit.
 Three of them (18, 22, 23) reach no output once the clock gates are set aside, which is the case that the check
-means to replace by proof, so the pending row's reason now starts with 'tool:'. ``make eco1-gate-survivors``
-(run once in the development build, on the commit that added it) planted survivors 22 and 23 as source edits and the clock-gate
-monitor failed the idle run under each, and passed it unplanted; under survivor 18 the run passed (9 min 37 s
-with two jobs, four Verilator builds):
+means to replace by proof, so the pending row's reason now starts with 'tool:'. ``make eco1-gate-survivors``,
+run once in the development build at commit 0a6b665, planted survivors 22 and 23 as source edits, and the
+clock-gate monitor failed the idle run under each and passed it unplanted; under survivor 18 the run passed
+(9 min 37 s with two jobs, four Verilator builds):
 
 .. code-block:: text
 
