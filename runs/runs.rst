@@ -904,3 +904,47 @@ deck where the row says so; the first routed pass is the first run with either.
      - 0 (100 of 500 windows)
      - 26,021 + 0.58
      - Release 1.1
+   * - ECO level's mutant check alone, development build (/var/cache/so-mut-eco)
+     - 0a6b665
+     - SIGNOFF PARTIAL, mutants open: the same 30 and 20 drawn, 25 of 30 and 18 of 20; pending reason now starts
+       with 'tool:'; proof logs of all five survivors empty at their 20-second CPU limit; 425 s at -j 4
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Release 1.1
+   * - release 1.1, clean build in one piece: make signoff (/var/cache/rel-build-1.1c)
+     - 31144ec
+     - minke SIGNOFF PASS, 27 passed; minke_eco1 SIGNOFF OPEN, 27 passed, mutants open (25 of 30); every own
+       script passes on both databases; both final DEFs equal those of the first clean build; 3 h 58 min at
+       49.0 GB
+     - +4.5
+     - 0
+     - +1.0
+     - 0
+     - 0 (100 of 500 windows)
+     - 26,021 + 0.58
+     - Release 1.1
+   * - release 1.1, clean build in one piece: minke with --release (/var/cache/rel-build-1.1c/so-release)
+     - 31144ec
+     - SIGNOFF PASS, 28 passed, record 21 of 21; 43 min 29 s at 15.2 GB
+     - +4.5
+     - 0
+     - +1.0
+     - 0
+     - 0 (100 of 500 windows)
+     - 26,021
+     - Release 1.1
+   * - release 1.1, clean build in one piece: minke_eco1 with --release (/var/cache/rel-build-1.1c/so-release-eco1)
+     - 31144ec
+     - SIGNOFF FAIL, 28 passed (record 21 of 21), failed: mutants (25 of 30, open items fail a release); 32 min
+       27 s at 19.8 GB
+     - +4.5
+     - 0
+     - +1.0
+     - 0
+     - 0 (100 of 500 windows)
+     - 26,021 + 0.58
+     - Release 1.1

@@ -21,7 +21,9 @@ engine address 15 acts on every numbered engine of a row and passes on unchanged
 configuration decode and sixteen nets routed with every other net held, so that no released cell, pin or clock
 tree cell moved (runs/eco1.rst).
 
-Its clean build (runs/release-1.1.rst) signed off both levels:
+Its clean build (runs/release-1.1.rst) signed off both levels. A second clean build, `make signoff` in one piece
+from a fresh clone of 31144ec (the same release, with later records only), took 3 h 58 min at a peak of 49.0 GB
+and gave both final DEFs byte for byte and every verdict and figure below again:
 
 - `minke`, release 1.0 rebuilt from an empty build folder: **SIGNOFF PASS** (27 passed), with every own script
   passing; `--release` on the same build: **SIGNOFF PASS** (28 passed, record 21 of 21).
@@ -37,9 +39,6 @@ What stays open:
   which the mutant check means to replace by proof, but its proofs end undecided on this design. Our own check
   stands in for it: `make eco1-gate-survivors` plants survivors 22 and 23 and the clock-gate monitor fails on
   each; survivor 18 (the divider's hold of 13 cycles for 12) is not caught by it.
-- The clean build did not run in one piece: release 1.0's flow was started before the ECO's files landed, and
-  `make signoff` stopped at the ECO's GDS on a missing prerequisite, fixed in 92c4607 and finished with `make
-  eco1-signoff` in the same build folder.
 - The ECO stage's hold repair of release 1.0 stops on the timer's incremental figures, which after its swaps read
   +2.1 ps where a full new timing reads -2.5 ps with the flow's constraints (runs/eco-resize.rst). Sign-off, with
   the port budgets, reads +1.0 ps. ECO 1 timed every corner in a session of its own and needed no repair.
