@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by reviewers who had no part in it and
 who worked concrete cases through it. A second reading of the plan against the requirements gave findings 11 to 14.
-The findings on the plan of ECO 1 (broadcast configuration, release 1.1) are E1 to E8.
+The findings on the plan of ECO 1 (broadcast configuration, release 1.1) are E1 to E8, and those on the plan of
+the three-lane derivative ``minke_l3`` (release 1.2) are D1 to D7.
 Each finding below has its failing case, its severity, the fix that the plan took, and the test or run that
 covers it. Bench runs are named by their ``+test=`` argument (see the verification plan).
 
@@ -195,3 +196,58 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
        ``take``.
      - Row bench ``broadcast`` (one broadcast beat enables all four engines and another brings back four
        replies), by ``make eco1-row``
+   * - D1
+     - An isolated jet whose leading eight take the seeder 57 cycles, at three lanes. The fixed part of the
+       latency is about 141 cycles at four lanes and 12 more at three, so such a jet takes about 210 cycles at
+       three lanes and 198 at four, and the plan's "2 cycles inside" was wrong.
+     - serious
+     - Measure first, with a generator that runs the seeder's RTL. A three-lane figure over 200 gets the
+       derivative a seeder with a bounded time, derived in the specification before any layout; a four-lane
+       figure over 200 is listed as a miss of releases 1.0 and 1.1.
+     - ``make worst-latency``: 199 cycles at four lanes and 211 at three on a 62-cycle jet (run record
+       *Worst-case latency*). The derivative's seeder takes a fixed 42 cycles, and sign-off's latency run of
+       ``minke_l3`` holds all fourteen isolated jets, the six worst included, to 191 cycles
+   * - D2
+     - Naming the views ``minke_l3`` or adding jets to the latency run edits files that the released levels
+       hash (flow configuration, Makefile, flow scripts, bench, latency record), so both releases would be
+       rebuilt and their sign-off reopened.
+     - serious
+     - The derivative's settings, top, bench changes and RTL change live in ``derivative/`` and are applied to a
+       copy. Release 1.2's record is one ``make signoff`` over all three levels that also compares releases 1.0's
+       and 1.1's final DEFs with the released ones.
+     - ``make l3-src`` (the copy in ``build/l3/src``); the release 1.2 clean run has not been made yet
+   * - D3
+     - The derivative's first synthesis: about 126,000 cells by sign-off's count against a ceiling of 127,500
+       scaled from a three-lane estimate.
+     - serious
+     - The ceiling is twice the requirements' one estimate, as for ``minke``.
+     - ``make l3-size``: 126,210 cells with the released seeder, 146,454 with the derivative's seeder, against
+       150,000 (run record *Worst-case latency*)
+   * - D4
+     - A fallback floorplan with lane 2's bank pair at the middle of the south edge leaves an 8 um gap for the
+       19 clock, reset and scan pins, which need about 35 um, and moving ``clk`` off the middle lengthens the
+       trunk to the north banks that set the insertion delay.
+     - serious
+     - The fallback moves lane 2's pair east toward the middle but clear of the south pin group, and the
+       floorplan check's corner rule is written for the derivative first.
+     - ``make l3-check-floorplan`` and ``l3-check-floorplan-fault`` (lane 2's pair in the south-east fails);
+       lane 2's pair stays in the south-west, since placement shows no lane 2 path near the worst; the clock-tree
+       report of the derivative is not made yet
+   * - D5
+     - Three lanes do not exercise the reduction's second buffer entry: pass sums still arrive at least 11
+       cycles apart and the head leaves after six issues.
+     - minor
+     - Claim removed; the derivative's mutant draw may stay open like release 1.1's, as its own listed item.
+     - Mutant check of ``minke_l3``, not run yet
+   * - D6
+     - The bench's model is arithmetic only, with no cycle schedule, so a generator cannot find long seeder times
+       from it.
+     - minor
+     - The generator runs the seeder's RTL and keeps only pT-sorted, zero-padded jets.
+     - ``make seeder-search`` (seed 1, 600,000 runs, each compared with the model); ``make seeder-search-fault``
+   * - D7
+     - The machine has 47 GiB with a swap file, not 48 GB, and a detailed route of about 41 GB fits alone but not
+       beside a sign-off run.
+     - minor
+     - Routes run one at a time.
+     - Route memory in the release 1.2 record, not made yet

@@ -205,9 +205,8 @@ the seeder's unit vectors) against the plan's 36, because a merge is retried whe
 waiting for a new key. The bench's worst isolated jet (``latency`` run) takes 182 cycles against the limit of 200,
 and 194 at three lanes, where a pass takes 11 reads. The reduction's pair stage and the divider's rounding stage,
 added for placed timing, cost eight of these cycles. The seeder's 53 cycles are the worst of its unit vectors,
-not a bound: a seeded search of 400,000 generated vectors, run outside the repository against the model, found
-inputs that take up to 57 (899 took 54 or more). Such a jet would leave the three-lane engine about 2 cycles
-inside the limit, and no bench run drives one.
+not a bound. The seeder search of section *Derivative minke_l3: three lanes* found leading eights that take it up
+to 61 cycles in this count, which gives 199 cycles at four lanes and 211 at three (``make worst-latency``).
 
 A retry moves only the cycle in which the seeder finishes, never a merge. Each cluster holds a key, P^2 times the
 squared distance to its nearest live axis, and the smallest key names the next pair. When a merge removes the
@@ -429,3 +428,96 @@ sign-off's frozen check. The route took 2 min 36 s at 6.0 GB, against 66 min at 
 detailed route, and its track assignment handled 92 wires. Setup at SS stays at +4.5 ps and hold at FF at +1.0
 ps, and the paths through the new cells have at least +108 ps of setup at SS and +62 ps of hold at FF, so
 nothing was repaired. The runs are in the run records *ECO 1* and *Release 1.1*.
+
+Derivative minke_l3: three lanes
+--------------------------------
+
+The requirements accept the engine with three lanes beside four. ``minke_l3`` is release 1.1's engine (release
+1.0 with ECO 1) built with ``LANES`` = 3 and six SRAMs, under its own macro name in every view, with its own
+outline, floorplan and sign-off level. It takes one jet every 5 x ceil(32/3) = 55 cycles. Clock, modes, ports,
+port budgets, pin rules, clock-tree caps, idle power, SLVT share, static IR and the views' agreement with flat
+timing stand exactly as for ``minke``. Release 1.0's and 1.1's files are not edited. The derivative's own files
+(``derivative/``) are applied to a copy of release 1.1's sources in ``build/l3/src``, as ECO 1's patch is, so
+``make`` still rebuilds both releases unchanged.
+
+The derivative changes one unit, the seeder, for the reason below. Everything else is release 1.1's RTL.
+
+Latency at three lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+An isolated jet's latency is a fixed part plus the seeder's time. We measured both on release 1.1's sources with
+the seeder's longest jets. ``model/seeder_search.py`` runs the released seeder's RTL alone on pT-sorted,
+zero-padded leading eights and searches from seed 1 over 600,000 runs for the longest seeder times. It writes the
+six longest, 57 to 62 cycles, as the bench cases ``jets_worst.mem`` (run record *Worst-case latency*). Here a
+seeder time counts the start cycle and the done cycle. The latency run drives them as isolated jets
+(``make worst-latency``):
+
+=================== ============= ================ =================
+Jet                 Seeder cycles Four lanes       Three lanes
+=================== ============= ================ =================
+bench's eight jets  38 to 45      175 to 182       187 to 194
+worst jet 5         57            194              206
+worst jet 0         62            199              211
+=================== ============= ================ =================
+
+The fixed part is exactly 137 cycles at four lanes and 149 at three on all fourteen jets. With the released
+seeder the three-lane engine misses the 200-cycle limit by up to 11 cycles, and the four-lane engine keeps 1
+cycle on the longest jet found. The search is not a proof, so a seeder time of 64 cycles or more, if one exists,
+would take the released four-lane engine over the limit.
+
+Seeder with a fixed schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released seeder keeps a key for each cluster, the distance to its nearest live axis. A merge leaves stale
+keys wherever a cluster's nearest axis disappears, and a decision that lands on a stale key waits for every
+refresh, one a cycle. Those waits make its time depend on the data. The derivative's seeder instead keeps the kT
+distance min(Pa, Pb)^2 x d2 of all 28 pairs of clusters in a table. A merge changes only the pairs of the merged
+cluster, and their new distances are computed at once by three multipliers while a tree finds the minimum of the
+pairs that did not change. Nothing waits, so every jet takes the same number of cycles.
+
+The schedule, in cycles after the start cycle:
+
+=============== =================================================================================================
+Cycle           Step
+=============== =================================================================================================
+0 to 2          the eight squares P^2, on the three multipliers, written at the end of cycles 2 to 4
+1 to 7          the 28 squared distances, four a cycle, written two cycles later
+4 to 13         the 28 pair distances, three a cycle, written at the end of cycles 6 to 15
+14, 15          the tree reads pairs 0 to 15, then 16 to 26
+17              first decision: the tree's minimum against pair 27
+22, 27, 32      second to fourth decision
+36              fifth decision
+40              sixth and last decision, with the seventh merge forced
+41              done
+=============== =================================================================================================
+
+Each pair batch has its inputs in place: pair 3g + 2 of batch g has its squared distance at the end of cycle
+(3g + 2) div 4 + 3, which is never later than cycle g + 3, and every square is written by the end of cycle 4. A
+merge updates the clusters in the cycle after its decision (D + 1). The merged cluster's new pairs take the
+multipliers at D + 1 and, when there are more than three, at D + 2. The tree reads the unchanged pairs in two
+parts at D + 1 and D + 2 and has their minimum at D + 4, so the next decision comes at D + 4 with one batch and
+at D + 5 with two. Merge j leaves 7 - j other live clusters, so merges 1 to 3 (6, 5 and 4 new pairs) take two
+batches and merges 4 and 5 (3 and 2) take one. This gives decisions at cycles 17, 22, 27, 32, 36 and 40. The
+sixth decision can only take one of the three pairs of the clusters left after the fifth merge, so the two-axis
+and one-axis sets of all three are formed while it is decided, and done follows in cycle 41: every jet takes 42
+cycles, the start and done cycles counted. That is the bound, and it does not depend on the data.
+
+With the fixed part of 149 cycles, every isolated jet then leaves a three-lane engine after 149 + 42 = 191
+cycles, 9 inside the limit, the worst jets included. In a sustained stream the seeder still sets the pace with
+the bank read-back of the next jet's leading constituents: the workload run gives 54.9 cycles a jet against the
+specification's 55, and 55.1 with done a cycle after the last decision, which is why done follows it directly.
+
+Every merge stays exactly the model's. A decision is the minimum over all live pairs of (distance, a, b) in that
+order, which is the model's strict comparison in (a, b) order. The tree holds the pairs of two clusters that the
+last merge did not touch, whose P and axes did not change, so their distances are current. The new distances
+cover every pair of the merged cluster with a live cluster, and the removed cluster's pairs leave the table.
+Within the tree the pairs stand in pair order and an equal distance keeps the earlier pair. Between the tree's
+minimum and the new distances the labels are compared. The merge keeps index a with P = Pa + Pb and the axis of
+the cluster with the larger P (equal P keeps a's axis), as the model does. The distances are exact products:
+the smaller P of two clusters is at most half of 8 x 16,383, so its square fits 32 bits and a distance 53.
+
+The change costs area, not time. The seeder grows from 35,752 to 59,884 synthesized cells (run record
+*Worst-case latency*), most of it in the table, the tree and the two extra multipliers. Its multipliers map
+their carry-save adders to the kit's full adder like the lanes' multipliers, which keeps the synthesized engine
+under sign-off's ceiling of 150,000 cells (146,454 by sign-off's count). At synthesis no path of the new seeder
+is among the engine's failing paths at SS.

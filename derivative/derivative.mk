@@ -1,0 +1,118 @@
+# Derivative minke_l3: release 1.1's sources at three lanes under their own top name, in a copy with its own build
+# folder. Nothing of release 1.0 or ECO 1 is touched: everything here is written under $(L3_DIR).
+
+L3_DIR ?= build/l3
+L3_SRC = $(L3_DIR)/src
+# the copy's build folder is $(L3_DIR)/build, a link from the copy, so that a new copy keeps its results
+L3_BUILD = $(L3_DIR)/build
+L3_FLOW = $(L3_BUILD)/flow
+L3_PATCHES = derivative/design.patch derivative/flow.patch derivative/check.patch derivative/latency.patch
+# RTL files of the derivative's own, each replacing the copy's file of that name (L3_RTL= keeps release 1.1's)
+L3_RTL ?= $(sort $(wildcard derivative/rtl/*.sv))
+
+$(eval $(call content_stamp,l3_src,$(ECO_PATCHES) eco/design_json.py $(ECO_TREE_FILES) derivative/derivative.mk \
+  derivative/rename.sed $(L3_PATCHES) $(L3_RTL)))
+
+.PHONY: l3-src l3-synth l3-size l3-function l3-place l3-placed-report l3-early l3-check-floorplan l3-check-floorplan-fault
+.PHONY: l3-latency-record l3-row
+
+l3-src: $(L3_DIR)/design.json
+
+# The copy: release 1.0's tree with ECO 1's patches, which is release 1.1, then the derivative's own changes. The
+# top file is renamed before the derivative's patches, so that they name rtl/minke_l3.sv. A file of L3_RTL must be
+# in the copy's file list. The test cases must stay the root's, since sign-off runs the copy's bench from the
+# project's root. The greps stop a sed script that no longer matches, which sed itself would not report.
+$(L3_DIR)/design.json: $(STAMPS)/l3_src
+	rm -rf $(L3_SRC)
+	mkdir -p $(L3_SRC) $(L3_BUILD)
+	cp -r $(ECO_TREE) $(L3_SRC)/
+	ln -s ../build $(L3_SRC)/build
+	for p in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(L3_SRC) < $$p; done
+	mv $(L3_SRC)/rtl/minke.sv $(L3_SRC)/rtl/minke_l3.sv
+	sed -i -f derivative/rename.sed $(L3_SRC)/rtl/minke_l3.sv $(L3_SRC)/tb/*.sv
+	for p in $(L3_PATCHES); do grep -q "^--- " $$p || continue; patch -p1 --no-backup-if-mismatch -s -d $(L3_SRC) < $$p; done
+	for file in $(L3_RTL); do \
+	  grep -q "\"rtl/$$(basename $$file)\"" $(L3_SRC)/design.json || { echo "$$file is not in the copy's file list"; exit 1; }; \
+	  cp $$file $(L3_SRC)/rtl/; \
+	done
+	grep -q '^module minke_l3 #($$' $(L3_SRC)/rtl/minke_l3.sv
+	grep -q '^`define MINKE_LANES 3$$' $(L3_SRC)/rtl/minke_l3.sv
+	grep -q '^`define MINKE_LANES 3$$' $(L3_SRC)/tb/minke_tb.sv
+	! grep -nE '^ *minke (dut|engine) \($$' $(L3_SRC)/tb/*.sv
+	diff -r tests/cases $(L3_SRC)/tests/cases
+	python3 eco/design_json.py $(L3_SRC) > $@.tmp
+	mv $@.tmp $@
+
+# synthesis of the copy with release 1.0's settings at three lanes, and its count by sign-off's rule
+l3-synth: $(L3_DIR)/design.json
+	$(MAKE) --no-print-directory -C $(L3_SRC) synth
+
+L3_SIGNOFF = signoff run signoff/minke_l3.toml
+
+l3-size: l3-synth
+	$(L3_SIGNOFF) --only size --out build/signoff/l3-size
+
+# the level's lock, design and bench checks, which need only the copy's sources
+l3-function: $(L3_DIR)/design.json
+	$(L3_SIGNOFF) --only lock,design,bench --out build/signoff/l3-function
+
+# floorplan and placement in the copy, one stage after another (each pins its own threads)
+l3-place: $(L3_DIR)/design.json
+	$(MAKE) --no-print-directory -C $(L3_SRC) place
+
+# The database that the early checks and the floorplan check read, named from the copy's folder.
+L3_CHECK_DB ?= build/flow/3_place.odb
+
+# Setup at SS, the worst paths and a congestion estimate of the placed database, and its picture by unit
+# ($(L3_DIR)/placed.png).
+l3-placed-report: l3-place
+	cd $(L3_SRC) && REPORT_DB=$(L3_CHECK_DB) REPORT_DIR=build/flow/reports/placed \
+	  $(OPENROAD) $(CURDIR)/derivative/placed_report.tcl | tee build/flow/logs/placed_report.log
+	python3 scripts/worst_paths.py $(L3_FLOW)/reports/placed/setup_ss.rpt 10 > $(L3_FLOW)/reports/placed/worst_paths.rst
+	PICTURE_DB=$(L3_SRC)/$(L3_CHECK_DB) PICTURE_TSV=$(L3_FLOW)/reports/placement.tsv $(OPENROAD) scripts/placement_dump.tcl
+	klayout -zz -r scripts/layout_picture.py -rd tsv=$(L3_FLOW)/reports/placement.tsv -rd png=$(L3_DIR)/placed.png
+
+l3-early: l3-place
+	$(L3_SIGNOFF) --early $(L3_SRC)/$(L3_CHECK_DB) --out build/signoff/l3-early | tee $(L3_FLOW)/early.log
+
+# the copy's floorplan check, which holds the derivative's corner, seeder and die rules
+l3-check-floorplan: l3-place
+	$(MAKE) --no-print-directory -C $(L3_SRC) check-floorplan CHECK_DB=$(L3_CHECK_DB)
+
+# The check must fail on a placement with lane 2's bank pair moved into the south-east corner.
+l3-check-floorplan-fault: l3-place
+	@mkdir -p $(L3_FLOW)/faults
+	IN_DB=$(L3_SRC)/$(L3_CHECK_DB) OUT_DB=$(L3_FLOW)/faults/lane2_south_east.odb \
+	  $(OPENROAD) derivative/faults/lane2_south_east.tcl
+	! (cd $(L3_SRC) && CHECK_DB=build/flow/faults/lane2_south_east.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  | tee build/flow/faults/lane2_south_east.log)
+	grep -q "^FAIL sram corners: lane 2 bank 0 in the wrong corner" $(L3_FLOW)/faults/lane2_south_east.log
+	@echo "l3-check-floorplan-fault: the check fails with lane 2's pair in the south-east corner"
+
+# the row bench's runs, on four minke_l3
+l3-row: $(L3_DIR)/design.json
+	$(MAKE) --no-print-directory -C $(L3_SRC) row-reset row-broadcast
+
+# The derivative's latency record (tests/cases/latency_minke_l3.mem): each isolated jet's latency, the worst
+# seeder jets included, as the copy's RTL gives it. Rewrite it only for an RTL change whose report explains the
+# new cycle counts.
+L3_RECORD = $(L3_BUILD)/bench/record
+
+l3-latency-record: $(L3_DIR)/design.json
+	@mkdir -p $(L3_RECORD)
+	cd $(L3_SRC) && $(BENCH_VERILATOR) --Mdir build/bench/record/obj -o Vminke_tb \
+	  $$(python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"]; \
+	      print(" ".join(d["files"] + b["files"] + ["-I" + i for i in d["inc"] + b["inc"]]))') \
+	  tb/fakeram7_256x34.v tb/models/ICGx2_ASAP7_75t_L.v > build/bench/record/build.log 2>&1 \
+	  || { grep -m 20 '%Error' build/bench/record/build.log; exit 1; }
+	$(L3_RECORD)/obj/Vminke_tb +test=latency +record_latency +period_ns=$(BENCH_PERIOD_NS) > $(L3_RECORD)/latency.log 2>&1
+	grep -v -e '^- ' -e '^FIGURE ' $(L3_RECORD)/latency.log | tail -n 1 | grep -qx 'BENCH PASS' \
+	  || { echo "l3-latency-record: the run failed, see $(L3_RECORD)/latency.log"; exit 1; }
+	[ $$(grep -c '^RECORD ' $(L3_RECORD)/latency.log) -eq $$((8 + $$(grep -c '^worst jet' $(L3_RECORD)/latency.log))) ] \
+	  || { echo "l3-latency-record: $(L3_RECORD)/latency.log does not hold a latency for every jet"; exit 1; }
+	{ echo "// Generated by make l3-latency-record (derivative/derivative.mk) from the latency run of minke_l3, do not edit."; \
+	  echo "// Latency in cycles (hex) of each isolated jet, header into ring_in to result out of res_out."; \
+	  sed -n 's/^RECORD //p' $(L3_RECORD)/latency.log; } > tests/cases/latency_minke_l3.mem
+	@echo "l3-latency-record: tests/cases/latency_minke_l3.mem"
+
+include derivative/latency.mk derivative/seeder.mk
