@@ -14,7 +14,7 @@ $(eval $(call content_stamp,l3_src,$(ECO_PATCHES) eco/design_json.py $(ECO_TREE_
   derivative/rename.sed $(L3_PATCHES) $(L3_RTL)))
 
 .PHONY: l3-src l3-synth l3-size l3-function l3-place l3-placed-report l3-early l3-check-floorplan l3-check-floorplan-fault
-.PHONY: l3-latency-record l3-row
+.PHONY: l3-latency-record l3-row l3-picture
 
 l3-src: $(L3_DIR)/design.json
 
@@ -88,6 +88,13 @@ l3-check-floorplan-fault: l3-place
 	  | tee build/flow/faults/lane2_south_east.log)
 	grep -q "^FAIL sram corners: lane 2 bank 0 in the wrong corner" $(L3_FLOW)/faults/lane2_south_east.log
 	@echo "l3-check-floorplan-fault: the check fails with lane 2's pair in the south-east corner"
+
+# the derivative's placement by unit (doc/images/l3_placed.png, made by this target) from L3_PICTURE_DB
+L3_PICTURE_DB ?= $(L3_FLOW)/3_place.odb
+
+l3-picture: $(L3_PICTURE_DB)
+	PICTURE_DB=$(L3_PICTURE_DB) PICTURE_TSV=$(L3_FLOW)/reports/picture.tsv $(OPENROAD) scripts/placement_dump.tcl
+	klayout -zz -r scripts/layout_picture.py -rd tsv=$(L3_FLOW)/reports/picture.tsv -rd png=doc/images/l3_placed.png
 
 # the row bench's runs, on four minke_l3
 l3-row: $(L3_DIR)/design.json

@@ -516,8 +516,10 @@ minimum and the new distances the labels are compared. The merge keeps index a w
 the cluster with the larger P (equal P keeps a's axis), as the model does. The distances are exact products:
 the smaller P of two clusters is at most half of 8 x 16,383, so its square fits 32 bits and a distance 53.
 
-The change costs area, not time. The seeder grows from 35,752 to 59,884 synthesized cells (run record
-*Worst-case latency*), most of it in the table, the tree and the two extra multipliers. Its multipliers map
-their carry-save adders to the kit's full adder like the lanes' multipliers, which keeps the synthesized engine
-under sign-off's ceiling of 150,000 cells (146,454 by sign-off's count). At synthesis no path of the new seeder
-is among the engine's failing paths at SS.
+The change costs area, and timing that the placement has not met yet. The seeder grows from 35,752 to 59,830
+synthesized cells (run record *Worst-case latency*), most of it in the table, the tree and the two extra
+multipliers. Its multipliers map their carry-save adders to the kit's full adder like the lanes' multipliers,
+which keeps the synthesized engine under sign-off's ceiling of 150,000 cells (146,752 by sign-off's count). At
+synthesis no path of the seeder fails at SS, but each of its stages holds two levels of 53-bit comparison or an
+operand select with a square, and the first placements leave them 50 to 85 ps short (run record *First
+placements of minke_l3*).

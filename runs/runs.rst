@@ -948,3 +948,63 @@ deck where the row says so; the first routed pass is the first run with either.
      - 0 (100 of 500 windows)
      - 26,021 + 0.58
      - Release 1.1
+   * - seeder search and latency of the released engine (build/worst)
+     - 838d6d7
+     - RTL of release 1.1: six jets of 57 to 62 seeder cycles; 199 cycles at four lanes, 211 at three
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Worst-case latency
+   * - minke_l3, released seeder, synthesis and placement (build/l3)
+     - 838d6d7 without derivative/rtl
+     - placed; 126,210 cells by sign-off's count; seeder region over the south-east quarter
+     - -0.5
+     - -0.5
+     - +4.5
+     - 0 (estimate)
+     - \-
+     - 21,209 + 2,250
+     - First placements of minke_l3
+   * - minke_l3, fixed-schedule seeder, tall region (build/l3)
+     - 43-cycle form
+     - placed
+     - -139.2
+     - -151,146
+     - +4.4
+     - \-
+     - \-
+     - 23,898 + 2,250
+     - First placements of minke_l3
+   * - minke_l3, compact region, split first tree level (build/l3)
+     - 43-cycle form
+     - placed
+     - -70.4
+     - -48,890
+     - +4.2
+     - \-
+     - \-
+     - 23,937 + 2,250
+     - First placements of minke_l3
+   * - minke_l3, registered decode and best entry (build/l3), taken back
+     - 42-cycle form
+     - placed
+     - -217.3
+     - -239,941
+     - +4.1
+     - \-
+     - \-
+     - 23,898 + 2,250
+     - First placements of minke_l3
+   * - minke_l3 as committed (build/l3)
+     - 838d6d7
+     - placed; 146,752 cells by sign-off's count; die 189.216 x 236.520 um
+     - -84.5
+     - -71,400
+     - +3.9
+     - 0 (estimate)
+     - \-
+     - 23,953 + 2,250
+     - First placements of minke_l3

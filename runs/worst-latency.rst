@@ -70,8 +70,9 @@ the same, FA                                                     40      70,553 
 tree read in two halves a cycle apart, 53-bit distances, FA      40      67,956       153,686
 three multipliers, four distance units, FA                       43      59,130       146,329
 tree stages of two levels each (16 pairs, then 12), FA           43      60,700       147,216
-final: distance units fed from registers only, FA                43      59,884       146,454
-final, release 1.0's settings                                    43      64,300       150,957
+distance units fed from registers only, FA                       43      59,884       146,454
+the same, release 1.0's settings                                 43      64,300       150,957
+final: done at the sixth decision, FA                            42      59,830       146,752
 ================================================================ ======= ============ ==============
 
 The tree of 28 pairs and the table's write ports cost most of the first trial. Reading the table in two parts,
@@ -85,36 +86,52 @@ into a distance unit (-146 ps, against -117 ps for the released seeder). Fed fro
 on, the units still finish before the products need them, and no path of the seeder fails at synthesis. The only
 failing paths left are the lanes' sums (-22.6 ps), as in release 1.0 (-30.5 ps).
 
-With release 1.0's settings the final seeder puts the engine 957 cells over the ceiling, so the derivative maps
-its three key multipliers to full adders, as the lanes' multipliers are mapped. That is the only synthesis setting
-of the derivative that differs from release 1.0's, and ``make l3-size`` then gives:
+With release 1.0's settings the 43-cycle seeder put the engine 957 cells over the ceiling, so the derivative maps
+its three key multipliers to full adders, as the lanes' multipliers are mapped. That is the only synthesis
+setting of the derivative that differs from release 1.0's. The final form of the seeder was not synthesized
+with release 1.0's settings again.
+
+The last change came from the workload run. With the 43-cycle seeder the derivative's bench measured a jet
+interval of 56 cycles against the specification's 55 (6,111 cycles over 111 jets, 55.06 a jet, which the bench
+rounds up): in a sustained stream the seeder and the read-back of the next jet's leading constituents set the
+pace at three lanes. The sixth decision can only take one of three pairs, so the two-axis and one-axis sets of
+all three are now formed while it is decided, and done follows it directly. The seeder takes 42 cycles and the
+workload 54.92 cycles a jet (55 as the bench prints it). ``make l3-size`` on the final RTL:
 
 .. code-block:: text
 
    PASS  size         2 of 2 items passed, 31 s
-   figures: synth_cells=1.6023e+05
-   (report.json: logic_cells 146454, synth_cells 160226)
+   (report.json: logic_cells 146752, synth_cells 160501, registers 16171)
 
 Checks of the new seeder
 ------------------------
 
 The seeder's own bench (``make l3-seeder-unit``, ``tb/unit/kt_seeder_tb.sv`` with ``derivative/seeder_tb.patch``)
-holds every run to done exactly 42 cycles after the start and to the model's axes. It passes on the 532 vectors of
+holds every run to done exactly 41 cycles after the start and to the model's axes. It passes on the 532 vectors of
 ``seeder_in.mem`` and the six worst jets' leading eights (``seeder_worst_in.mem``, written by
 ``model/seeder_vectors.py``), with the released checks of held axes, busy, a one-cycle done and a reset in mid-run.
 ``make l3-seeder-unit-fault`` plants equal distances going to the later pair in the tree, and 83 runs fail on
-their axes. ``make l3-seeder-search`` runs the search on the new seeder with ``--expect-fixed 43``: 300,000 runs
-in 46 s, every one 43 cycles and equal to the model, and the 219 jets of the bench's case files the same.
-``make l3-seeder-search-fault`` moves the last decision a cycle later and the check stops on the first jet (44
-cycles against 43).
+their axes. ``make l3-seeder-search`` runs the search on the new seeder with ``--expect-fixed 42``: 300,000 runs
+in 49 s, every one 42 cycles and equal to the model, and the 219 jets of the bench's case files the same.
+``make l3-seeder-search-fault`` moves the last decision a cycle later and the check stops on the first jet (43
+cycles against 42).
 
 In the derivative's latency run (``make l3-latency-record``, sign-off's bench) every isolated jet, the six worst
-included, takes 192 cycles, as the specification derives: 149 + 43.
+included, takes 191 cycles, as the specification derives: 149 + 42. Sign-off's lock, design, bench, coverage
+and mutant checks pass on the derivative's sources (``--only``, on the RTL as committed): coverage 3 of 3 items,
+mutants 2 of 2, with three survivors of 30 over all modules and two of 20 in control logic. Three survivors are
+release 1.1's (the divider's hold count, lane 2's gate activity with its write enable inverted, the context
+gate's hold count with its reset stuck). Two are in the new seeder. One inverts the one-axis set's choice for
+one of the three last pairs, which no port shows, because after a round the one-axis set is the centroid of the
+whole jet whatever its seed; the seeder's unit bench, which reads the axes, catches it. The other holds the
+fill's first pair batch select at 1 in the forming of one label, where every later batch assigns the label
+after it, so it changes nothing.
 
 .. code-block:: text
 
-   worst jet 0: latency 192 cycles, release 1.1 seeder 62 cycles
-   worst jet 5: latency 192 cycles, release 1.1 seeder 57 cycles
+   worst jet 0: latency 191 cycles, release 1.1 seeder 62 cycles
+   worst jet 5: latency 191 cycles, release 1.1 seeder 57 cycles
+   FIGURE jet_interval_cycles 55
 
 Not checked here: a start in the done cycle, which a sustained stream uses, is not driven by the unit bench; the
 top-level workload and back-to-back runs drive it.

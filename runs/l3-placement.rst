@@ -1,0 +1,69 @@
+First placements of minke_l3
+=============================
+
+The derivative's copy (``build/l3/src``) ran release 1.0's floorplan and placement stages at three lanes, with
+its own die from the 54% rule and a region that holds the seeder in the south-east corner for global placement
+only (``derivative/flow.patch``). Each run is ``make l3-place`` on 8 threads, timed at SS with placement
+parasitics and sign-off's ``func`` clock, scan cells, clock gates, 5% OCV and 28 ps of uncertainty in. The plan
+asks for placed setup within about 5% of the period (47 ps) before routing.
+
+================================================= ====== ========== =========== ========= ============
+Run                                               Cycles WNS (ps)   TNS (ns)    Hold (ps) Die (um)
+================================================= ====== ========== =========== ========= ============
+released seeder, no region                        62 max -44.2      -7.9        +4.3      178.8 x 223.6
+released seeder, south-east quarter as region     62 max -0.5       -0.0005     +4.5      178.8 x 223.6
+new seeder, region as tall as its cells need      43     -139.2     -151.1      +4.4      189.2 x 236.5
+new seeder, compact region, split first level     43     -70.4      -48.9       +4.2      189.2 x 236.5
+the same with a registered decode and best entry  42     -217.3     -239.9      +4.1      189.2 x 236.5
+second run, done at the sixth decision            42     -84.5      -71.4       +3.9      189.2 x 236.5
+================================================= ====== ========== =========== ========= ============
+
+Released seeder
+---------------
+
+With the released seeder the scripts placed all three lanes' bank pairs as planned (lanes 0 and 1 north-west
+and north-east, lane 2 south-west). Unguided, global placement spread the seeder down the west side, and the
+worst path ran from lane 0's seed read-back through the scheduler into a seeder distance unit. The region over
+the south-east quarter brought the seeder into its corner and placed timing to -0.5 ps. Lane 2's paths were far
+from critical (other units into lane 2 +545 ps, lane 2 into the reduction +578 ps), so its pair stays in the
+south-west corner and the plan's fallback was not needed. The global route estimate showed 24.96% of the tracks
+used and no overflow on any layer.
+
+The new seeder
+--------------
+
+The derivative's seeder (specification, section *Derivative minke_l3: three lanes*) has 59,830 cells against
+35,752, and the die grows from 178.848 x 223.560 um to 189.216 x 236.520 um. Its region is now sized from its
+cells' area.
+
+1. A region the width of the east half and as tall as the cells need at the placement density was 74 x 174 um,
+   a third of the core. The seeder's table and tree spread over it, and the worst path went from the tree's part
+   select, a register with several hundred loads, through the first level of comparators (-139.2 ps, 2,547
+   failing endpoints, most of them in the seeder). The lanes and the divider were pushed out of their corners.
+2. The region became 94 x 110 um at 70% fill, reaching 8 um west of the centre line, and each part of the tree
+   got comparators of its own for its first level, so the part select acts between the levels. WNS went to
+   -70.4 ps. The failing endpoints then lay in every stage of the seeder between -49 and -70 ps (tree, operand
+   forming, table writes, decision) and in the lanes' sum registers (-58 to -65 ps in all three lanes), where the
+   repair had stopped on the seeder's paths and left the lanes' select fan-out at seven buffers.
+3. Registering the other live clusters with the decision and loading the decision's first entry from the tree
+   (to take a decode and a select off three paths) made the run worse: the tree's join now also fed the
+   decision's register through the pair-number decode, and the repair started from -608 ps and ended at
+   -217.3 ps. That change was taken back.
+4. The RTL as committed (run 2 with done at the sixth decision, which the workload's jet interval needed) placed
+   at -84.5 ps, TNS -71.4 ns, 1,793 failing endpoints, hold +3.9 ps at FF, 23,953 um2 at 56%. The worst paths
+   are the operand forming of the first batch (from ``win_first`` through the selection of the other clusters
+   into the square operand, -84.5 ps) and the tree's last stage (from ``tree_ready[1]``, the join select,
+   -83.9 ps). ``make l3-placed-report``'s global route estimate uses 26.68% of the tracks with no overflow on
+   any layer (1,219,169 um), ``make l3-check-floorplan`` passes every item and ``make l3-early`` passes lock,
+   placement, exceptions, constrained and sdc. The placement by unit is ``doc/images/l3_placed.png``.
+
+Where this stands
+-----------------
+
+Placed timing of the derivative is not within 5% of the period yet. The seeder's stages each hold two levels of
+53-bit comparison or an operand select and a square, which met timing at synthesis (no wires) but not at
+placement. More pipelining inside the merge loop is not free: each stage costs one cycle per merge, five a jet,
+and the workload run already measures 54.9 cycles a jet against 55, because the seeder sets the pace in a
+sustained stream. The next steps, each to be judged at placement, are comparison bits for the tree's first
+level kept in registers beside the table (which frees a full comparator level but needs the fill's last pairs a
+cycle earlier), and fewer loads on the control registers of the lanes' sum selects and the seeder's tree.

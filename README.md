@@ -44,11 +44,32 @@ What stays open:
   the port budgets, reads +1.0 ps. ECO 1 timed every corner in a session of its own and needed no repair.
 - Sign-off's DRC deck runs on 100 of the die's 500 windows.
 - Margins stay thin: +4.5 ps of setup at SS and +1.0 ps of hold at FF inside the engine.
-- The seeder can take up to 57 cycles against the 53 quoted, which leaves about 2 cycles of latency margin at
-  three lanes (doc/spec.rst); no bench run drives such a jet.
+- The released seeder's time depends on the data. A search of its RTL found jets that it seeds in 62 cycles,
+  which take 199 cycles from header to result at four lanes against the limit of 200 (`make worst-latency`,
+  runs/worst-latency.rst). That is within the limit, but a search is not a proof, and a jet of 64 or more cycles
+  would miss it.
 
 Release 1.0 is commit fbd1539 (runs/release-1.0.rst); `make` still rebuilds it unchanged, and its level `minke`
 still passes.
+
+**Release 1.2, the three-lane derivative `minke_l3`, is in progress and not signed off.** It is release 1.1's
+engine with three lanes and six SRAMs (one jet every 55 cycles), built in a copy of the sources
+(`build/l3/src`) from the files in `derivative/`, so that releases 1.0 and 1.1 are not touched (doc/spec.rst,
+section *Derivative minke_l3: three lanes*). At three lanes the released seeder takes jets over the latency
+limit (211 cycles on the longest jet found), so the derivative has a seeder with a fixed schedule: 42 cycles for
+every jet, which gives every isolated jet 191 cycles. What has been done and measured:
+
+- `minke_l3`'s lock, design, bench, coverage and mutant checks pass on its sources (sign-off `--only`,
+  not a whole run); the workload gives 55 cycles a jet, the limit.
+- Its synthesis counts 146,752 cells by sign-off's rule against 150,000, with the seeder's key multipliers
+  mapped to full adders (an earlier form of the seeder came to 150,957 with release 1.0's settings alone).
+- Floorplan at 54%: die 189.216 x 236.520 um (44,754 um2), lanes 0 and 1 in the north corners, lane 2 in the
+  south-west and the seeder in the south-east; the floorplan check passes and fails on a planted fault.
+- Placement does not meet timing yet: setup at SS is -84.5 ps after placement (TNS -71.4 ns), against the aim
+  of about -47 ps before routing; the global route estimate shows no overflow (runs/l3-placement.rst).
+
+Not done yet: clock tree, routing, the ECO stage, GDS, the hand-off views, the row of three, every own script on
+the derivative's database, its whole sign-off and release 1.2's clean build.
 
 The history of the passes is in runs/runs.rst.
 
@@ -96,7 +117,8 @@ release 1.0's figure differs, the row gives it too.
 | `row/` | the row of three abutted engines and its timing against the views |
 | `scripts/` | the floorplan and scan rule check, and our own checks for what sign-off does not measure |
 | `eco/` | ECO 1 (broadcast configuration): the patches to the sources, the ECO stage's scripts, its make targets and bench faults |
-| `signoff/` | sign-off configuration of both levels (`minke`, `minke_eco1`) and locked limits |
+| `derivative/` | the three-lane derivative `minke_l3`: its seeder, the patches and sed script that make its copy of release 1.1's sources, its flow and floorplan-check changes, make targets and faults |
+| `signoff/` | sign-off configuration of the three levels (`minke`, `minke_eco1`, `minke_l3`) and locked limits |
 | `doc/` | specification, interface, design review, verification plan |
 | `runs/` | run table and records |
 
@@ -110,7 +132,7 @@ Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3 and 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, sign-off's lock, design, bench, coverage and mutant checks, the ECO level's lock, design and bench checks on the patched copy, the row reset runs, the four-state run (and its deliberate failure), the clock-gate monitor (and its deliberate failure), the latency record's deliberate failure, the deliberate failures of the settings, reservations, first-slot and kind-order checks, every bench run from random starts at four seeds (`make bench-random`), the full-adder mapping proved on two carry-save trees (and its deliberate failure), the flow through global placement and scan stitching, the floorplan rule check (and its deliberate failure), and sign-off's early checks on the placed database |
+| `make ci` | the test command: model self-check, sign-off's lock, design, bench, coverage and mutant checks, the ECO level's and the derivative's lock, design and bench checks on their copies, the derivative seeder's unit bench (and its deliberate failure), the row reset runs, the four-state run (and its deliberate failure), the clock-gate monitor (and its deliberate failure), the latency record's deliberate failure, the deliberate failures of the settings, reservations, first-slot and kind-order checks, every bench run from random starts at four seeds (`make bench-random`), the full-adder mapping proved on two carry-save trees (and its deliberate failure), the flow through global placement and scan stitching, the floorplan rule check (and its deliberate failure), and sign-off's early checks on the placed database |
 | `make bench`, `make bench-lanes3` | all bench runs at four and at three lanes |
 | `make gate-monitor`, `make gate-monitor-fault` | all bench runs with a monitor on every clock-gate cell, which fails a run on a gated edge while no unit has work (kept out of sign-off's bench, which may not reach inside the engine), and the idle run with the gates' test enable held at 1, which must fail |
 | `make latency-record`, `make latency-fault` | rewrite the latency run's record (tests/cases/latency_lanes4.mem and latency_lanes3.mem) from the RTL, only for an RTL change whose report explains the new cycle counts; and the latency run on a record with one jet one cycle off, which must fail |
@@ -125,4 +147,9 @@ Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3 and 
 | `make eco1-bench`, `make eco1-row`, `make eco1-model-check`, `make eco1-bench-faults` | the patched bench, row bench and model check, and the broadcast runs under two planted faults, which must fail |
 | `make eco1-gate-survivors` | the clock-gate monitor's idle run on the patched copy, unplanted (must pass) and with mutant survivors 22 and 23 planted as source edits (each must fail); survivor 18's verdict is printed, not judged; about 10 minutes, not in CI |
 | `make eco1-function`, `make eco1-signoff`, `make eco1-own-checks`, `make eco1-edit-fault`, `make eco1-picture` | the ECO level's lock, design and bench checks, its whole sign-off beside our own scripts on the ECO database, the edit refusing a database that is not release 1.0's, and the pictures |
+| `make seeder-search`, `make worst-latency` | the search of the released seeder's RTL for its longest jets (writes tests/cases/jets_worst.mem and its companions, about 80 s) and the latency run with those jets on release 1.1's sources at four and three lanes; the second fails while any latency is over 200 cycles, as it does at three lanes; `seeder-search-fault` and `worst-latency-fault` must fail |
+| `make l3-src`, `make l3-synth`, `make l3-size`, `make l3-place` | the derivative's copy in `build/l3/src` (release 1.1's sources with `derivative/`), its synthesis, sign-off's count of it and its floorplan and placement in `build/l3/build` |
+| `make l3-function`, `make l3-latency-record` | the derivative's lock, design and bench checks, and the rewrite of its latency record (tests/cases/latency_minke_l3.mem), only for an RTL change whose report explains the new cycle counts |
+| `make l3-seeder-unit`, `make l3-seeder-search` | the derivative's seeder alone: its unit bench (every jet done exactly 41 cycles after its start, axes as the model's) and a search that checks 300,000 jets against the model and the fixed time; each has a `-fault` target that must fail |
+| `make l3-placed-report`, `make l3-check-floorplan`, `make l3-early` | the derivative's placed timing, congestion estimate and placement picture, its floorplan check (`-fault` must fail) and sign-off's early checks |
 | `make signoff` | everything to GDS, then the whole sign-off with `--record` (10 cores) beside our own checks, then the ECO and the ECO level's sign-off in the same way; about 2 h 15 min to GDS, 40 min for release 1.0's sign-off and an hour for the ECO and its sign-off on 15 cores, with the 64 GB swap file for the detailed route |
