@@ -50,7 +50,7 @@ cells' area.
    decision's register through the pair-number decode, and the repair started from -608 ps and ended at
    -217.3 ps. That change was taken back.
 4. The RTL as committed (run 2 with done at the sixth decision, which the workload's jet interval needed) placed
-   at -84.5 ps, TNS -71.4 ns, 1,793 failing endpoints, hold +3.9 ps at FF, 23,953 um2 at 56%. The worst paths
+   at -84.5 ps, TNS -71.4 ns, 1,793 failing endpoints, hold +3.9 ps at FF, 23,987 um2 at 56%. The worst paths
    are the operand forming of the first batch (from ``win_first`` through the selection of the other clusters
    into the square operand, -84.5 ps) and the tree's last stage (from ``tree_ready[1]``, the join select,
    -83.9 ps). ``make l3-placed-report``'s global route estimate uses 26.68% of the tracks with no overflow on

@@ -996,7 +996,7 @@ deck where the row says so; the first routed pass is the first run with either.
      - +4.1
      - \-
      - \-
-     - 23,898 + 2,250
+     - 23,895 + 2,250
      - First placements of minke_l3
    * - minke_l3 as committed (build/l3)
      - 838d6d7
@@ -1006,5 +1006,5 @@ deck where the row says so; the first routed pass is the first run with either.
      - +3.9
      - 0 (estimate)
      - \-
-     - 23,953 + 2,250
+     - 23,987 + 2,250
      - First placements of minke_l3
