@@ -16,6 +16,7 @@ new seeder, region as tall as its cells need      43     -139.2     -151.1      
 new seeder, compact region, split first level     43     -70.4      -48.9       +4.2      189.2 x 236.5
 the same with a registered decode and best entry  42     -217.3     -239.9      +4.1      189.2 x 236.5
 second run, done at the sixth decision            42     -84.5      -71.4       +3.9      189.2 x 236.5
+slots and others formed per entry, numbered join  42     -125.1     -134.8      +4.3      189.2 x 236.5
 ================================================= ====== ========== =========== ========= ============
 
 Released seeder
@@ -56,6 +57,27 @@ cells' area.
    -83.9 ps). ``make l3-placed-report``'s global route estimate uses 26.68% of the tracks with no overflow on
    any layer (1,219,169 um), ``make l3-check-floorplan`` passes every item and ``make l3-early`` passes lock,
    placement, exceptions, constrained and sdc. The placement by unit is ``doc/images/l3_placed.png``.
+5. A trial outside the copy (``/var/cache/l3exp``) took the selection of the other clusters off the operand path:
+   each decision entry forms the clusters its pair would leave, and the cluster of each batch slot, beside the
+   comparison, and the decision registers the winner's. The tree's last stage compared pair numbers too, so that
+   only its fourth entry is replaced by the first part's minimum. Its repair started at -549.7 ps and ended at
+   -125.1 ps (TNS -134.8 ns), worse than the committed RTL, and the change was not kept. Sign-off's bench,
+   coverage and mutant checks had passed on it.
+
+Across these runs the repair's start and end move by 50 ps or more between netlists that differ in a few
+hundred cells, so a single run does not rank two small RTL changes. The seeder's paths are all of one kind: two
+levels of 53-bit comparison, or a select and a 17-bit square, in a cycle.
+
+A clock tree on the committed placement
+---------------------------------------
+
+To see how far the later stages move the slack, the copy's clock-tree stage (release 1.0's ``cts.tcl``) ran on
+the committed placement. Its timing repair after the tree reached -93.3 ps with 2,209 failing endpoints by its
+2,000th pass and then made no progress for more than 300 passes, so the run was stopped there, and no database
+was written and no global route made. The tree report that the stage prints while it balances gave a latency of
+171 to 377 ps at SS (171 to 388 ps in the next report) and 206 ps of skew, against the specification's 350 ps
+and 80 ps, from ``g_lane[2].u_lane`` to ``u_scheduler``. Where that skew comes from has not been read yet; the
+clock-tree stage's own insertion and skew figures after its balancing steps were not reached.
 
 Where this stands
 -----------------
@@ -66,4 +88,5 @@ placement. More pipelining inside the merge loop is not free: each stage costs o
 and the workload run already measures 54.9 cycles a jet against 55, because the seeder sets the pace in a
 sustained stream. The next steps, each to be judged at placement, are comparison bits for the tree's first
 level kept in registers beside the table (which frees a full comparator level but needs the fill's last pairs a
-cycle earlier), and fewer loads on the control registers of the lanes' sum selects and the seeder's tree.
+cycle earlier), fewer loads on the control registers of the lanes' sum selects and the seeder's tree, and a
+reading of the clock tree's skew on this floorplan.
