@@ -66,7 +66,8 @@ every jet, which gives every isolated jet 191 cycles. What has been done and mea
 - Floorplan at 54%: die 189.216 x 236.520 um (44,754 um2), lanes 0 and 1 in the north corners, lane 2 in the
   south-west and the seeder in the south-east; the floorplan check passes and fails on a planted fault.
 - Placement does not meet timing yet: setup at SS is -84.5 ps after placement (TNS -71.4 ns), against the aim
-  of about -47 ps before routing; the global route estimate shows no overflow (runs/l3-placement.rst).
+  of about -47 ps before routing; the global route estimate shows no overflow (runs/l3-placement.rst). A clock
+  tree on it was stopped when its repair stalled at -93.3 ps, and its balancing report showed 206 ps of skew.
 
 Not done yet: clock tree, routing, the ECO stage, GDS, the hand-off views, the row of three, every own script on
 the derivative's database, its whole sign-off and release 1.2's clean build.
