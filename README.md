@@ -63,7 +63,7 @@ every jet, which gives every isolated jet 191 cycles. What has been done and mea
   not a whole run); the workload gives 55 cycles a jet, the limit.
 - Its synthesis counts 146,752 cells by sign-off's rule against 150,000, with the seeder's key multipliers
   mapped to full adders (an earlier form of the seeder came to 150,957 with release 1.0's settings alone).
-- Floorplan at 54%: die 189.216 x 236.520 um (44,754 um2), lanes 0 and 1 in the north corners, lane 2 in the
+- Floorplan at 54%: die 189.216 x 236.520 um (44,753 um2), lanes 0 and 1 in the north corners, lane 2 in the
   south-west and the seeder in the south-east; the floorplan check passes and fails on a planted fault.
 - Placement does not meet timing yet: setup at SS is -84.5 ps after placement (TNS -71.4 ns), against the aim
   of about -47 ps before routing; the global route estimate shows no overflow (runs/l3-placement.rst). A clock
@@ -71,6 +71,11 @@ every jet, which gives every isolated jet 191 cycles. What has been done and mea
 
 Not done yet: clock tree, routing, the ECO stage, GDS, the hand-off views, the row of three, every own script on
 the derivative's database, its whole sign-off and release 1.2's clean build.
+
+<img src="doc/images/l3_placed.png" alt="placement of minke_l3 by unit" width="240">
+
+The placement of `minke_l3` as committed (`make l3-picture`), in the colours of the picture above: the seeder in
+red in the south-east corner, the six SRAMs in dark blue.
 
 The history of the passes is in runs/runs.rst.
 
