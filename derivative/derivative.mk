@@ -6,7 +6,8 @@ L3_SRC = $(L3_DIR)/src
 # the copy's build folder is $(L3_DIR)/build, a link from the copy, so that a new copy keeps its results
 L3_BUILD = $(L3_DIR)/build
 L3_FLOW = $(L3_BUILD)/flow
-L3_PATCHES = derivative/design.patch derivative/flow.patch derivative/check.patch derivative/latency.patch
+L3_PATCHES = derivative/design.patch derivative/flow.patch derivative/check.patch derivative/latency.patch \
+  derivative/handoff.patch
 # RTL files of the derivative's own, each replacing the copy's file of that name (L3_RTL= keeps release 1.1's)
 L3_RTL ?= $(sort $(wildcard derivative/rtl/*.sv))
 
@@ -14,7 +15,7 @@ $(eval $(call content_stamp,l3_src,$(ECO_PATCHES) eco/design_json.py $(ECO_TREE_
   derivative/rename.sed $(L3_PATCHES) $(L3_RTL)))
 
 .PHONY: l3-src l3-synth l3-size l3-function l3-place l3-placed-report l3-early l3-check-floorplan l3-check-floorplan-fault
-.PHONY: l3-latency-record l3-row l3-picture
+.PHONY: l3-latency-record l3-picture
 
 l3-src: $(L3_DIR)/design.json
 
@@ -72,6 +73,12 @@ l3-placed-report: l3-place
 	PICTURE_DB=$(L3_SRC)/$(L3_CHECK_DB) PICTURE_TSV=$(L3_FLOW)/reports/placement.tsv $(OPENROAD) scripts/placement_dump.tcl
 	klayout -zz -r scripts/layout_picture.py -rd tsv=$(L3_FLOW)/reports/placement.tsv -rd png=$(L3_DIR)/placed.png
 
+# the copy's flow from the placement on: clock tree, global and detailed route, ECO stage, final and GDS; the
+# detailed route takes most of the machine's memory, so nothing else heavy runs beside it
+.PHONY: l3-gds
+l3-gds: $(L3_DIR)/design.json
+	$(MAKE) --no-print-directory -C $(L3_SRC) gds
+
 l3-early: l3-place
 	$(L3_SIGNOFF) --early $(L3_SRC)/$(L3_CHECK_DB) --out build/signoff/l3-early | tee $(L3_FLOW)/early.log
 
@@ -96,10 +103,6 @@ l3-picture: $(L3_PICTURE_DB)
 	PICTURE_DB=$(L3_PICTURE_DB) PICTURE_TSV=$(L3_FLOW)/reports/picture.tsv $(OPENROAD) scripts/placement_dump.tcl
 	klayout -zz -r scripts/layout_picture.py -rd tsv=$(L3_FLOW)/reports/picture.tsv -rd png=doc/images/l3_placed.png
 
-# the row bench's runs, on four minke_l3
-l3-row: $(L3_DIR)/design.json
-	$(MAKE) --no-print-directory -C $(L3_SRC) row-reset row-broadcast
-
 # The derivative's latency record (tests/cases/latency_minke_l3.mem): each isolated jet's latency, the worst
 # seeder jets included, as the copy's RTL gives it. Rewrite it only for an RTL change whose report explains the
 # new cycle counts.
@@ -122,4 +125,4 @@ l3-latency-record: $(L3_DIR)/design.json
 	  sed -n 's/^RECORD //p' $(L3_RECORD)/latency.log; } > tests/cases/latency_minke_l3.mem
 	@echo "l3-latency-record: tests/cases/latency_minke_l3.mem"
 
-include derivative/latency.mk derivative/seeder.mk
+include derivative/latency.mk derivative/seeder.mk derivative/handoff.mk

@@ -222,7 +222,8 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
      - serious
      - The ceiling is twice the requirements' one estimate, as for ``minke``.
      - ``make l3-size``: 126,210 cells with the released seeder, 146,454 with the derivative's seeder, against
-       150,000 (146,752 for the seeder as committed; run record *Worst-case latency*)
+       150,000 (147,243 for the seeder as committed, with the selects after the comparisons; run records
+       *Worst-case latency* and *First placements of minke_l3*)
    * - D4
      - A fallback floorplan with lane 2's bank pair at the middle of the south edge leaves an 8 um gap for the
        19 clock, reset and scan pins, which need about 35 um, and moving ``clk`` off the middle lengthens the

@@ -516,10 +516,12 @@ minimum and the new distances the labels are compared. The merge keeps index a w
 the cluster with the larger P (equal P keeps a's axis), as the model does. The distances are exact products:
 the smaller P of two clusters is at most half of 8 x 16,383, so its square fits 32 bits and a distance 53.
 
-The change costs area, and timing that the placement has not met yet. The seeder grows from 35,752 to 59,830
-synthesized cells (run record *Worst-case latency*), most of it in the table, the tree and the two extra
-multipliers. Its multipliers map their carry-save adders to the kit's full adder like the lanes' multipliers,
-which keeps the synthesized engine under sign-off's ceiling of 150,000 cells (146,752 by sign-off's count). At
-synthesis no path of the seeder fails at SS, but each of its stages holds two levels of 53-bit comparison or an
-operand select with a square, and the first placements leave them 50 to 85 ps short (run record *First
-placements of minke_l3*).
+The change costs area. The seeder grows from 35,752 to 60,029 synthesized cells, most of it in the table, the
+tree and the two extra multipliers. Its multipliers map their carry-save adders to the kit's full adder like the
+lanes' multipliers, which keeps the synthesized engine under sign-off's ceiling of 150,000 cells (147,243 by
+sign-off's count). Each stage of the seeder holds two levels of 53-bit comparison, or a slot search and a
+17-bit square, in one cycle. To meet timing with wires, every select that drives many inputs acts on finished
+results: each part of the tree has comparators of its own at both levels and the part select picks a result,
+the last stage compares the entries in both orders and the join picks one, and a new pair's square is picked
+one-hot from the merged cluster's P compared with every cluster's P. Placed timing at SS is then -45.7 ps
+(run record *First placements of minke_l3*).

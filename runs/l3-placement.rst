@@ -17,6 +17,8 @@ new seeder, compact region, split first level     43     -70.4      -48.9       
 the same with a registered decode and best entry  42     -217.3     -239.9      +4.1      189.2 x 236.5
 second run, done at the sixth decision            42     -84.5      -71.4       +3.9      189.2 x 236.5
 slots and others formed per entry, numbered join  42     -125.1     -134.8      +4.3      189.2 x 236.5
+committed RTL, scan cells sized by the repairs    42     -65.5      -41.1       +3.9      189.2 x 236.5
+selects after the comparisons, scan cells sized   42     -45.7      -18.1       +4.2      189.2 x 236.5
 ================================================= ====== ========== =========== ========= ============
 
 Released seeder
@@ -79,14 +81,38 @@ was written and no global route made. The tree report that the stage prints whil
 and 80 ps, from ``g_lane[2].u_lane`` to ``u_scheduler``. Where that skew comes from has not been read yet; the
 clock-tree stage's own insertion and skew figures after its balancing steps were not reached.
 
+Sized scan cells and selects after the comparisons
+--------------------------------------------------
+
+The worst paths of the committed RTL began at control registers with hundreds of loads (``win_first`` 81.7 ps
+and ``tree_ready[1]`` 57.8 ps from clock to QN), all SDFHx1, because the flow's don't-use list bars every SDF
+cell and so the repairs could not size the scan cells that the scan swap had put in. The derivative's settings
+now bar only the SDFL cells in the OpenROAD stages (synthesis keeps the full list, so no scan cell becomes
+logic). SDFHx2 to SDFHx4 share the footprint height and pins of SDFHx1, and the gate-level models already cover
+all four drives. On the committed RTL this alone took placed timing from -84.5 to -65.5 ps (TNS -71.4 to
+-41.1 ns, 1,372 failing endpoints, hold +3.9 ps), with the repair starting from the same -443 ps.
+
+The paths that were left still carried a select in front of their comparators. The tree's last stage took the
+join select (one register, 236 mux inputs) before two 53-bit comparisons, the stage before it took the part
+select (472 inputs), and the operand of a merge's new pair went from ``win_first`` through the slot search, an
+encoded cluster number, an 8-to-1 select of the cluster's P and a 17-bit comparison before the square select.
+The RTL now computes both parts' second level and both orders of the last stage, and the part and join selects
+choose among finished results. The merged cluster's P is compared with all eight clusters' P beside the slot
+search, and the slot's one-hot select picks that comparison and the cluster's square. The function is the same
+(the unit bench, the seeder search and sign-off's bench, coverage and mutants were run again on it, see the
+specification's section on the derivative). The repair started from -466.5 ps and ended at -45.9 ps; placed
+timing is -45.7 ps at SS (TNS -18.1 ns, 926 failing endpoints), hold +4.2 ps at FF, 24,004 um2 at 56%, and the
+global route estimate uses 26.83% of the tracks with no overflow on any layer (1,224,183 um). The worst paths
+are now the sixth decision's precomputed outcomes (from ``cluster_live`` through the three-step search of the
+live clusters, -45.7 ps) and the tree's last stage (from ``stage_key``, -40.9 ps). This is within 5% of the
+period (47 ps), so the derivative goes on to the clock tree and routing from this placement.
+
 Where this stands
 -----------------
 
-Placed timing of the derivative is not within 5% of the period yet. The seeder's stages each hold two levels of
-53-bit comparison or an operand select and a square, which met timing at synthesis (no wires) but not at
-placement. More pipelining inside the merge loop is not free: each stage costs one cycle per merge, five a jet,
-and the workload run already measures 54.9 cycles a jet against 55, because the seeder sets the pace in a
-sustained stream. The next steps, each to be judged at placement, are comparison bits for the tree's first
-level kept in registers beside the table (which frees a full comparator level but needs the fill's last pairs a
-cycle earlier), fewer loads on the control registers of the lanes' sum selects and the seeder's tree, and a
-reading of the clock tree's skew on this floorplan.
+Placed timing of the derivative is within 5% of the period with the sized scan cells and the selects after the
+comparisons, and no stage was added to the merge loop, which has no cycle to spare (the workload run measures
+54.9 cycles a jet against 55). The clock tree's balancing report on the earlier placement showed 171 to 388 ps
+and 206 ps of skew; the same report on release 1.0's placement shows 180 to 405 ps and 225 ps, and release 1.0
+passed sign-off's clock checks after its tree was built, so that report does not judge the finished tree. The
+derivative's own tree figures are in its route record.

@@ -1008,3 +1008,23 @@ deck where the row says so; the first routed pass is the first run with either.
      - \-
      - 23,987 + 2,250
      - First placements of minke_l3
+   * - minke_l3, scan cells sized by the repairs (build/l3)
+     - 5ff8754
+     - placed
+     - -65.5
+     - -41,069
+     - +3.9
+     - 0 (estimate)
+     - \-
+     - 23,975 + 2,250
+     - First placements of minke_l3
+   * - minke_l3, selects after the comparisons, scan cells sized (build/l3)
+     - this commit
+     - placed; 147,243 cells by sign-off's count; die 189.216 x 236.520 um
+     - -45.7
+     - -18,099
+     - +4.2
+     - 0 (estimate)
+     - \-
+     - 24,004 + 2,250
+     - First placements of minke_l3

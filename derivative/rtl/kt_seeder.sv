@@ -235,6 +235,14 @@ module kt_seeder (
 
   assign others = cluster_live & ~(8'd1 << win_first) & ~(8'd1 << win_second);
 
+  // The merged cluster's P against every cluster's, beside the slot search, so that a slot's choice of square
+  // needs only a one-hot select. A slot never names either cluster of the merge, whose P change in the update.
+  logic [7:0] merged_lighter_than;
+
+  for (genvar k = 0; k < 8; k++) begin : g_lighter
+    assign merged_lighter_than[k] = win_pt < cluster_pt[k];
+  end
+
   always_ff @(posedge clk) begin
     if (rst || accept)
       second_batch <= 1'b0;
@@ -268,6 +276,7 @@ module kt_seeder (
     logic [2:0] slot_axis;
     logic       slot_valid;
     logic       merged_lighter;
+    logic [33:0] slot_square;
 
     // the slot-th other cluster in index order, if there is one
     assign slot = second_batch ? 3'(MULTIPLIERS + m) : 3'(m);
@@ -293,10 +302,15 @@ module kt_seeder (
         end
       end
       slot_valid = slot_select != '0;
+      slot_square = '0;
+      for (int k = 0; k < 8; k++) begin
+        if (slot_select[k])
+          slot_square = slot_square | cluster_square[k];
+      end
     end
 
     // min(P of the merged cluster, P of the other) squared; equal P give the same square either way
-    assign merged_lighter = win_pt < cluster_pt[slot_cluster];
+    assign merged_lighter = (slot_select & merged_lighter_than) != '0;
 
     always_ff @(posedge clk) begin
       operand_valid[m] <= 1'b0;
@@ -334,7 +348,7 @@ module kt_seeder (
         operand_valid[m] <= slot_valid;
         operand_first[m] <= (win_first < slot_cluster) ? win_first : slot_cluster;
         operand_second[m] <= (win_first < slot_cluster) ? slot_cluster : win_first;
-        operand_square[m] <= merged_lighter ? square_now : cluster_square[slot_cluster];
+        operand_square[m] <= merged_lighter ? square_now : slot_square;
         operand_d2[m] <= heavier_row_d2[slot_axis];
       end
     end
@@ -441,32 +455,42 @@ module kt_seeder (
     return {b[KEY+5], b[KEY+4:0]};
   endfunction
 
-  // Each part has comparators of its own for the first level, so that the part select, which drives several
-  // hundred inputs, acts only between the levels.
+  // Each part has comparators of its own for both levels, and the part select acts only on their results: it
+  // drives a few hundred inputs, and in front of the comparators it had set the stage's worst placed paths.
   always_ff @(posedge clk) begin
     logic [7:0][KEY+5:0] first_part;
     logic [5:0][KEY+5:0] second_part;
-    logic [7:0][KEY+5:0] level;
+    logic [3:0][KEY+5:0] first_stage;
+    logic [2:0][KEY+5:0] second_stage;
     for (int i = 0; i < 8; i++)
       first_part[i] = lower({tree_read && tree_mask[2*i], pair_key[2*i], 5'(2*i)},
                             {tree_read && tree_mask[2*i+1], pair_key[2*i+1], 5'(2*i+1)});
     for (int i = 0; i < 6; i++)
       second_part[i] = lower({tree_mask[16+2*i], pair_key[16+2*i], 5'(16+2*i)},
                              {tree_mask[17+2*i], pair_key[17+2*i], 5'(17+2*i)});
-    for (int i = 0; i < 8; i++)
-      level[i] = !tree_second ? first_part[i] : (i < 6) ? second_part[i] : '0;
     for (int i = 0; i < 4; i++)
-      {stage_valid[i], stage_key[i], stage_pair[i]} <= lower(level[2*i], level[2*i+1]);
+      first_stage[i] = lower(first_part[2*i], first_part[2*i+1]);
+    for (int i = 0; i < 3; i++)
+      second_stage[i] = lower(second_part[2*i], second_part[2*i+1]);
+    for (int i = 0; i < 4; i++)
+      {stage_valid[i], stage_key[i], stage_pair[i]} <= !tree_second ? first_stage[i]
+                                                       : (i < 3) ? second_stage[i] : '0;
   end
 
-  // The first part's minimum stands in the output register while the second part takes the last stage.
+  // The first part's minimum stands in the output register while the second part takes the last stage, in the
+  // place of its empty fourth entry and ahead of the others, so that equal keys go to the lower pair. Both orders
+  // are compared, and the join selects one result.
   always_ff @(posedge clk) begin
     logic [3:0][KEY+5:0] entry;
+    logic [KEY+5:0]      held;
+    logic [KEY+5:0]      whole;
+    logic [KEY+5:0]      joined;
     for (int i = 0; i < 4; i++)
       entry[i] = {stage_valid[i], stage_key[i], stage_pair[i]};
-    if (tree_join)
-      entry = {entry[2:0], {tree_valid, tree_key, tree_pair}};
-    {tree_valid, tree_key, tree_pair} <= lower(lower(entry[0], entry[1]), lower(entry[2], entry[3]));
+    held = {tree_valid, tree_key, tree_pair};
+    whole = lower(lower(entry[0], entry[1]), lower(entry[2], entry[3]));
+    joined = lower(lower(held, entry[0]), lower(entry[1], entry[2]));
+    {tree_valid, tree_key, tree_pair} <= tree_join ? joined : whole;
   end
 
   always_ff @(posedge clk) begin
