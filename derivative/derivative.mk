@@ -125,4 +125,4 @@ l3-latency-record: $(L3_DIR)/design.json
 	  sed -n 's/^RECORD //p' $(L3_RECORD)/latency.log; } > tests/cases/latency_minke_l3.mem
 	@echo "l3-latency-record: tests/cases/latency_minke_l3.mem"
 
-include derivative/latency.mk derivative/seeder.mk derivative/handoff.mk
+include derivative/latency.mk derivative/seeder.mk derivative/handoff.mk derivative/release.mk

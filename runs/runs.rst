@@ -1019,7 +1019,7 @@ deck where the row says so; the first routed pass is the first run with either.
      - 23,975 + 2,250
      - First placements of minke_l3
    * - minke_l3, selects after the comparisons, scan cells sized (build/l3)
-     - this commit
+     - 1f10e20
      - placed; 147,243 cells by sign-off's count; die 189.216 x 236.520 um
      - -45.7
      - -18,099
