@@ -7,7 +7,7 @@ L3_SEEDER_RTL = derivative/rtl/kt_seeder.sv
 L3_SEEDER_VERILATOR = verilator --binary --timing -j 4 --timescale 1ns/1ps --top-module kt_seeder_tb \
   -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: l3-seeder-unit l3-seeder-unit-fault l3-seeder-search l3-seeder-search-fault
+.PHONY: l3-seeder-unit l3-seeder-unit-fault l3-seeder-one-axis-fault l3-seeder-search l3-seeder-search-fault
 
 # Copy of the sources and the patched unit bench in $(1), built and run on both vector sets, with the fault script
 # $(2) applied to the copy's seeder if given.
@@ -53,6 +53,21 @@ l3-seeder-unit-fault:
 	grep -q '^UNIT ERROR seeder[a-z_]* vector [0-9]*: axes [0-9a-f]*, expected [0-9a-f]*$$' $(L3_SEEDER_DIR)/fault/unit.log
 	@echo "l3-seeder-unit-fault: $$(grep -c ': axes [0-9a-f]*, expected' $(L3_SEEDER_DIR)/fault/unit.log) runs fail on" \
 	  "their axes with equal keys going to the later pair"
+
+# The bench must fail on the one-axis set alone with a seeder that gives that set the merged cluster's axis whenever
+# the sixth merge joins live clusters 0 and 1. No engine port shows this fault, because the first refit round moves
+# the one-axis set to the centroid of the whole jet whatever its seed, so only the unit bench can catch it.
+L3_SEEDER_ONE_AXIS = derivative/faults/seeder_one_axis_merged.sed
+
+l3-seeder-one-axis-fault:
+	$(call l3_seeder_bench,$(L3_SEEDER_DIR)/one_axis,$(L3_SEEDER_ONE_AXIS))
+	grep -v '^- ' $(L3_SEEDER_DIR)/one_axis/unit.log | tail -n 1 | grep -q '^UNIT FAIL'
+	grep -q '^UNIT ERROR seeder vector [0-9]*: axes [0-9a-f]*, expected [0-9a-f]*$$' $(L3_SEEDER_DIR)/one_axis/unit.log
+	! grep '^UNIT ERROR' $(L3_SEEDER_DIR)/one_axis/unit.log | grep -v ': axes [0-9a-f]*, expected [0-9a-f]*$$'
+	sed -n 's/^UNIT ERROR .*: axes \([0-9a-f]*\), expected \([0-9a-f]*\)$$/\1 \2/p' $(L3_SEEDER_DIR)/one_axis/unit.log \
+	  | awk '{ if (substr($$1, 1, 25) != substr($$2, 1, 25)) bad++ } END { exit bad > 0 }'
+	@echo "l3-seeder-one-axis-fault: $$(grep -c ': axes [0-9a-f]*, expected' $(L3_SEEDER_DIR)/one_axis/unit.log) runs" \
+	  "fail on the one-axis set alone"
 
 # The search harness counts the start cycle and the done cycle, one more than the unit bench.
 L3_SEEDER_CYCLES = 42
