@@ -239,7 +239,12 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
        cycles apart and the head leaves after six issues.
      - minor
      - Claim removed; the derivative's mutant draw may stay open like release 1.1's, as its own listed item.
-     - Mutant check of ``minke_l3``, not run yet
+     - Mutant check of ``minke_l3`` (sign-off ``--only mutants``): 27 of 30 and 18 of 20 caught, both bars
+       met. Survivors 18 (the divider's hold count) and 21 (lane 2's gate activity) change only a clock gate's
+       enable, control survivor 100 changes only a label that no valid operand carries, control survivor 107
+       drops the context gate's two-cycle tail, which every bench run passes without (read from the code, not
+       proved), and survivor 23 (the sixth merge's one-axis set) is replaced by the first refit round's
+       centroid before any port; the seeder's unit bench catches it (``make l3-seeder-one-axis-fault``)
    * - D6
      - The bench's model is arithmetic only, with no cycle schedule, so a generator cannot find long seeder times
        from it.
