@@ -177,6 +177,38 @@ at the first engine: 14 cycles for a row of four (interface specification, secti
 both sides of the rule on four engines from random registers: after 14 cycles no stale word leaves, and after 3
 cycles stale words do (``make row-reset``). A reset of one engine alone needs one cycle.
 
+Three-lane derivative minke_l3 (release 1.2)
+--------------------------------------------
+
+``minke_l3`` is the same engine with three lanes and six SRAMs, for a chip that can accept one jet every 55
+cycles in place of 40. It carries release 1.1's function, broadcast configuration included, with the same clock,
+modes, ports and pin rules. Its seeder runs a fixed schedule of 42 cycles, so every isolated jet takes 191 cycles
+from header to result, where ``minke`` takes from 182 cycles on the bench's jets to 199 on the longest jet that
+the seeder search found (specification, section
+*Derivative minke_l3: three lanes*).
+
+============================ ==================================== ====================================
+Item                         ``minke``                            ``minke_l3``
+============================ ==================================== ====================================
+Outline                      192.672 x 240.840 um                 189.216 x 236.520 um
+Lanes, SRAMs                 4, eight 256x34                      3, six 256x34
+Jet interval at R = 3        40 cycles                            55 cycles
+Latency, isolated jet        182 (bench), 199 (longest found)     191 cycles (every jet)
+Synthesized cells            145,659 by sign-off's count          147,243 by sign-off's count
+============================ ==================================== ====================================
+
+The pins have the same names, layers, order and rules: the ring and the result chain enter on the west and leave
+on the east at identical offsets, and the clock, reset and scan pins sit on the south edge with ``clk`` in the
+middle. The offsets are measured from the macro's own edges and the two outlines differ, so the pin band lies at
+46.2 to 190.4 um on ``minke_l3`` against 46.2 to 194.7 um on ``minke``. A row is built from one macro or the
+other, never both, because the chain pins of the two do not meet by abutment.
+
+A chip picks ``minke_l3`` when its jet rate allows 55 cycles per engine and it needs the area or the power of
+the fourth lane back, and ``minke`` otherwise. The dispatcher, the numbering and the reset rule of a row are the
+same for both. The views of ``minke_l3`` come from ``make l3-views`` in the derivative's copy, with the names
+of the table above and ``minke`` replaced by ``minke_l3``, and its row of three from ``make l3-row``. Release
+1.2 is not signed off yet, so these views and their row figures are not part of a release (README, *Status*).
+
 Left to the integrator
 ----------------------
 

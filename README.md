@@ -59,22 +59,28 @@ section *Derivative minke_l3: three lanes*). At three lanes the released seeder 
 limit (211 cycles on the longest jet found), so the derivative has a seeder with a fixed schedule: 42 cycles for
 every jet, which gives every isolated jet 191 cycles. What has been done and measured:
 
-- `minke_l3`'s lock, design, bench, coverage and mutant checks pass on its sources (sign-off `--only`,
-  not a whole run); the workload gives 55 cycles a jet, the limit.
-- Its synthesis counts 146,752 cells by sign-off's rule against 150,000, with the seeder's key multipliers
-  mapped to full adders (an earlier form of the seeder came to 150,957 with release 1.0's settings alone).
+- `minke_l3`'s lock, design, bench, coverage, mutant and size checks pass on its sources (sign-off `--only`,
+  not a whole run); the workload gives 55 cycles a jet, the limit. Mutants: 27 of 30 and 18 of 20 caught.
+- Its synthesis counts 147,243 cells by sign-off's rule against 150,000, with the seeder's key multipliers
+  mapped to full adders.
 - Floorplan at 54%: die 189.216 x 236.520 um (44,753 um2), lanes 0 and 1 in the north corners, lane 2 in the
   south-west and the seeder in the south-east; the floorplan check passes and fails on a planted fault.
-- Placement does not meet timing yet: setup at SS is -84.5 ps after placement (TNS -71.4 ns), against the aim
-  of about -47 ps before routing; the global route estimate shows no overflow (runs/l3-placement.rst). A clock
-  tree on it was stopped when its repair stalled at -93.3 ps, and its balancing report showed 206 ps of skew.
+- Placement: setup at SS -45.7 ps (TNS -18.1 ns), within 5% of the period, after the seeder's selects were
+  moved behind its comparisons and the repairs were allowed to size the scan cells; no overflow in the global
+  route estimate (runs/l3-placement.rst).
+- Clock tree: setup -42.2 ps (TNS -1.7 ns) and hold +11.8 ps after its repair, which took 2 h 13 min
+  (runs/l3-route.rst). Global route and the later stages: see that record.
+- The hand-off views, the row of three and every own script were ported to the copy (`make l3-views`,
+  `l3-row`, `l3-own-checks` and their faults) and tried on the placed database only.
 
-Not done yet: clock tree, routing, the ECO stage, GDS, the hand-off views, the row of three, every own script on
-the derivative's database, its whole sign-off and release 1.2's clean build.
+Not done yet: the routed and extracted database, the ECO stage, GDS, the views of the final database, the row of
+three on them, the own scripts on the final database, the whole sign-off of `minke_l3` (and its die goal, which
+is set at the RTL freeze after the first routed pass) and release 1.2's clean build (`make signoff` now builds and
+signs off all three levels and compares releases 1.0's and 1.1's final DEFs with the released ones).
 
 <img src="doc/images/l3_placed.png" alt="placement of minke_l3 by unit" width="240">
 
-The placement of `minke_l3` as committed (`make l3-picture`), in the colours of the picture above: the seeder in
+The placement of `minke_l3` as committed (`make l3-picture`, setup -45.7 ps), in the colours of the picture above: the seeder in
 red in the south-east corner, the six SRAMs in dark blue.
 
 The history of the passes is in runs/runs.rst.
@@ -158,4 +164,6 @@ Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3 and 
 | `make l3-function`, `make l3-latency-record` | the derivative's lock, design and bench checks, and the rewrite of its latency record (tests/cases/latency_minke_l3.mem), only for an RTL change whose report explains the new cycle counts |
 | `make l3-seeder-unit`, `make l3-seeder-search` | the derivative's seeder alone: its unit bench (every jet done exactly 41 cycles after its start, axes as the model's) and a search that checks 300,000 jets against the model and the fixed time; each has a `-fault` target that must fail |
 | `make l3-placed-report`, `make l3-check-floorplan`, `make l3-early` | the derivative's placed timing, congestion estimate and placement picture, its floorplan check (`-fault` must fail) and sign-off's early checks |
+| `make l3-gds`, `make l3-views`, `make l3-row`, `make l3-own-checks`, `make l3-signoff` | the derivative's flow from its placement to GDS (clock tree, global and detailed route, ECO stage, final), its hand-off views, its row of three, our own checks on its final database (each with a `-fault` target) and its whole sign-off beside them |
+| `make l3-row-reset`, `make l3-seeder-one-axis-fault`, `make released-defs` | the row bench on four `minke_l3`; the seeder's unit bench with the one-axis mutant planted (must fail); the final DEFs of releases 1.0 and 1.1 against the released MD5 sums (`released-defs-fault` must fail) |
 | `make signoff` | everything to GDS, then the whole sign-off with `--record` (10 cores) beside our own checks, then the ECO and the ECO level's sign-off in the same way; about 2 h 15 min to GDS, 40 min for release 1.0's sign-off and an hour for the ECO and its sign-off on 15 cores, with the 64 GB swap file for the detailed route |
