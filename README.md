@@ -166,4 +166,4 @@ Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3 and 
 | `make l3-placed-report`, `make l3-check-floorplan`, `make l3-early` | the derivative's placed timing, congestion estimate and placement picture, its floorplan check (`-fault` must fail) and sign-off's early checks |
 | `make l3-gds`, `make l3-views`, `make l3-row`, `make l3-own-checks`, `make l3-signoff` | the derivative's flow from its placement to GDS (clock tree, global and detailed route, ECO stage, final), its hand-off views, its row of three, our own checks on its final database (each with a `-fault` target) and its whole sign-off beside them |
 | `make l3-row-reset`, `make l3-seeder-one-axis-fault`, `make released-defs` | the row bench on four `minke_l3`; the seeder's unit bench with the one-axis mutant planted (must fail); the final DEFs of releases 1.0 and 1.1 against the released MD5 sums (`released-defs-fault` must fail) |
-| `make signoff` | everything to GDS, then the whole sign-off with `--record` (10 cores) beside our own checks, then the ECO and the ECO level's sign-off in the same way; about 2 h 15 min to GDS, 40 min for release 1.0's sign-off and an hour for the ECO and its sign-off on 15 cores, with the 64 GB swap file for the detailed route |
+| `make signoff` | everything to GDS for release 1.0 and for `minke_l3` (the two detailed routes one after the other), then release 1.0's whole sign-off with `--record` (10 cores) beside our own checks, the derivative's sign-off with its own checks and the comparison of the released DEFs, then the ECO and the ECO level's sign-off in the same way; for release 1.1 alone it took about 2 h 15 min to GDS, 40 min for release 1.0's sign-off and an hour for the ECO and its sign-off on 15 cores, with the 64 GB swap file for the detailed route |
