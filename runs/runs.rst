@@ -1028,3 +1028,13 @@ deck where the row says so; the first routed pass is the first run with either.
      - \-
      - 24,004 + 2,250
      - First placements of minke_l3
+   * - minke_l3, clock tree with repair (build/l3)
+     - 1f10e20
+     - clock tree; 6,760 hold buffers
+     - -42.2
+     - -1,695
+     - +11.8
+     - \-
+     - \-
+     - 25,066 + 2,250
+     - Clock tree and route of minke_l3
