@@ -232,8 +232,10 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
      - The fallback moves lane 2's pair east toward the middle but clear of the south pin group, and the
        floorplan check's corner rule is written for the derivative first.
      - ``make l3-check-floorplan`` and ``l3-check-floorplan-fault`` (lane 2's pair in the south-east fails);
-       lane 2's pair stays in the south-west, since placement shows no lane 2 path near the worst; the clock-tree
-       report of the derivative is not made yet
+       lane 2's pair stays in the south-west, since placement shows no lane 2 path near the worst; ``make
+       clock-tree`` on the derivative's tree database with placement parasitics: 386.0 ps latest and 59.0 ps of
+       skew at SS against release 1.0's 404.8 and 78.5 at the same stage (run record *Clock tree and route of
+       minke_l3*); the routed tree is not read yet
    * - D5
      - Three lanes do not exercise the reduction's second buffer entry: pass sums still arrive at least 11
        cycles apart and the head leaves after six issues.

@@ -28,6 +28,24 @@ second with the propagated clock, and 6,900 passes before its last phase. Hold r
 the worst of them scan hops into the divider's registers, since scan enable is free in the flow's constraints)
 added 6,760 hold buffers, and hold ended at +11.8 ps. Standard cells grew to 25,066 um2 (59%).
 
+Our clock-tree check (``make clock-tree`` in the copy, ``CLOCK_DB=build/flow/4_cts.odb CLOCK_SPEF=``, so with
+parasitics estimated from the placement) read the tree against the specification's 350 ps and 80 ps. Release
+1.0's tree database, read the same way, is given beside it; routed and extracted, that tree passed at 346.1 ps
+latest and 313.1 ps mean (runs/release-1.1.rst), so the estimate reads long at this stage:
+
+============================== =================== ===================
+SS, late arrival, with OCV     ``minke_l3``        ``minke`` (release)
+============================== =================== ===================
+latest sink (ps)               386.0               404.8
+mean (ps)                      357.4               356.6
+earliest sink (ps)             326.9               326.3
+skew (ps)                      59.0                78.5
+============================== =================== ===================
+
+At TT and FF the derivative's tree passed (mean 273.6 and 230.7 ps, skew within 56 ps); at SS it failed on the
+insertion limit, as release 1.0's did at this stage. The verdict belongs to the routed database, which has not
+been read yet.
+
 Two trials beside it were stopped: the same stage with the repair limited to a fifth of the endpoints followed
 the same path for its first 1,900 passes, and a stage with hold repair only reached global route at -107.1 ps
 (TNS -96.6 ns), too far for the ECO stage's Vt swaps.
