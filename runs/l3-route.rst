@@ -55,7 +55,18 @@ Global route
 
 Global route started at -58.3 ps (TNS -20.7 ns) and +1.1 ps of hold. Since a repair of the whole list would
 have taken hours again, the derivative's stage repairs the worst fifth of the violating endpoints (323 of 1,616)
-and skips the last phase.
+and skips the last phase. The limit did not shorten the repair much: it still made about 4,500 passes at one a
+second, and the stage took 5,853 s (1 h 38 min) at a peak of 5.6 GB.
+
+=============================== ========= ============ ========= =====================================
+Point                           WNS (ps)  TNS (ns)     Hold (ps) Tracks used, overflow
+=============================== ========= ============ ========= =====================================
+global route, before repair     -58.3     -20.7        +1.1      
+after repair and new route      -44.1     -5.1         +8.0      27.92%, none on any layer
+=============================== ========= ============ ========= =====================================
+
+The repair left 723 endpoints below 10 ps of margin, the worst in the seeder's tree stage (``stage_key``), and
+added 40 hold buffers. The wire length is 1,280,776 um; standard cells take 25,192 um2 (59%).
 
 Detailed route
 --------------

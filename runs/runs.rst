@@ -1038,3 +1038,13 @@ deck where the row says so; the first routed pass is the first run with either.
      - \-
      - 25,066 + 2,250
      - Clock tree and route of minke_l3
+   * - minke_l3, global route with a bounded repair (build/l3)
+     - 1f10e20
+     - global route
+     - -44.1
+     - -5,100
+     - +8.0
+     - 0
+     - \-
+     - 25,192 + 2,250
+     - Clock tree and route of minke_l3
