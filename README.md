@@ -69,7 +69,8 @@ every jet, which gives every isolated jet 191 cycles. What has been done and mea
   moved behind its comparisons and the repairs were allowed to size the scan cells; no overflow in the global
   route estimate (runs/l3-placement.rst).
 - Clock tree: setup -42.2 ps (TNS -1.7 ns) and hold +11.8 ps after its repair, which took 2 h 13 min
-  (runs/l3-route.rst). Global route and the later stages: see that record.
+  (runs/l3-route.rst). Global route: -44.1 ps (TNS -5.1 ns), hold +8.0 ps, no overflow, after 1 h 38 min. The
+  detailed route was started but not finished.
 - The hand-off views, the row of three and every own script were ported to the copy (`make l3-views`,
   `l3-row`, `l3-own-checks` and their faults) and tried on the placed database only.
 
