@@ -258,4 +258,7 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
        beside a sign-off run.
      - minor
      - Routes run one at a time.
-     - Route memory in the release 1.2 record, not made yet
+     - Routes run one at a time (``make signoff`` builds the derivative's flow before any sign-off run). The
+       derivative's first detailed route peaked at 47.8 GB in its second pass and used the swap file; it was
+       stopped in its third pass (run record *Clock tree and route of minke_l3*), so its final figure is not
+       made yet

@@ -71,7 +71,11 @@ added 40 hold buffers. The wire length is 1,280,776 um; standard cells take 25,1
 Detailed route
 --------------
 
-Not reached yet when this record was written.
+The detailed route started at 03:25 on 12 threads, as release 1.0's does. Its first pass ended with 42,653
+markers after about 25 minutes and its second with 10,403, at a peak of 47.8 GB (``DRT-0267``), over the
+machine's 47 GiB, so it used the swap file as release 1.0's route (49.0 GB) did. The session ended during the
+third pass, so the route was stopped there, and no routed database, time or final memory figure exists yet. The
+global route's database (``5_1_grt.odb``) is kept, and the next run starts from it.
 
 ECO stage
 ---------

@@ -70,7 +70,7 @@ every jet, which gives every isolated jet 191 cycles. What has been done and mea
   route estimate (runs/l3-placement.rst).
 - Clock tree: setup -42.2 ps (TNS -1.7 ns) and hold +11.8 ps after its repair, which took 2 h 13 min
   (runs/l3-route.rst). Global route: -44.1 ps (TNS -5.1 ns), hold +8.0 ps, no overflow, after 1 h 38 min. The
-  detailed route was started but not finished.
+  detailed route was started, reached 47.8 GB in its second pass and was stopped in its third.
 - The hand-off views, the row of three and every own script were ported to the copy (`make l3-views`,
   `l3-row`, `l3-own-checks` and their faults) and tried on the placed database only.
 
