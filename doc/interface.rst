@@ -87,6 +87,9 @@ Code   Name              Data
 The engine number in a status word is the engine's number when the word is made, except in a jet-dropped word,
 which carries the number captured with the dropped jet's header.
 
+A status word is queued in time for the chain slot that enters ``res_in`` three cycles after the ring word that
+caused it entered ``ring_in``, or two cycles after it when that word breaks a jet.
+
 Configuration registers
 -----------------------
 
@@ -103,6 +106,8 @@ Select   Register       Reset     Effect of the payload
 2        status         \-        the payload is ignored, and a status reply is queued
 3 to 15  \-             \-        invalid
 ======== ============== ========= ======================================================================
+
+Payload bits that the table does not name are ignored, so a round count is invalid when bits [1:0] are 0.
 
 An invalid configuration beat is handled like a valid one, except that it changes no register and queues an
 invalid-setting status word.
@@ -204,11 +209,12 @@ Result against a status word in one cycle   The result enters the result queue f
 Result queue                                Holds 8 words. Results reserve their places before their final pass, so a
                                             result always finds room. A status word that finds no place that is
                                             neither filled nor reserved is discarded. A reservation and a status
-                                            word that meet on the last place: the reservation wins.
+                                            word that meet on the last place: the reservation wins. If a word
+                                            leaves the queue in that cycle, both are kept.
 Two status words made in one cycle          Both are queued, in either order.
 Status reply and a refusal or drop          A reply counts every refusal and drop caused by a word that passed the
                                             middle stage at least four slots ahead of the request. For closer words
-                                            the order is free.
+                                            the order is free. A word behind the request is never counted.
 Result slot already full on the chain       The word waits in the queue for the next empty slot. The chain's own
                                             words always pass unchanged.
 =========================================== ==========================================================================

@@ -286,8 +286,8 @@ Limits of the bench
   either word is made, so that order is not checked. Nor is the cycle in which a reservation is made: the
   ``reservations`` run sends its requests outside the window in which a jet may reserve, or where either outcome
   is the same.
-* The delay from a status request to its word in the queue is not specified. The bench takes an accepted request
-  as queued eight slots after its beat.
+* The bench takes an accepted status request as queued eight slots after its beat, not at the delay that the
+  interface specification gives (section *Status words*), so that delay is not checked.
 * No run drives a jet whose seeding takes longer than the 53 cycles of the seeder's unit vectors, although
   generated inputs take up to 57 (specification, section *Latency*).
 * ``scan_out`` is not checked, since it is tied low in the RTL but carries the chains in the netlist.
