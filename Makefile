@@ -196,7 +196,7 @@ ci: model-check
 	$(MAKE) --no-print-directory -j 4 function eco1-function l3-function row-reset ci-flow
 	$(MAKE) --no-print-directory four-state four-state-fault check-floorplan-fault gate-monitor-fault latency-fault \
 	  adder-polarity adder-polarity-fault settings-fault reservations-fault first-slot-fault kind-order-fault bench-random \
-	  l3-seeder-unit l3-seeder-unit-fault l3-seeder-one-axis-fault
+	  l3-seeder-unit l3-seeder-unit-fault l3-seeder-one-axis-fault row-slack-fault
 	$(MAKE) --no-print-directory early
 
 # layout pictures: the placement by unit (doc/images/placed.png, from PICTURE_DB) and the routed metal from the

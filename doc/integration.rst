@@ -125,6 +125,14 @@ uncertainty. The slack of every ring and result-chain connection between engines
 SS and TT views and hold with the FF view. Each must agree with flat timing within 5 ps, and every miss is listed.
 ``make row-fault`` shows the comparison failing on an SS view with one setup constraint shifted by 10 ps.
 
+The same run also requires the row to close: setup at SS and hold at FF must be at least 0 ps in every figure of
+the row WNS table below, from the views and flat, between engines, at the row's ports and over all paths. Each
+negative or missing figure is listed as a ``ROW MISS``, and ``make row`` (and the derivative's ``make l3-row``,
+which runs the same script in its copy) fails on either judgement. ``make row-slack-fault`` runs the comparison on
+small reports in ``tests/cases/row_slack``, with every arc in agreement. It must pass on a set that closes and fail
+on a hold WNS of -0.30 ps at FF at the row's ports and on a setup WNS of -1.85 ps (views) and -2.27 ps (flat) at SS
+between engines.
+
 =========== ======= ============================ ==============================================
 Corner      Arcs    Worst arc difference (ps)    Worst connection difference (ps)
 =========== ======= ============================ ==============================================

@@ -24,7 +24,7 @@ define views_session
 $(1) /usr/bin/time -f '$(notdir $(4)): %e s, %M kB peak' $(2) $(3) 2>&1 | tee $(4)
 endef
 
-.PHONY: views views-fault row row-fault
+.PHONY: views views-fault row row-fault row-slack-fault
 .SECONDARY: $(VIEWS_NOTES)
 
 views: $(VIEWS_BASE) $(VIEWS_LIBS) $(VIEWS_NOTES) $(VIEWS_GDS)
@@ -94,4 +94,32 @@ row-fault: $(VIEWS_DIR)/minke_ss.lib $(ROW_TIMING)/flat_ss.tsv
 	! scripts/compare_arcs.py --hold-view ff --table $(ROW_TIMING)/faults/arcs.tsv $(ROW_TIMING)/faults/views_ss.tsv \
 	  $(ROW_TIMING)/flat_ss.tsv | tee $(ROW_TIMING)/faults/compare.log
 	grep -q '^MISS ss ring_in\[20\] setup rise' $(ROW_TIMING)/faults/compare.log
+	grep -q '^ARCS FAIL' $(ROW_TIMING)/faults/compare.log
 	@echo "row-fault: the shifted arc is listed as a miss"
+
+# one comparison of the row's slack cases, with exit status and lines required: name, SS set, FF set, status
+ROW_SLACK_CASES = tests/cases/row_slack
+define row_slack_case
+status=0; scripts/compare_arcs.py --hold-view ff --table $(ROW_TIMING)/faults/slack_$(1).tsv \
+  $(ROW_SLACK_CASES)/$(2)/views_ss.tsv $(ROW_SLACK_CASES)/$(2)/flat_ss.tsv \
+  $(ROW_SLACK_CASES)/$(3)/views_ff.tsv $(ROW_SLACK_CASES)/$(3)/flat_ff.tsv \
+  | tee $(ROW_TIMING)/faults/slack_$(1).log || status=$$?; test $$status -eq $(4)
+grep -q '^ARCS PASS' $(ROW_TIMING)/faults/slack_$(1).log
+endef
+
+# The row judgement must fail on a hold miss at FF at the row's ports and on a setup miss at SS between engines,
+# each as large in the views as in flat timing so that every arc agrees, and pass when every figure closes. The
+# reports are small ones written for this in tests/cases/row_slack, so no layout is needed.
+row-slack-fault:
+	@mkdir -p $(ROW_TIMING)/faults
+	$(call row_slack_case,good,good,good,0)
+	grep -q '^ROW PASS' $(ROW_TIMING)/faults/slack_good.log
+	$(call row_slack_case,hold_ports,good,hold_ports,1)
+	grep -q "^ROW MISS ff hold WNS at the row's ports, views: -0.30 ps" $(ROW_TIMING)/faults/slack_hold_ports.log
+	grep -q "^ROW MISS ff hold WNS at the row's ports, flat: -0.30 ps" $(ROW_TIMING)/faults/slack_hold_ports.log
+	grep -q '^ROW FAIL' $(ROW_TIMING)/faults/slack_hold_ports.log
+	$(call row_slack_case,setup_between,setup_between,good,1)
+	grep -q "^ROW MISS ss setup WNS between engines, views: -1.85 ps" $(ROW_TIMING)/faults/slack_setup_between.log
+	grep -q "^ROW MISS ss setup WNS between engines, flat: -2.27 ps" $(ROW_TIMING)/faults/slack_setup_between.log
+	grep -q '^ROW FAIL' $(ROW_TIMING)/faults/slack_setup_between.log
+	@echo "row-slack-fault: the row fails on each miss with its arcs in agreement, and passes when every figure closes"

@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""Arcs of the Liberty views against flat timing of the same database, corner by corner."""
+"""Arcs of the Liberty views against flat timing of the same database, corner by corner, and the row's closure."""
 
 import argparse
 import sys
 
 ARC_KINDS = ("setup", "hold", "clock_to_output")
+ROW_CLOSURE = (("ss", "setup"), ("ff", "hold"))
+ROW_FIGURES = ("between engines, views", "between engines, flat", "at the row's ports, views",
+               "at the row's ports, flat", "over all paths, flat")
 
 
 def read_report(path):
@@ -167,14 +170,40 @@ def main():
     print("and over all paths, which only flat timing sees")
     print(f"full table: {options.table}")
 
+    # row closure, every figure of the table at its corner
+    row_misses = []
+    row_figures = 0
+    found = {(corner, check): values for corner, check, *values in slacks}
+    for corner, check in ROW_CLOSURE:
+        values = found.get((corner, check))
+        for index, figure in enumerate(ROW_FIGURES):
+            row_figures += 1
+            if values is None:
+                row_misses.append(f"{corner} {check} WNS {figure}: no {corner} reports")
+                continue
+            slack = number(values[index])
+            if slack is None:
+                row_misses.append(f"{corner} {check} WNS {figure}: no path")
+            elif slack < 0:
+                row_misses.append(f"{corner} {check} WNS {figure}: {slack:.2f} ps, short by {-slack:.2f} ps")
+
     for miss in misses:
         print(f"MISS {miss}")
+    for miss in row_misses:
+        print(f"ROW MISS {miss}")
     arcs = sum(count for _, check, count, _, _ in summary if check in ARC_KINDS + ("clock_to_output_min", "connection"))
     if misses:
         print(f"ARCS FAIL: {len(misses)} of {arcs} arcs and connections differ from flat timing "
               f"by more than {options.limit:g} ps")
+    else:
+        print(f"ARCS PASS: {arcs} arcs and connections within {options.limit:g} ps of flat timing")
+    if row_misses:
+        print(f"ROW FAIL: {len(row_misses)} of {row_figures} row WNS figures of setup at SS and hold at FF "
+              f"are negative or missing")
+    else:
+        print(f"ROW PASS: all {row_figures} row WNS figures of setup at SS and hold at FF are at least 0 ps")
+    if misses or row_misses:
         sys.exit(1)
-    print(f"ARCS PASS: {arcs} arcs and connections within {options.limit:g} ps of flat timing")
 
 
 if __name__ == "__main__":
