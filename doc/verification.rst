@@ -22,6 +22,7 @@ enumeration beat and enabled by a configuration beat.
 
 The case files are read with ``$readmemh`` from ``tests/cases/`` (``+cases=DIR`` points elsewhere). The bench
 uses the sets ``workload``, ``full``, ``edge``, ``random`` and ``ties``, each file ending at its all-ones line.
+The workload run also reads the set ``worst``, the seeder search's slowest jets (57 to 62 cycles of seeding).
 The number of jets in a set is taken from ``jets_<set>.mem``, and each ``results_<set>_r<R>.mem`` must end after
 the same number of lines.
 
@@ -127,10 +128,15 @@ every status word. Each must end ``BENCH FAIL`` with its own message.
      - Checks
      - Review finding covered
    * - ``workload``
-     - 128 jets for this engine back to back (96 of ``workload`` and 32 of ``random``) at R = 3, a refused jet
-       offered again at once, other engines' results in about 30% of the chain slots, and a status request at
-       the end
-     - every result, the refused count modulo 256, ``jet_interval_cycles``
+     - Three streams at R = 3. First 128 jets for this engine back to back (96 of ``workload`` and 32 of
+       ``random``), a refused jet offered again at once, other engines' results in about 30% of the chain slots,
+       and a status request at the end. Then, after a one-cycle reset, two empty slots, an enumeration beat and
+       an enable beat, 136 jets of ``worst`` in turn (104 at three lanes), one header every nine slots (every
+       twelve at three lanes, where a dispatcher leaves three empty slots behind each jet), a refused jet offered
+       again in the next header slot. Last, after the same restart, as many jets of ``random`` at the same
+       spacing, except that six empty slots follow the first jet. The chain is empty in the last two streams.
+     - every result, the refused count modulo 256, ``jet_interval_cases_cycles``,
+       ``jet_interval_slowest_cycles``, ``jet_interval_dispatch_cycles`` and ``jet_interval_cycles``
      - second jet never seeded; jet 64 reads the OR of two jets
    * - ``latency``
      - eight isolated jets from all four sets on an empty chain, each sent after the previous result
@@ -232,6 +238,13 @@ among the three-axis seeds, and that axis only matters to constituents after it.
 after a zero-pT eighth constituent, which the engine takes as given although a dispatcher would have sorted it. A
 late merge of that constituent changes their ratios at R = 1, and for one of them at every R.
 
+The engine settles into a phase once its banks are full, and which one depends on the earlier traffic, so the
+workload run's last stream starts with six empty slots after its first jet. The run passes whatever its intervals
+are, because sign-off's goal judges ``jet_interval_cycles`` and a failing run would stop the mutant and gate-level
+checks. With ``+hold_interval`` the same run fails when any stream's mean interval exceeds 5 x ceil(32/LANES)
+cycles (``+hold_interval=N`` holds it to N cycles). ``make stream-interval`` runs it at four lanes and
+``make stream-interval-lanes3`` at three.
+
 Findings that no bench run covers are the clock-tree, floorplan and divider timing ones. The row-wide reset of
 several engines needs a row of engines, which the row bench below builds. Every run of this bench does start from
 random registers (in sign-off's gate-level runs) and checks that only the bench's own empty slots leave.
@@ -244,8 +257,8 @@ the reduction), ``ring_side_tb`` (ring path, configuration, ingest and result qu
 ``shared_divider_tb`` (against the model's unit vectors in ``tests/cases/``). They are run by hand, not by CI.
 ``kt_seeder_tb`` prints UNIT FAIL: its axes are all correct, but it also holds the seeder to the plan's budget of 36
 cycles from start to done, and the seeder now takes 37 to 53 cycles (39 on average), since its merge decision was
-registered for timing at 941 ps. The miss is listed and the check stays in. The engine's jet interval, which the
-seeder sets, is 40 cycles, at the limit.
+registered for timing at 941 ps. The miss is listed and the check stays in. On the seeder's slowest jets the
+seeder sets the engine's jet interval (section *Figures*).
 
 Figures
 -------
@@ -253,13 +266,22 @@ Figures
 ================================ ============= ======================================================== =========
 Figure                           Run           Definition                                               Limit
 ================================ ============= ======================================================== =========
-``jet_interval_cycles``          workload      mean cycles between consecutive results, rounded up,     40
-                                               leaving out the first and last eight results
+``jet_interval_cycles``          workload      the largest of the three stream figures below            40
+``jet_interval_cases_cycles``    workload      mean cycles between consecutive results of the first     40
+                                               stream, rounded up, leaving out the first and last
+                                               eight results
+``jet_interval_slowest_cycles``  workload      the same for the ``worst`` stream, over the results      40
+                                               that leave while the banks are full: from the eighth
+                                               result after the first header refused with the
+                                               capacity outstanding to the last result before the
+                                               stream's last header is taken, at least 40 intervals
+``jet_interval_dispatch_cycles`` workload      the same for the ``random`` stream that starts with six  40
+                                               empty slots after its first jet
 ``latency_cycles``               latency       worst cycle of the result on ``res_out`` less the cycle  200
                                                of its header on ``ring_in``
 ``ring_latency_cycles``          passthrough   the only delay at which every random word of both        3
                                                chains matched
-``steady_start_ns``,             workload      the window of the interval figure, for power
+``steady_start_ns``,             workload      the window of ``jet_interval_cases_cycles``, for power
 ``steady_end_ns``
 ``idle_start_ns``,               idle          the window of the other engines' traffic, for power
 ``idle_end_ns``
@@ -288,8 +310,8 @@ Limits of the bench
   is the same.
 * The bench takes an accepted status request as queued eight slots after its beat, not at the delay that the
   interface specification gives (section *Status words*), so that delay is not checked.
-* No run drives a jet whose seeding takes longer than the 53 cycles of the seeder's unit vectors, although
-  generated inputs take up to 57 (specification, section *Latency*).
+* The workload run drives the seeder search's slowest jets, which take 57 to 62 cycles of seeding, but a search
+  is not a proof, so a slower jet may exist.
 * ``scan_out`` is not checked, since it is tied low in the RTL but carries the chains in the netlist.
 * Verilator simulates two states, so unknown values are left to the four-state simulation and the gate-level
   runs.

@@ -146,3 +146,31 @@ bench-random:
 	    done; \
 	done; \
 	[ $$failed -eq 0 ] || { echo "bench-random: $$failed runs failed, logs in $(BENCH_DIR)/random"; exit 1; }
+
+# The workload run held to the jet interval: +hold_interval fails it when the mean interval of any of its streams
+# exceeds 5 x ceil(32/LANES) cycles. STREAM_HOLD=+hold_interval=N holds it to N cycles instead.
+STREAM_HOLD := +hold_interval
+
+.PHONY: stream-interval stream-interval-lanes3
+
+$(BENCH_DIR)/interval%/obj/Vminke_tb: $(filter-out -I%,$(BENCH_SOURCES))
+	@mkdir -p $(BENCH_DIR)/interval$*
+	@echo "bench: building interval$*"
+	@$(BENCH_VERILATOR) +define+MINKE_LANES=$* --Mdir $(@D) -o Vminke_tb $(BENCH_SOURCES) \
+	    > $(BENCH_DIR)/interval$*/build.log 2>&1 || { grep -m 20 '%Error' $(BENCH_DIR)/interval$*/build.log; exit 1; }
+
+# $(1) lane count
+define stream_interval_run
+	@log=$(BENCH_DIR)/interval$(1)/workload.log; \
+	$(BENCH_DIR)/interval$(1)/obj/Vminke_tb +test=workload $(STREAM_HOLD) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	grep -e '^FIGURE jet_interval' -e '^ERROR' $$log; \
+	verdict=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | tail -n 1); \
+	echo "stream-interval at $(1) lanes: $$verdict, log in $$log"; \
+	[ "$$verdict" = "BENCH PASS" ]
+endef
+
+stream-interval: $(BENCH_DIR)/interval4/obj/Vminke_tb
+	$(call stream_interval_run,4)
+
+stream-interval-lanes3: $(BENCH_DIR)/interval3/obj/Vminke_tb
+	$(call stream_interval_run,3)

@@ -46,6 +46,14 @@ module minke_tb;
   // request as queued eight slots after its beat and sends nothing that depends on it sooner.
   localparam int STATUS_LEAD = 8;
 
+  // Workload streams. The case sets' window leaves out eight results at either end, and each later stream's
+  // window its first eight results once the banks are full, with enough jets for 40 intervals after them. At three
+  // lanes a dispatcher leaves three empty slots behind each jet, since the write queues need them to drain.
+  localparam int SETTLE_RESULTS = 8;
+  localparam int STEADY_INTERVALS = 40;
+  localparam int STREAM_JETS = CAPACITY + 72;
+  localparam int DISPATCH_GAP = (LANES == 3) ? 3 : 0;
+
   // isolated jet ready by its header plus this
   localparam int READY_BOUND = 197;
 
@@ -58,9 +66,13 @@ module minke_tb;
   localparam int RANDOM = 3;
   localparam int TIES = 4;
 
-  logic [135:0] case_beat [SETS*MAX_JETS*8];
-  logic [19:0] case_ratio [3][SETS*MAX_JETS];
-  int case_jets [SETS];
+  // the seeder search's slowest jets, one table past the sets
+  localparam int SLOWEST = SETS;
+  localparam int TABLES = SETS + 1;
+
+  logic [135:0] case_beat [TABLES*MAX_JETS*8];
+  logic [19:0] case_ratio [3][TABLES*MAX_JETS];
+  int case_jets [TABLES];
 
   logic [135:0] beat_file [MAX_JETS*8 + 8];
   logic [19:0] ratio_file [MAX_JETS + 1];
@@ -270,6 +282,7 @@ module minke_tb;
     string name;
     case (tag / MAX_JETS)
       WORKLOAD: name = "workload";
+      SLOWEST: name = "slowest";
       FULL: name = "full";
       EDGE: name = "edge";
       RANDOM: name = "random";
@@ -341,6 +354,7 @@ module minke_tb;
     load_set(EDGE, "edge");
     load_set(RANDOM, "random");
     load_set(TIES, "ties");
+    load_set(SLOWEST, "worst");
   endtask
 
   // engine model
@@ -778,16 +792,99 @@ module minke_tb;
 
   // runs
 
+  // A dispatcher restarts an engine with a one-cycle reset, two empty slots, the number and the enable, and sends
+  // the first header in the next slot.
+  task automatic restart_engine();
+    slot('0);
+    stim_rst = 0;
+    slot('0);
+    stim_rst = 1;
+    slot('0);
+    slot(ring_word(ENUMERATION, 4'd0, 4'd0, {132'd0, ENGINE}));
+    slot(ring_word(CONFIG, ENGINE, SELECT_ENABLE, 136'd1));
+  endtask
+
+  // Jets of one set in fixed header slots, each followed by gap empty slots (first_gap after the first jet), a
+  // refused jet offered again in the next. The banks count as full from the first refusal that the bench sees
+  // with the capacity outstanding.
+  task automatic send_stream(input int set, input int count, input int first_gap, input int gap,
+                             output int full_cycle, output int last_taken);
+    int outcome;
+    int index;
+    int header_cycle;
+    full_cycle = NEVER;
+    last_taken = -1;
+    index = 0;
+    while (index < count) begin
+      offer_jet(tag_of(set, index), ENGINE, outcome);
+      header_cycle = last_slot_cycle - 8;
+      if (outcome == REFUSED && full_cycle == NEVER && pending.size() >= CAPACITY)
+        full_cycle = header_cycle;
+      if (outcome != REFUSED) begin
+        last_taken = header_cycle;
+        index++;
+      end
+      idle((index == 1 && outcome != REFUSED) ? first_gap : gap);
+    end
+  endtask
+
+  // mean interval from result first to result last, rounded up
+  task automatic report_interval(input string figure, input int first, input int last, input int limit,
+                                 inout int worst);
+    int mean;
+    if (first < 0 || last - first < STEADY_INTERVALS) begin
+      fail($sformatf("%s: %0d intervals in the steady state, at least %0d needed", figure, last - first,
+                     STEADY_INTERVALS));
+      return;
+    end
+    mean = (result_cycles[last] - result_cycles[first] + last - first - 1) / (last - first);
+    $display("workload: %s over results %0d to %0d, %0d cycles for %0d intervals", figure, first, last,
+             result_cycles[last] - result_cycles[first], last - first);
+    $display("FIGURE %s %0d", figure, mean);
+    if (mean > worst)
+      worst = mean;
+    if (mean > limit)
+      fail($sformatf("%s: %0d cycles a jet over results %0d to %0d, limit %0d", figure, mean, first, last, limit));
+  endtask
+
+  // Results that left while the banks were full, after the stream's first refusal at capacity and before its
+  // last header was taken. The first eight of them are left out, as in the case sets' window.
+  task automatic steady_window(input int from, input int full_cycle, input int last_taken, output int first,
+                               output int last);
+    first = -1;
+    last = -1;
+    if (full_cycle == NEVER)
+      return;
+    for (int i = from; i < result_cycles.size(); i++) begin
+      if (first < 0 && result_cycles[i] > full_cycle + 3)
+        first = i + SETTLE_RESULTS;
+      if (result_cycles[i] <= last_taken + 3)
+        last = i;
+    end
+  endtask
+
   task automatic run_workload();
     int count;
     int first;
     int last;
-    int mean;
-    cycle_limit = 128 * JET_INTERVAL * 2 + 3000;
+    int limit;
+    int worst;
+    int from;
+    int full_cycle;
+    int last_taken;
+    cycle_limit = (128 + 2 * STREAM_JETS) * JET_INTERVAL * 2 + 6000;
+
+    // +hold_interval fails the run on a stream over the jet interval, +hold_interval=N over N cycles
+    limit = NEVER;
+    if ($test$plusargs("hold_interval"))
+      if (!$value$plusargs("hold_interval=%d", limit))
+        limit = JET_INTERVAL;
+    worst = 0;
+
     bring_up();
     res_mode = RES_SOME;
 
-    // 128 stored jets, so that every bank slot is written twice at four lanes
+    // case sets, 128 stored jets so that every bank slot is written twice at four lanes
     send_jets(WORKLOAD, 0, case_jets[WORKLOAD], ENGINE);
     send_jets(RANDOM, 0, 128 - case_jets[WORKLOAD], ENGINE);
     wait_drain();
@@ -795,17 +892,35 @@ module minke_tb;
     wait_drain();
 
     count = result_cycles.size();
-    if (count < 32)
-      fail($sformatf("only %0d results for the jet interval", count));
-    else begin
-      first = result_cycles[8];
-      last = result_cycles[count - 9];
-      mean = (last - first + count - 18) / (count - 17);
-      $display("FIGURE jet_interval_cycles %0d", mean);
-      $display("FIGURE steady_start_ns %0d", int'((first + 1) * period_ns));
-      $display("FIGURE steady_end_ns %0d", int'((last + 1) * period_ns));
+    first = SETTLE_RESULTS;
+    last = count - 1 - SETTLE_RESULTS;
+    report_interval("jet_interval_cases_cycles", first, last, limit, worst);
+    if (last - first >= STEADY_INTERVALS) begin
+      $display("FIGURE steady_start_ns %0d", int'((result_cycles[first] + 1) * period_ns));
+      $display("FIGURE steady_end_ns %0d", int'((result_cycles[last] + 1) * period_ns));
     end
     $display("workload: %0d results, %0d refused offers", count, bench_refusals);
+
+    // seeder's slowest jets at the dispatcher's spacing, on an empty chain from here on
+    res_mode = RES_EMPTY;
+    restart_engine();
+    from = result_cycles.size();
+    send_stream(SLOWEST, STREAM_JETS, DISPATCH_GAP, DISPATCH_GAP, full_cycle, last_taken);
+    wait_drain();
+    steady_window(from, full_cycle, last_taken, first, last);
+    report_interval("jet_interval_slowest_cycles", first, last, limit, worst);
+
+    // The phase that the engine settles into once its banks are full depends on the earlier traffic. Six empty
+    // slots after the first jet, where a dispatcher leaves three, lead minke_l3 into a slower phase.
+    restart_engine();
+    from = result_cycles.size();
+    send_stream(RANDOM, STREAM_JETS, 6, DISPATCH_GAP, full_cycle, last_taken);
+    wait_drain();
+    steady_window(from, full_cycle, last_taken, first, last);
+    report_interval("jet_interval_dispatch_cycles", first, last, limit, worst);
+
+    $display("FIGURE jet_interval_cycles %0d", worst);
+    $display("workload: %0d results in all, %0d refused offers", result_cycles.size(), bench_refusals);
   endtask
 
   // Each isolated jet's latency must equal its entry in latency_lanesN.mem, a record of the RTL at freeze that
