@@ -18,7 +18,9 @@ module lane #(
   input  logic         rd_en,
   input  logic         rd_bank,
   input  logic [7:0]   rd_addr,
-  input  logic         rd_seed,
+  input  logic         seed_en,
+  input  logic         seed_bank,
+  input  logic [7:0]   seed_addr,
   input  logic         rd_first,
   input  logic         rd_last,
   input  logic         rd_final,
@@ -47,6 +49,7 @@ module lane #(
   logic [SUM_STAGE:1]       pass_final;
   logic [SEED_LATENCY:1]    seed_read;
   logic [2:1]               bank_select;
+  logic [2:1]               seed_select;
   logic [2:1]               zero_word;
   logic [POSITION_BITS-1:0] position;
   logic                     beyond_jet;
@@ -54,6 +57,7 @@ module lane #(
   // Word and axes
   logic [1:0][33:0]         bank_data;
   logic [33:0]              word;
+  logic [33:0]              seed_word;
   logic [119:0]             next_axes;
   logic [119:0]             active_axes;
   logic [NEAREST_STAGE:WORD_STAGE+1][33:0] carried_word;
@@ -98,15 +102,20 @@ module lane #(
   logic [119:0]             taus_next;
 
   // Banks
+  // The scheduler puts a read-back only on a bank that the pass does not read.
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic pass_here;
+
+    assign pass_here = rd_en && rd_bank == 1'(bank);
+
     sram_bank u_bank (
       .clk     (clk),
       .rst     (rst),
       .wr_en   (wr_en && wr_bank == 1'(bank)),
       .wr_addr (wr_addr),
       .wr_data (wr_data),
-      .rd_en   (rd_en && rd_bank == 1'(bank)),
-      .rd_addr (rd_addr),
+      .rd_en   (pass_here || (seed_en && seed_bank == 1'(bank))),
+      .rd_addr (pass_here ? rd_addr : seed_addr),
       .rd_data (bank_data[bank])
     );
   end
@@ -122,8 +131,8 @@ module lane #(
       pass_valid <= '0;
       seed_read <= '0;
     end else begin
-      pass_valid <= {pass_valid[SUM_STAGE-1:1], rd_en & ~rd_seed};
-      seed_read <= {seed_read[SEED_LATENCY-1:1], rd_en & rd_seed};
+      pass_valid <= {pass_valid[SUM_STAGE-1:1], rd_en};
+      seed_read <= {seed_read[SEED_LATENCY-1:1], seed_en};
     end
   end
 
@@ -132,6 +141,7 @@ module lane #(
     pass_last <= {pass_last[SUM_STAGE-1:1], rd_last};
     pass_final <= {pass_final[SUM_STAGE-1:1], rd_final};
     bank_select <= {bank_select[1], rd_bank};
+    seed_select <= {seed_select[1], seed_bank};
     zero_word <= {zero_word[1], beyond_jet};
   end
 
@@ -139,13 +149,20 @@ module lane #(
   // The word register loads only after a read, so a bank output that is unknown after an idle cycle never
   // enters the datapath.
   always_ff @(posedge clk) begin
-    if (pass_valid[WORD_STAGE-1] || seed_read[WORD_STAGE-1]) begin
+    if (pass_valid[WORD_STAGE-1]) begin
       word <= zero_word[WORD_STAGE-1] ? 34'd0 : bank_data[bank_select[WORD_STAGE-1]];
     end
   end
 
+  // Read-back words are only the leading eight, which never lie beyond the jet.
+  always_ff @(posedge clk) begin
+    if (seed_read[WORD_STAGE-1]) begin
+      seed_word <= bank_data[seed_select[WORD_STAGE-1]];
+    end
+  end
+
   assign seed_valid = seed_read[SEED_LATENCY];
-  assign seed_data = word;
+  assign seed_data = seed_word;
 
   // Axes
   // The active axes change in the cycle that the first word of a pass enters the word register, so the tail of
@@ -383,10 +400,26 @@ module lane #(
   same_bank_access : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(wr_en && rd_en && wr_bank == rd_bank));
 
-  // Loading the next axes while a first word sits between the read and the swap would give that pass the axes
-  // of the pass after it.
-  axes_load_in_swap : assert property (@(posedge clk) disable iff (rst || !reset_seen)
-    !(axes_load && pass_valid[1] && pass_first[1]));
+  seed_bank_access : assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    !(seed_en && ((wr_en && wr_bank == seed_bank) || (rd_en && rd_bank == seed_bank))));
+
+  // A second load before the swap would give a pass the axes meant for the next one.
+  logic axes_waiting = 1'b0;
+  logic swap_now;
+
+  assign swap_now = pass_valid[WORD_STAGE-1] && pass_first[WORD_STAGE-1];
+
+  always @(posedge clk) begin
+    if (rst)
+      axes_waiting <= 1'b0;
+    else if (axes_load)
+      axes_waiting <= 1'b1;
+    else if (swap_now)
+      axes_waiting <= 1'b0;
+  end
+
+  axes_load_twice : assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    !(axes_load && axes_waiting && !swap_now));
 `endif
 
 endmodule

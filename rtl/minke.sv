@@ -85,7 +85,9 @@ module minke #(
   logic                 rd_en;
   logic                 rd_bank;
   logic [7:0]           rd_addr;
-  logic                 rd_seed;
+  logic                 seed_en;
+  logic                 seed_bank;
+  logic [7:0]           seed_addr;
   logic                 rd_first;
   logic                 rd_last;
   logic                 rd_final;
@@ -274,7 +276,7 @@ module minke #(
     enable_hold #(.HOLD(LANE_HOLD)) u_hold_lane (
       .clk,
       .rst      (rst_lane),
-      .activity (rd_en || axes_load || wr_en[lane]),
+      .activity (rd_en || seed_en || axes_load || wr_en[lane]),
       .enable   (lane_enable)
     );
 
@@ -290,7 +292,9 @@ module minke #(
       .rd_en,
       .rd_bank,
       .rd_addr,
-      .rd_seed,
+      .seed_en,
+      .seed_bank,
+      .seed_addr,
       .rd_first,
       .rd_last,
       .rd_final,
@@ -401,7 +405,9 @@ module minke #(
     .rd_en,
     .rd_bank,
     .rd_addr,
-    .rd_seed,
+    .seed_en,
+    .seed_bank,
+    .seed_addr,
     .rd_first,
     .rd_last,
     .rd_final,

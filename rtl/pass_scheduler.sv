@@ -1,9 +1,10 @@
 // Runs the jets in flight through the seeder, the lanes, the reduction and the divider. A jet is seeded straight
 // from ingest when nothing older waits, and otherwise its leading eight constituents are read back from the banks
-// into the seeder's load registers while the seeder still works on the previous jet. Each seeded jet holds one of
-// six contexts until its final pass has taken its axes, and passes go to the oldest ready jet, a final pass only
-// after every older jet's final pass. Ingest's writes pass through registers here on their way to the lanes, so each
-// read is checked against exactly the writes that reach the lanes with it.
+// into the seeder's load registers while the seeder still works on the previous jet, in cycles when that bank is
+// neither written nor streamed, beside the pass. Each seeded jet holds one of six contexts until its final pass has
+// taken its axes. Passes go to the oldest ready jet whose bank is not being written, else to the oldest ready jet,
+// and a final pass only after every older jet's final pass. Ingest's writes pass through registers here on their
+// way to the lanes, so each read is checked against exactly the writes that reach the lanes with it.
 module pass_scheduler #(
   parameter int LANES = 4
 ) (
@@ -33,7 +34,9 @@ module pass_scheduler #(
   output logic                rd_en,
   output logic                rd_bank,
   output logic [7:0]          rd_addr,
-  output logic                rd_seed,
+  output logic                seed_en,
+  output logic                seed_bank,
+  output logic [7:0]          seed_addr,
   output logic                rd_first,
   output logic                rd_last,
   output logic                rd_final,
@@ -96,7 +99,6 @@ module pass_scheduler #(
   localparam int CONTEXTS = 6;
   localparam int POSITIONS = (32 + LANES - 1) / LANES;
   localparam int POSITION_BITS = $clog2(POSITIONS);
-  localparam int WAIT_BITS = $clog2(POSITIONS + 1);
   localparam int SLOT_BITS = 8 - POSITION_BITS;
   localparam int STORE_BITS = SLOT_BITS + 1;
   localparam int QUEUE_DEPTH = 1 << STORE_BITS;
@@ -133,12 +135,10 @@ module pass_scheduler #(
   logic [10:0]             fetch_info;
   logic [1:0]              fetch_issued;
   logic [1:0]              fetch_returned;
-  logic [WAIT_BITS-1:0]    fetch_wait;
   logic                    fetch_bank;
   logic [SLOT_BITS-1:0]    fetch_slot;
   logic                    fetch_start;
   logic                    fetch_return;
-  logic                    seed_urgent;
   logic                    seed_read;
 
   // seeder
@@ -164,10 +164,15 @@ module pass_scheduler #(
   logic                    release_context;
   logic [CONTEXTS-1:0]     refit_ready;
   logic [CONTEXTS-1:0]     final_ready;
+  logic [1:0]              bank_receiving;
+  logic [1:0]              bank_fetching;
+  logic [CONTEXTS-1:0]     clear_ready;
   logic                    choose;
   logic                    chosen_found;
   logic [2:0]              chosen;
   logic                    chosen_final;
+  logic                    chosen_bank;
+  logic [SLOT_BITS-1:0]    chosen_slot;
 
   // pass in the lanes
   logic [1:0]              bank_written;
@@ -179,7 +184,15 @@ module pass_scheduler #(
   logic                    pass_final;
   logic                    pass_read;
   logic                    pass_end;
+  logic                    launch;
+  logic                    launch_read;
+  logic                    lane_read;
+  logic                    lane_bank;
   logic                    first_read;
+  logic [2:0]              first_context;
+  logic                    first_final;
+  logic                    axes_pending;
+  logic [2:0]              axes_context;
 
   // passes between the lanes and the divider
   logic [2:0]              pass_queue [PASS_DEPTH];
@@ -271,11 +284,8 @@ module pass_scheduler #(
   assign fetch_bank = fetch_number[0];
   assign fetch_slot = fetch_number[STORE_BITS-1:1];
   assign fetch_return = fetch_state == FETCH_READ && seed_valid;
-  assign seed_urgent = fetch_wait == WAIT_BITS'(POSITIONS) && fetch_state == FETCH_READ
-                       && fetch_issued != 2'(SEED_POSITIONS)
-                       && !(seed_read && fetch_issued == 2'(SEED_POSITIONS - 1));
-  assign seed_read = fetch_state == FETCH_READ && fetch_issued != 2'(SEED_POSITIONS) && !pass_read
-                     && !bank_written[fetch_bank];
+  assign seed_read = fetch_state == FETCH_READ && fetch_issued != 2'(SEED_POSITIONS) && !bank_written[fetch_bank]
+                     && !(lane_read && lane_bank == fetch_bank);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -295,18 +305,14 @@ module pass_scheduler #(
     end
   end
 
-  // A read-back that finds no free cycle within one pass holds the next pass back.
+  // A read-back never holds a pass. It waits for a cycle in which its bank is free, and the seeder waits for it.
   always_ff @(posedge clk) begin
     if (rst || fetch_start) begin
       fetch_issued <= '0;
       fetch_returned <= '0;
-      fetch_wait <= '0;
     end else begin
       fetch_issued <= fetch_issued + 2'(seed_read);
       fetch_returned <= fetch_returned + 2'(fetch_return);
-      if (fetch_state == FETCH_READ && fetch_issued != 2'(SEED_POSITIONS) && !seed_read
-          && fetch_wait != WAIT_BITS'(POSITIONS))
-        fetch_wait <= fetch_wait + 1'b1;
     end
   end
 
@@ -379,7 +385,7 @@ module pass_scheduler #(
   assign context_slot = 5'(seed_number[STORE_BITS-1:1]);
 
   // Ready jets, oldest first. A jet whose last refit of a round comes back in this cycle counts as ready already,
-  // since its first read comes a cycle later, when that axis is in place. The refits of a round come back in
+  // since its axes are taken a cycle after its first read, when that axis is in place. The refits of a round come back in
   // consecutive cycles, so the flag is registered one result ahead, which keeps the divider outputs off the choice.
   always_ff @(posedge clk) begin
     if (rst)
@@ -403,27 +409,60 @@ module pass_scheduler #(
 
   end
 
+  // A bank that takes a jet's words soon is passed over while another jet is ready, since a write wins over the
+  // pass and each collision costs the lanes a cycle. So is the bank of a read-back, so that the seeder's next jet
+  // is not kept waiting behind passes.
+  assign bank_receiving[0] = (receive_active && !stored_count[0]) || bank_written[0];
+  assign bank_receiving[1] = (receive_active && stored_count[0]) || bank_written[1];
+  assign bank_fetching[0] = fetch_state == FETCH_READ && !fetch_bank;
+  assign bank_fetching[1] = fetch_state == FETCH_READ && fetch_bank;
+
+  for (genvar index = 0; index < CONTEXTS; index++) begin : g_clear
+    assign clear_ready[index] = !bank_receiving[context_bank_all[index]] && !bank_fetching[context_bank_all[index]];
+  end
+
   always_comb begin
     logic [2:0] index;
+    logic       any_found;
+    logic [2:0] any;
+    any_found = 1'b0;
+    any = head;
     chosen_found = 1'b0;
     chosen = head;
     index = head;
     for (int step = 0; step < CONTEXTS; step++) begin
-      if (!chosen_found && (refit_ready[index] || final_ready[index])) begin
+      if (!any_found && (refit_ready[index] || final_ready[index])) begin
+        any_found = 1'b1;
+        any = index;
+      end
+      if (!chosen_found && (refit_ready[index] || final_ready[index]) && clear_ready[index]) begin
         chosen_found = 1'b1;
         chosen = index;
       end
       index = next_context(index);
     end
+    if (!chosen_found) begin
+      chosen_found = any_found;
+      chosen = any;
+    end
   end
 
   assign chosen_final = final_ready[chosen];
+  assign chosen_bank = context_bank_all[chosen];
+  assign chosen_slot = context_slot_all[5*chosen +: SLOT_BITS];
 
   // pass reads, writes first
+  // A pass chosen while the lanes are idle reads its first word in the same cycle.
   assign pass_read = pass_active && !bank_written[pass_bank];
   assign pass_end = pass_read && pass_position == POSITION_BITS'(POSITIONS - 1);
-  assign choose = chosen_found && (!pass_active || pass_end) && !seed_urgent;
-  assign first_read = pass_read && pass_position == '0;
+  assign choose = chosen_found && (!pass_active || pass_end);
+  assign launch = choose && !pass_active;
+  assign launch_read = launch && !bank_written[chosen_bank];
+  assign lane_read = pass_read || launch_read;
+  assign lane_bank = launch_read ? chosen_bank : pass_bank;
+  assign first_read = (pass_read && pass_position == '0) || launch_read;
+  assign first_context = launch_read ? chosen : pass_context;
+  assign first_final = launch_read ? chosen_final : pass_final;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -437,50 +476,69 @@ module pass_scheduler #(
   always_ff @(posedge clk) begin
     if (choose) begin
       pass_context <= chosen;
-      pass_bank <= context_bank_all[chosen];
-      pass_slot <= context_slot_all[5*chosen +: SLOT_BITS];
+      pass_bank <= chosen_bank;
+      pass_slot <= chosen_slot;
       pass_final <= chosen_final;
-      pass_position <= '0;
+      pass_position <= POSITION_BITS'(launch_read);
     end else if (pass_read) begin
       pass_position <= pass_position + 1'b1;
     end
   end
 
-  assign context_read = pass_context;
+  // The axes are taken from the context a cycle after the first read, which is still ahead of the first word's
+  // distance stage, so that a jet whose last refit comes back in its choice cycle has that axis in place.
+  always_ff @(posedge clk) begin
+    if (rst)
+      axes_pending <= 1'b0;
+    else
+      axes_pending <= first_read;
+  end
 
-  // lane read port
+  always_ff @(posedge clk) begin
+    if (first_read)
+      axes_context <= first_context;
+  end
+
+  assign context_read = axes_context;
+
+  // lane read ports: the pass on one bank, the read-back on the other
   always_ff @(posedge clk) begin
     if (rst) begin
       rd_en <= 1'b0;
-      rd_seed <= 1'b0;
+      seed_en <= 1'b0;
       rd_first <= 1'b0;
       rd_last <= 1'b0;
       axes_load <= 1'b0;
     end else begin
-      rd_en <= pass_read || seed_read;
-      rd_seed <= seed_read;
+      rd_en <= lane_read;
+      seed_en <= seed_read;
       rd_first <= first_read;
       rd_last <= pass_end;
-      axes_load <= first_read;
+      axes_load <= axes_pending;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pass_read) begin
+    if (launch_read) begin
+      rd_bank <= chosen_bank;
+      rd_addr <= {chosen_slot, POSITION_BITS'(0)};
+      rd_final <= chosen_final;
+    end else if (pass_read) begin
       rd_bank <= pass_bank;
       rd_addr <= {pass_slot, pass_position};
       rd_final <= pass_final;
-    end else if (seed_read) begin
-      rd_bank <= fetch_bank;
-      rd_addr <= {fetch_slot, POSITION_BITS'(fetch_issued)};
     end
-    if (first_read)
+    if (seed_read) begin
+      seed_bank <= fetch_bank;
+      seed_addr <= {fetch_slot, POSITION_BITS'(fetch_issued)};
+    end
+    if (axes_pending)
       axes_in <= context_axes;
   end
 
-  // A context is free once its final pass has loaded its axes into the lanes. Final passes go in acceptance order,
-  // so that context is always the oldest.
-  assign release_context = first_read && pass_final;
+  // A context is free once its final pass has read its first word. Final passes go in acceptance order, so that
+  // context is always the oldest. Its axes are read in the next cycle, before a new jet can be allocated there.
+  assign release_context = first_read && first_final;
 
   // context flags and order
   always_ff @(posedge clk) begin
@@ -618,7 +676,8 @@ module pass_scheduler #(
 
   // The gated clock of the scheduler, the contexts and the reduction runs while any of this is pending.
   assign active = receive_active || seed_state != SEED_IDLE || fetch_state != FETCH_IDLE || jets_waiting
-                  || count != '0 || pass_active || rd_en || axes_load || |wr_en || pass_count != '0
+                  || count != '0 || pass_active || rd_en || seed_en || axes_pending || axes_load || |wr_en
+                  || pass_count != '0
                   || result_count != '0 || result_push || slot_release || reserve || start_pulse;
 
   // rules the schedule relies on
@@ -636,9 +695,14 @@ module pass_scheduler #(
 
   always_ff @(posedge clk) begin
     if (reset_seen && !rst) begin
-      for (int lane = 0; lane < LANES; lane++)
+      for (int lane = 0; lane < LANES; lane++) begin
         assert (!(rd_en && wr_en[lane] && wr_bank[lane] == rd_bank))
           else $error("pass_scheduler: read and write of one bank in lane %0d", lane);
+        assert (!(seed_en && wr_en[lane] && wr_bank[lane] == seed_bank))
+          else $error("pass_scheduler: read-back and write of one bank in lane %0d", lane);
+      end
+      assert (!(seed_en && rd_en && seed_bank == rd_bank))
+        else $error("pass_scheduler: read-back and pass read of one bank");
       assert (reduce_entries != 2'd3)
         else $error("pass_scheduler: pass reduction overflow");
       assert (!(reduce_release && !reduce_valid))
@@ -649,7 +713,7 @@ module pass_scheduler #(
         else $error("pass_scheduler: context overflow");
       assert (!(context_allocate && seed_direct && direct_receiving))
         else $error("pass_scheduler: seeder finished before the jet's last beat");
-      assert (!(release_context && pass_context != head))
+      assert (!(release_context && first_context != head))
         else $error("pass_scheduler: final pass out of acceptance order");
       assert (!(release_context && result_count == 3'(RESULT_DEPTH)))
         else $error("pass_scheduler: more final passes in flight than the result queue holds");

@@ -52,7 +52,9 @@ module lane_tb;
   logic                    rd_en;
   logic                    rd_bank;
   logic [7:0]              rd_addr;
-  logic                    rd_seed;
+  logic                    seed_en;
+  logic                    seed_bank;
+  logic [7:0]              seed_addr;
   logic                    rd_first;
   logic                    rd_last;
   logic                    rd_final;
@@ -88,7 +90,9 @@ module lane_tb;
       .rd_en      (rd_en),
       .rd_bank    (rd_bank),
       .rd_addr    (rd_addr),
-      .rd_seed    (rd_seed),
+      .seed_en    (seed_en),
+      .seed_bank  (seed_bank),
+      .seed_addr  (seed_addr),
       .rd_first   (rd_first),
       .rd_last    (rd_last),
       .rd_final   (rd_final),
@@ -276,7 +280,7 @@ module lane_tb;
   task automatic clear_requests();
     wr_en = '0;
     rd_en = 1'b0;
-    rd_seed = 1'b0;
+    seed_en = 1'b0;
     rd_first = 1'b0;
     rd_last = 1'b0;
     axes_load = 1'b0;
@@ -299,7 +303,8 @@ module lane_tb;
   task automatic add_background_writes();
     for (int lane = 0; lane < LANES; lane++) begin
       for (int entry = 0; entry < background.size(); entry++) begin
-        if (background[entry].lane == lane && (!rd_en || background[entry].bank != rd_bank)) begin
+        if (background[entry].lane == lane && (!rd_en || background[entry].bank != rd_bank)
+            && (!seed_en || background[entry].bank != seed_bank)) begin
           write_word(lane, background[entry].bank, background[entry].addr, background[entry].data);
           background.delete(entry);
           break;
@@ -329,10 +334,9 @@ module lane_tb;
     int slot;
     logic [LANES-1:0][33:0] words;
     slot = (jet / 2) % (256 / SLOT_WORDS);
-    rd_en = 1'b1;
-    rd_seed = 1'b1;
-    rd_bank = 1'(jet % 2);
-    rd_addr = 8'(slot * SLOT_WORDS + position);
+    seed_en = 1'b1;
+    seed_bank = 1'(jet % 2);
+    seed_addr = 8'(slot * SLOT_WORDS + position);
     for (int lane = 0; lane < LANES; lane++) begin
       words[lane] = stored_word(lane, jet, position);
     end
@@ -351,14 +355,14 @@ module lane_tb;
   endtask
 
   // Runs a list of passes. The axes of each pass are loaded in one of the cycles from the previous pass's
-  // rd_last to its own rd_first.
+  // rd_last to the cycle after its own rd_first. Read-backs go to the other bank beside the pass reads.
   task automatic run_passes(pass_t passes [$], bit back_to_back);
     int between [$];
     int load_slot [$];
 
     for (int index = 0; index < passes.size(); index++) begin
       between.push_back(back_to_back ? 0 : pick(3));
-      load_slot.push_back((index == 0) ? 1 + pick(between[index] + 1) : pick(between[index] + 2));
+      load_slot.push_back((index == 0) ? 1 + pick(between[index] + 2) : pick(between[index] + 3));
     end
 
     for (int index = 0; index < passes.size(); index++) begin
@@ -390,6 +394,9 @@ module lane_tb;
           axes_load = 1'b1;
           axes_in = pass.axes;
         end
+        if (pick(4) == 0) begin
+          seed_read(2 * pick(STORED_JETS / 2) + 1 - pass.jet % 2, pick(2));
+        end
         if (position == POSITIONS - 1) begin
           expected_t entry;
           entry.due = cycle + SUMS_LATENCY;
@@ -407,6 +414,10 @@ module lane_tb;
         end
         add_background_writes();
         next_cycle();
+        if (position == 0 && load_slot[index] == between[index] + 2) begin
+          axes_load = 1'b1;
+          axes_in = pass.axes;
+        end
 
         // Stalls inside the pass
         if (!back_to_back && position < POSITIONS - 1 && pick(4) == 0) begin
