@@ -190,18 +190,22 @@ Three-lane derivative minke_l3 (release 1.2)
 
 ``minke_l3`` is the same engine with three lanes and six SRAMs, for a chip that can accept one jet every 55
 cycles in place of 40. It carries release 1.1's function, broadcast configuration included, with the same clock,
-modes, ports and pin rules. Its seeder runs a fixed schedule of 42 cycles, so every isolated jet takes 191 cycles
-from header to result, where ``minke`` takes from 182 cycles on the bench's jets to 199 on the longest jet that
-the seeder search found (specification, section
-*Derivative minke_l3: three lanes*).
+modes, ports and pin rules. Its seeder runs a fixed schedule of 42 cycles, so every isolated jet takes 187 cycles
+from header to result, where ``minke`` takes from 178 cycles on the bench's jets to 195 on the longest jet that
+the seeder search found (specification, section *Derivative minke_l3: three lanes*). The same fixed seeder keeps
+the jet interval of ``minke_l3`` within 55 cycles on every stream that the bench offers. ``minke`` returns one jet
+every 40 cycles or fewer on the bench's case sets and on random jets, but its seeder sets the interval at 59 cycles
+on the slowest jets that the seeder search found, back to back, against the specification's 40 (specification,
+section *Throughput*, and run record *Jet rate at R = 3* for the figures, from the bench at commit 6e82514). A dispatcher that must hold 40 cycles on every jet cannot rely on ``minke`` yet.
 
 ============================ ==================================== ====================================
 Item                         ``minke``                            ``minke_l3``
 ============================ ==================================== ====================================
 Outline                      192.672 x 240.840 um                 189.216 x 236.520 um
 Lanes, SRAMs                 4, eight 256x34                      3, six 256x34
-Jet interval at R = 3        40 cycles                            55 cycles
-Latency, isolated jet        182 (bench), 199 (longest found)     191 cycles (every jet)
+Jet interval at R = 3        39 to 40 (case sets, random jets),   50 to 52 cycles (every stream of the
+                             59 (seeder's slowest jets)           bench), limit 55
+Latency, isolated jet        178 (bench), 195 (longest found)     187 cycles (every jet)
 Synthesized cells            145,659 by sign-off's count          147,243 by sign-off's count
 ============================ ==================================== ====================================
 

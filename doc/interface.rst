@@ -204,7 +204,8 @@ Configuration during traffic                Acts at once. A new round count appl
 Enumeration during traffic                  Acts at once. Jets in flight keep their captured numbers. Headers must
                                             then carry the new number.
 Bank write against a pass read or a         Internal to the engine and invisible at the ports. The write goes first
-seed read                                   and the read waits, which can lengthen the jet interval.
+read-back for the seeder                    and the pass waits a cycle. A read-back waits for a cycle in which its
+                                            bank is neither written nor streamed.
 Result against a status word in one cycle   The result enters the result queue first, the status word next.
 Result queue                                Holds 8 words. Results reserve their places before their final pass, so a
                                             result always finds room. A status word that finds no place that is

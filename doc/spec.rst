@@ -139,8 +139,8 @@ Passes
 ~~~~~~
 
 A jet takes the lanes for R + 1 passes of ceil(32/LANES) reads, R refit passes and the final pass. All lanes read
-the same position in the same cycle. The six axes reach each lane through a registered copy, loaded during the
-previous pass. A pass-start flag travels down the lane pipeline with each word, and the copy is swapped when the
+the same position in the same cycle. The six axes reach each lane through a registered copy, loaded in the cycle
+after the pass's first read. A pass-start flag travels down the lane pipeline with each word, and the copy is swapped when the
 first word of the new pass reaches the distance units, so back-to-back passes of different jets never mix axes.
 The lanes keep their own sums, and the reduction adds them once a pass into one of two sum buffers, which avoids
 scattering every lane into one accumulator set. Sums live only until their divider issues, so the contexts hold
@@ -152,14 +152,17 @@ Seeding source
 When the seeder is free, no stored jet waits to be seeded and a context is free, ingest feeds beats 0 and 1
 straight to the seeder as they are taken. If that jet is dropped later, its seeds are discarded. Otherwise the
 seeder reads the jet's leading eight constituents back from its bank (positions 0 and 1 of each lane, or 0 to 2 at
-three lanes), oldest unseeded jet first, in cycles when that bank is neither written nor streamed.
+three lanes), oldest unseeded jet first. The two banks of a lane have their own reads, so the read-back goes
+beside the pass, in cycles when its bank is neither written nor streamed, and it never holds a pass. It starts
+when the previous jet's seeding starts, so it has the whole seeding time to find those cycles.
 
 Ordering
 ~~~~~~~~
 
-A jet keeps the round count captured with its header. Passes go to the oldest jet that is ready, and a jet's final
-pass starts only after the final passes of all older jets and once the result queue has reserved a place for its
-result, so results, slot releases and context releases all happen in acceptance order.
+A jet keeps the round count captured with its header. Passes go to the oldest ready jet whose bank is neither
+taking a jet's words nor being read back for the seeder, and to the oldest ready jet when there is none. A jet's
+final pass starts only after the final passes of all older jets and once the result queue has reserved a place for
+its result, so results, slot releases and context releases all happen in acceptance order.
 
 Schedule and budgets
 --------------------
@@ -167,18 +170,41 @@ Schedule and budgets
 Throughput
 ~~~~~~~~~~
 
-A jet needs (R + 1) x ceil(32/LANES) read cycles of the lanes. Writes of later jets can fall on the bank being
-streamed and each costs one read cycle, at most ceil(32/LANES) a jet. At R = 3 this gives
+At R = 3 a jet needs the lanes for four passes of P = ceil(32/LANES) reads. The lanes' read port serves the passes
+alone, and each cycle that it spends on a jet is one of these:
 
-====== ======================= ===================== ==============
-LANES  read cycles             write cycles, worst   jet interval
-====== ======================= ===================== ==============
+* a pass read, 4P a jet,
+* a pass read that waits a cycle for a write of the same bank, which always wins. A jet's words reach the banks
+  in P consecutive cycles, every lane at the same position (at three lanes the write queues keep the lanes in
+  step), so the writes of one jet cost the passes P cycles at most. The pass choice passes over a jet whose bank
+  is taking words while another jet is ready (section *Ordering*), so most writes go beside the pass.
+
+The read-back for the seeder takes no cycle of it, since it reads the other bank (section *Seeding source*). No
+cycle is lost between passes either: a pass chosen at the end of the previous one reads its first word in the next
+cycle, and one chosen while the lanes are idle reads it in the same cycle. This gives
+
+====== ======================= ===================== ===================
+LANES  pass reads              write waits, worst    lane cycles a jet
+====== ======================= ===================== ===================
 4      4 x 8 = 32              8                     40
 3      4 x 11 = 44             11                    55
-====== ======================= ===================== ==============
+====== ======================= ===================== ===================
 
-which is the specification's 5 x ceil(32/LANES). The seeder must therefore finish a jet within 40 cycles, and the
-divider, with 20 issues a jet (18 refits and 2 ratios), is used half the time.
+which is the specification's 5 x ceil(32/LANES), with no margin left when every write falls on the streamed bank.
+The lanes idle only when no jet in flight is ready. About five jets keep them busy through the 32-cycle round loop
+(section *Latency*) and the contexts hold six, so that happens only when the seeder falls behind.
+
+The seeder starts the next jet in the done cycle of the previous one, with that jet's leading eight already
+loaded, so a seeder that takes S cycles (start and done cycles counted) seeds a jet every S - 1 cycles. That must
+not exceed 5P, so S may be at most 41 at four lanes and 56 at three. The fixed-schedule seeder of ``minke_l3``
+takes 42 cycles on every jet (section *Seeder with a fixed schedule*), 14 cycles inside the three-lane bound. The
+released seeder's time depends on the data, and it takes up to 62 cycles on the slowest jets found (section
+*Latency*). On such jets it sets the rate of the four-lane engine, and of the same engine at three lanes, at about
+59 cycles a jet, so both miss the jet interval. A four-lane seeder bounded at 41 cycles is not designed yet. The
+fixed-schedule seeder does not serve: it takes 42 cycles, and with it the four-lane engine synthesizes to 173,140
+cells by sign-off's count, over the 150,000 that its size check allows (run record *Jet rate at R = 3*).
+
+The divider, with 20 issues a jet (18 refits and 2 ratios), is used half the time at four lanes.
 
 Latency
 ~~~~~~~
@@ -194,19 +220,19 @@ header taken at the middle stage, jet chosen for direct seeding        3
 beats 0 and 1 loaded into the seeder, seeder start                     4 to 6
 jet stored (beat 7 taken)                                              11
 seeder done, context allocated                                         6 + seeder time
-three rounds of 33 cycles (pass choice, 8 reads, lane pipeline 8,      + 99
-reduction 2, six refit issues, divider 9, axis write)
-final pass, two ratio issues and the divider                           + 33
+three rounds of 32 cycles (8 reads, lane pipeline, reduction, six      + 96
+refit issues, divider, axis write)
+final pass, two ratio issues and the divider                           + 32
 result queued and on ``res_out``                                       + 3
 ====================================================================== ======================
 
-The latency is therefore about 141 cycles plus the seeder's time, which is 37 to 53 cycles (39 on average over
+The latency is therefore about 137 cycles plus the seeder's time, which is 37 to 53 cycles (39 on average over
 the seeder's unit vectors) against the plan's 36, because a merge is retried when the cluster it picked was
-waiting for a new key. The bench's worst isolated jet (``latency`` run) takes 182 cycles against the limit of 200,
-and 194 at three lanes, where a pass takes 11 reads. The reduction's pair stage and the divider's rounding stage,
+waiting for a new key. The bench's worst isolated jet (``latency`` run) takes 178 cycles against the limit of 200,
+and 190 at three lanes, where a pass takes 11 reads. The reduction's pair stage and the divider's rounding stage,
 added for placed timing, cost eight of these cycles. The seeder's 53 cycles are the worst of its unit vectors,
 not a bound. The seeder search of section *Derivative minke_l3: three lanes* found leading eights that take it up
-to 61 cycles in this count, which gives 199 cycles at four lanes and 211 at three (``make worst-latency``).
+to 61 cycles in this count, which gives 195 cycles at four lanes and 207 at three (``make worst-latency``).
 
 A retry moves only the cycle in which the seeder finishes, never a merge. Each cluster holds a key, P^2 times the
 squared distance to its nearest live axis, and the smallest key names the next pair. When a merge removes the
@@ -218,10 +244,8 @@ merges. The retry flag only holds the next search until every waiting key is in,
 enough. Without it the search repeats at once and is refused again while the old key is still the smallest, which
 changes how many searches are made but not their outcome.
 
-A sustained stream is limited by the seeder: the next jet's leading constituents are loaded while the seeder
-works on the previous one, and it starts in the previous jet's done cycle, which gives one jet every 40 cycles at
-four lanes, exactly the limit. To keep the lanes busy through a 33-cycle round loop with 8-cycle passes, about
-five jets must be in flight, so the contexts hold six.
+To keep the lanes busy through a 32-cycle round loop with 8-cycle passes, about five jets must be in flight, so
+the contexts hold six.
 
 Divider
 ~~~~~~~
@@ -455,14 +479,14 @@ seeder time counts the start cycle and the done cycle. The latency run drives th
 =================== ============= ================ =================
 Jet                 Seeder cycles Four lanes       Three lanes
 =================== ============= ================ =================
-bench's eight jets  38 to 45      175 to 182       187 to 194
-worst jet 5         57            194              206
-worst jet 0         62            199              211
+bench's eight jets  38 to 45      171 to 178       183 to 190
+worst jet 5         57            190              202
+worst jet 0         62            195              207
 =================== ============= ================ =================
 
-The fixed part is exactly 137 cycles at four lanes and 149 at three on all fourteen jets. With the released
-seeder the three-lane engine misses the 200-cycle limit by up to 11 cycles, and the four-lane engine keeps 1
-cycle on the longest jet found. The search is not a proof, so a seeder time of 64 cycles or more, if one exists,
+The fixed part is exactly 133 cycles at four lanes and 145 at three on all fourteen jets. With the released
+seeder the three-lane engine misses the 200-cycle limit by up to 7 cycles, and the four-lane engine keeps 5
+cycles on the longest jet found. The search is not a proof, so a seeder time of 68 cycles or more, if one exists,
 would take the released four-lane engine over the limit.
 
 Seeder with a fixed schedule
@@ -502,10 +526,9 @@ sixth decision can only take one of the three pairs of the clusters left after t
 and one-axis sets of all three are formed while it is decided, and done follows in cycle 41: every jet takes 42
 cycles, the start and done cycles counted. That is the bound, and it does not depend on the data.
 
-With the fixed part of 149 cycles, every isolated jet then leaves a three-lane engine after 149 + 42 = 191
-cycles, 9 inside the limit, the worst jets included. In a sustained stream the seeder still sets the pace with
-the bank read-back of the next jet's leading constituents: the workload run gives 54.9 cycles a jet against the
-specification's 55, and 55.1 with done a cycle after the last decision, which is why done follows it directly.
+With the fixed part of 145 cycles, every isolated jet then leaves a three-lane engine after 145 + 42 = 187
+cycles, 13 inside the limit, the worst jets included. In a sustained stream it seeds a jet every 41 cycles, well
+inside the lanes' 55 (section *Throughput*).
 
 Every merge stays exactly the model's. A decision is the minimum over all live pairs of (distance, a, b) in that
 order, which is the model's strict comparison in (a, b) order. The tree holds the pairs of two clusters that the

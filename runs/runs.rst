@@ -1048,3 +1048,23 @@ deck where the row says so; the first routed pass is the first run with either.
      - \-
      - 25,192 + 2,250
      - Clock tree and route of minke_l3
+   * - synthesis, four lanes, scheduler change (build/flow)
+     - 6e82514
+     - synthesis; 146,960 cells by sign-off's count
+     - not timed
+     - \-
+     - \-
+     - \-
+     - \-
+     - 22,829
+     - Jet rate at R = 3
+   * - synthesis, four lanes with the fixed-schedule seeder (a copy, not kept)
+     - 6e82514 with the derivative's seeder
+     - synthesis; 173,140 cells by sign-off's count, over 150,000
+     - not timed
+     - \-
+     - \-
+     - \-
+     - \-
+     - 26,034
+     - Jet rate at R = 3

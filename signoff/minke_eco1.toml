@@ -49,3 +49,8 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 24
+
+# full load for power: the workload run's case sets, without the restarts and the slower streams after them
+[power]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"

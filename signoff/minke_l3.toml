@@ -27,3 +27,8 @@ hold = { scan_en = 0, "SDFH*/SI" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan cells are swapped in after floorplan and stitched after global placement"
+
+# full load for power: the workload run's case sets, without the restarts and the slower streams after them
+[power]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"

@@ -15,6 +15,20 @@ and doc/images/eco1.png the seven cells and sixteen nets of ECO 1.
 
 ## Status
 
+**The head's RTL is newer than every layout.** The bench's workload run now measures the jet interval on three
+streams: the case sets, the seeder search's slowest jets back to back, and random jets after six empty slots,
+which lead the engine into its slower phase. On release 1.1's RTL the four-lane engine gave 59 cycles a jet
+against the specification's 40, and `minke_l3` 57 against 55. Commit 6e82514 mends the lanes' part: the
+read-back for the seeder now reads the other bank beside the pass, no cycle is lost between passes, and passes
+prefer a bank that takes no writes (runs/jet-rate.rst). `minke_l3` now gives 52 cycles at worst, and every
+isolated jet is 4 cycles faster. The four-lane engine still gives 59 on the slowest jets, because the released
+seeder takes up to 62 cycles there and the bound is 41. No four-lane seeder that meets that bound within the
+150,000-cell ceiling is designed yet (the derivative's seeder would take the engine to 173,140 cells). On the
+head's sources the three levels pass sign-off's lock, design, bench, coverage and mutant checks, and the
+jet-interval goal is missed by `minke` and `minke_eco1` (signoff/pending). No layout has been built from the
+head's RTL, so releases 1.0 and 1.1 stand as released at their commits, and the figures below are theirs unless
+a row says otherwise.
+
 **Release 1.1 is commit 92c4607: release 1.0 with ECO 1, the broadcast configuration** (a configuration beat to
 engine address 15 acts on every numbered engine of a row and passes on unchanged; doc/interface.rst, section
 *Broadcast configuration*). It was made as an ECO on release 1.0's routed database: seven cells beside the
@@ -45,9 +59,10 @@ What stays open:
 - Sign-off's DRC deck runs on 100 of the die's 500 windows.
 - Margins stay thin: +4.5 ps of setup at SS and +1.0 ps of hold at FF inside the engine.
 - The released seeder's time depends on the data. A search of its RTL found jets that it seeds in 62 cycles,
-  which take 199 cycles from header to result at four lanes against the limit of 200 (`make worst-latency`,
-  runs/worst-latency.rst). That is within the limit, but a search is not a proof, and a jet of 64 or more cycles
-  would miss it.
+  which take 199 cycles from header to result at four lanes against the limit of 200 (195 at the head;
+  `make worst-latency`, runs/worst-latency.rst). That is within the limit, but a search is not a proof, and a jet
+  of 64 or more cycles (68 at the head) would miss it. The same jets set the four-lane engine's jet interval at
+  59 cycles (see above).
 
 Release 1.0 is commit fbd1539 (runs/release-1.0.rst); `make` still rebuilds it unchanged, and its level `minke`
 still passes.
@@ -56,11 +71,12 @@ still passes.
 engine with three lanes and six SRAMs (one jet every 55 cycles), built in a copy of the sources
 (`build/l3/src`) from the files in `derivative/`, so that releases 1.0 and 1.1 are not touched (doc/spec.rst,
 section *Derivative minke_l3: three lanes*). At three lanes the released seeder takes jets over the latency
-limit (211 cycles on the longest jet found), so the derivative has a seeder with a fixed schedule: 42 cycles for
-every jet, which gives every isolated jet 191 cycles. What has been done and measured:
+limit (207 cycles on the longest jet found at the head), so the derivative has a seeder with a fixed schedule:
+42 cycles for every jet, which gives every isolated jet 187 cycles at the head. What has been done and measured:
 
-- `minke_l3`'s lock, design, bench, coverage, mutant and size checks pass on its sources (sign-off `--only`,
-  not a whole run); the workload gives 55 cycles a jet, the limit. Mutants: 27 of 30 and 18 of 20 caught.
+- `minke_l3`'s lock, design, bench, coverage and mutant checks pass on the head's sources (sign-off `--only`,
+  not a whole run). The workload run gives 52 cycles a jet at worst over its three streams, 57 before the
+  scheduler change. Mutants: 27 of 30 and 17 of 20 caught.
 - Its synthesis counts 147,243 cells by sign-off's rule against 150,000, with the seeder's key multipliers
   mapped to full adders.
 - Floorplan at 54%: die 189.216 x 236.520 um (44,753 um2), lanes 0 and 1 in the north corners, lane 2 in the
@@ -95,8 +111,8 @@ release 1.0's figure differs, the row gives it too.
 
 | Target | Limit | Release 1.1 | From |
 |---|---|---|---|
-| Jet interval at R = 3, four lanes | 40 cycles | 40 cycles | bench `workload` |
-| Latency, header in to result out | 200 cycles | 182 cycles (194 at three lanes, `make bench-lanes3`); each jet equal to the record | bench `latency` |
+| Jet interval at R = 3, four lanes | 40 cycles | **missed**: 59 cycles on the seeder's slowest jets back to back, 40 on the case sets, 41 on random jets after six empty slots; at the head 59, 39 and 40 | bench `workload` at commits 08bba58 and 6e82514, runs/jet-rate.rst |
+| Latency, header in to result out | 200 cycles | 182 cycles (194 at three lanes, `make bench-lanes3`); at the head 178 (190); each jet equal to the record | bench `latency` |
 | Ring and chain pass-through | 3 cycles on every bit | 3 cycles | bench `passthrough` |
 | Setup at SS | 0 ps | +4.5 ps in func (TT +247.2, FF +329.5) | sign-off's slack check |
 | Hold | 0 ps | +1.0 ps at FF, +9.1 at TT, +20.8 at SS (release 1.0: +18.9), func and shift | same |
@@ -145,14 +161,15 @@ Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3 and 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, sign-off's lock, design, bench, coverage and mutant checks, the ECO level's and the derivative's lock, design and bench checks on their copies, the derivative seeder's unit bench (and its deliberate failure), the row reset runs, the four-state run (and its deliberate failure), the clock-gate monitor (and its deliberate failure), the latency record's deliberate failure, the deliberate failures of the settings, reservations, first-slot and kind-order checks, every bench run from random starts at four seeds (`make bench-random`), the full-adder mapping proved on two carry-save trees (and its deliberate failure), the flow through global placement and scan stitching, the floorplan rule check (and its deliberate failure), and sign-off's early checks on the placed database |
+| `make ci` | the test command: model self-check, sign-off's lock, design, bench, coverage and mutant checks, the ECO level's and the derivative's lock, design and bench checks on their copies, the derivative seeder's unit bench (and its deliberate failure), the row reset runs, the four-state run (and its deliberate failure), the clock-gate monitor (and its deliberate failure), the latency record's deliberate failure, the row-of-three judgement's deliberate failures, the deliberate failures of the settings, reservations, first-slot and kind-order checks, every bench run from random starts at four seeds (`make bench-random`), the full-adder mapping proved on two carry-save trees (and its deliberate failure), the flow through global placement and scan stitching, the floorplan rule check (and its deliberate failure), and sign-off's early checks on the placed database |
 | `make bench`, `make bench-lanes3` | all bench runs at four and at three lanes |
 | `make gate-monitor`, `make gate-monitor-fault` | all bench runs with a monitor on every clock-gate cell, which fails a run on a gated edge while no unit has work (kept out of sign-off's bench, which may not reach inside the engine), and the idle run with the gates' test enable held at 1, which must fail |
+| `make stream-interval`, `make stream-interval-lanes3` | the workload run held to 5 x ceil(32/LANES) cycles on each of its three streams, at four and at three lanes; both fail at the head on the seeder's slowest jets (59 cycles) |
 | `make latency-record`, `make latency-fault` | rewrite the latency run's record (tests/cases/latency_lanes4.mem and latency_lanes3.mem) from the RTL, only for an RTL change whose report explains the new cycle counts; and the latency run on a record with one jet one cycle off, which must fail |
 | `make place` | synthesis, floorplan, SRAMs, pins, taps, grid, scan cells, global placement, chains, placement with repair |
 | `make function` | sign-off's function checks |
 | `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | clock tree with repair, global route with repair, detailed route (peaks at about 49 GB, over the 47 GiB of the machine: add a 64 GB swap file first, as runs/route-memory.rst shows), setup and hold repair by Vt-twin swaps, Vt recovery by slack and slew repair (Vt swaps, then a larger drive in the same place, `make eco-fault` for its two stops) on the extracted routed database, fill with netlist, DEF and SPEF, GDS; each stage saves its database |
-| `make views`, `make row` | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order) and the row of three against them |
+| `make views`, `make row`, `make row-slack-fault` | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order) and the row of three against them, which fails on an arc more than 5 ps from flat timing or on a negative setup WNS at SS or hold WNS at FF; and the row judgement on small reports with each kind of miss, which must fail (in CI) |
 | `make adder-polarity`, `make adder-polarity-fault` | synthesis's full-adder mapping, with each adder's polarity, on two carry-save trees (tests/cases/adder_tree_top.sv), proved equal to their RTL; and the same with the inverted adders' input inverters dropped, which must fail the proof |
 | `make clock-tree`, `make slvt-share`, `make four-state`, `make scan-shift`, `make idle-power` | our own checks of insertion and skew, SLVT share, unknown outputs after reset, the scan chains and idle power; each has a `-fault` target that must fail |
 | `make eco1-src`, `make eco1-synth` | release 1.0's sources with the ECO 1 patches (`eco/rtl.patch`, `eco/bench.patch`) in `build/eco1/src`, its synthesis with release 1.0's settings, the module-by-module comparison (`build/eco1/modules.txt`) and the reference netlist |
