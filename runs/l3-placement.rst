@@ -19,6 +19,7 @@ second run, done at the sixth decision            42     -84.5      -71.4       
 slots and others formed per entry, numbered join  42     -125.1     -134.8      +4.3      189.2 x 236.5
 committed RTL, scan cells sized by the repairs    42     -65.5      -41.1       +3.9      189.2 x 236.5
 selects after the comparisons, scan cells sized   42     -45.7      -18.1       +4.2      189.2 x 236.5
+the same with the scheduler change of 6e82514     42     -65.2      -47.3       +5.1      189.2 x 236.5
 ================================================= ====== ========== =========== ========= ============
 
 Released seeder
@@ -116,3 +117,16 @@ comparisons, and no stage was added to the merge loop, which has no cycle to spa
 and 206 ps of skew; the same report on release 1.0's placement shows 180 to 405 ps and 225 ps, and release 1.0
 passed sign-off's clock checks after its tree was built, so that report does not judge the finished tree. The
 derivative's own tree figures are in its route record.
+
+Placement after the scheduler change
+------------------------------------
+
+Commit 6e82514 changed the scheduler and the lanes' read port for the jet rate (run record *Jet rate at R = 3*)
+and left the seeder as it was. ``make l3-place`` on that RTL took 46 minutes on 8 threads. The repair started from
+-470.7 ps and ended at -68.7 ps, and the placed report gives -65.2 ps at SS (TNS -47.3 ns, 1,650 failing
+endpoints), 24,081 um2 at 56%, and a global route estimate of 27.06% of the tracks with no overflow
+(1,228,204 um). The hold figure is the placement stage's own (+5.1 ps after its hold repair), not sign-off's. The
+worst paths are the seeder's again (from ``cluster_live`` into the sixth decision's outcomes, -65.2 ps) and a
+distance unit of lane 1 (-64.1 ps). No scheduler path is among the ten worst. This is 20 ps worse than the
+placement before it on the same seeder, about the spread that one placement run to the next has shown here, and
+outside 5% of the period, so the derivative was not taken further on this RTL.

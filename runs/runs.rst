@@ -1068,3 +1068,13 @@ deck where the row says so; the first routed pass is the first run with either.
      - \-
      - 26,034
      - Jet rate at R = 3
+   * - minke_l3, scheduler change (build/l3)
+     - 6e82514
+     - placed
+     - -65.2
+     - -47,344
+     - +5.1 (placement's repair)
+     - 0 (estimate)
+     - \-
+     - 24,081 + 2,250
+     - First placements of minke_l3

@@ -83,7 +83,9 @@ limit (207 cycles on the longest jet found at the head), so the derivative has a
   south-west and the seeder in the south-east; the floorplan check passes and fails on a planted fault.
 - Placement: setup at SS -45.7 ps (TNS -18.1 ns), within 5% of the period, after the seeder's selects were
   moved behind its comparisons and the repairs were allowed to size the scan cells; no overflow in the global
-  route estimate (runs/l3-placement.rst).
+  route estimate (runs/l3-placement.rst). The head's RTL placed at -65.2 ps (TNS -47.3 ns), with the same
+  seeder paths worst and no scheduler path among the ten worst, and was not taken further. The clock tree and
+  global route below are of the earlier RTL (1f10e20).
 - Clock tree: setup -42.2 ps (TNS -1.7 ns) and hold +11.8 ps after its repair, which took 2 h 13 min
   (runs/l3-route.rst). Global route: -44.1 ps (TNS -5.1 ns), hold +8.0 ps, no overflow, after 1 h 38 min. The
   detailed route was started, reached 47.8 GB in its second pass and was stopped in its third.
@@ -97,7 +99,7 @@ signs off all three levels and compares releases 1.0's and 1.1's final DEFs with
 
 <img src="doc/images/l3_placed.png" alt="placement of minke_l3 by unit" width="240">
 
-The placement of `minke_l3` as committed (`make l3-picture`, setup -45.7 ps), in the colours of the picture above: the seeder in
+The placement of `minke_l3` on the head's RTL (`make l3-picture`, setup -65.2 ps), in the colours of the picture above: the seeder in
 red in the south-east corner, the six SRAMs in dark blue.
 
 The history of the passes is in runs/runs.rst.
