@@ -135,7 +135,8 @@ every status word. Each must end ``BENCH FAIL`` with its own message.
        twelve at three lanes, where a dispatcher leaves three empty slots behind each jet), a refused jet offered
        again in the next header slot. Last, after the same restart, as many jets of ``random`` at the same
        spacing, except that six empty slots follow the first jet. The chain is empty in the last two streams.
-     - every result, the refused count modulo 256, ``jet_interval_cases_cycles``,
+     - every result, the refused count modulo 256, each stream's mean interval against the record of the RTL
+       (``interval_lanes4.mem``, ``interval_lanes3.mem``), ``jet_interval_cases_cycles``,
        ``jet_interval_slowest_cycles``, ``jet_interval_dispatch_cycles`` and ``jet_interval_cycles``
      - second jet never seeded; jet 64 reads the OR of two jets
    * - ``latency``
@@ -239,11 +240,14 @@ after a zero-pT eighth constituent, which the engine takes as given although a d
 late merge of that constituent changes their ratios at R = 1, and for one of them at every R.
 
 The engine settles into a phase once its banks are full, and which one depends on the earlier traffic, so the
-workload run's last stream starts with six empty slots after its first jet. The run passes whatever its intervals
-are, because sign-off's goal judges ``jet_interval_cycles`` and a failing run would stop the mutant and gate-level
-checks. With ``+hold_interval`` the same run fails when any stream's mean interval exceeds 5 x ceil(32/LANES)
-cycles (``+hold_interval=N`` holds it to N cycles). ``make stream-interval`` runs it at four lanes and
-``make stream-interval-lanes3`` at three.
+workload run's last stream starts with six empty slots after its first jet. The run does not hold the streams to the
+limit, because sign-off's goal judges ``jet_interval_cycles`` and a run failing on the limit would stop the mutant
+and gate-level checks. Instead, each stream's mean interval must equal its entry in a record that the bench wrote
+from the RTL with ``+record_interval`` (``make interval-record``), so a scheduler change that only picks another
+ready jet for the next pass fails the run once it moves a stream. ``minke_l3`` names its own record in its run list
+(``+interval_record=interval_minke_l3.mem``, written by ``make l3-interval-record``). With ``+hold_interval`` the
+same run also fails when any stream's mean interval exceeds 5 x ceil(32/LANES) cycles (``+hold_interval=N`` holds it
+to N cycles). ``make stream-interval`` runs it at four lanes and ``make stream-interval-lanes3`` at three.
 
 Findings that no bench run covers are the clock-tree, floorplan and divider timing ones. The row-wide reset of
 several engines needs a row of engines, which the row bench below builds. Every run of this bench does start from
@@ -319,8 +323,15 @@ Limits of the bench
   freeze (``make latency-record``), not with a figure derived from the specification, which bounds the latency at
   200 cycles and leaves the exact cycle free. The record pins the seeder's schedule: any RTL change that moves it,
   right or wrong, fails the run until the record is written again. ``make latency-fault`` runs it on a record with
-  one jet's latency one cycle higher and must see it fail. The record was written from the RTL of commit 969779c;
-  its values are 175 to 182 cycles at four lanes and 187 to 194 at three.
+  one jet's latency one cycle higher and must see it fail. The record was written from the RTL of commit 6e82514;
+  its values are 171 to 178 cycles at four lanes and 183 to 190 at three, and 187 on ``minke_l3``.
+* The workload run compares each stream's mean interval with a record that the bench wrote from the RTL
+  (``make interval-record``), not with the specification's jet interval, which is a limit and leaves the schedule
+  free. The record pins the schedule: any RTL change that moves a stream's interval, right or wrong, fails the run
+  until the record is written again. ``make interval-fault`` runs it on a record with the slowest stream's
+  interval one cycle lower and must see it fail. The record was written from the RTL of commit 6e82514. It gives
+  39, 59 and 40 cycles for the case sets, the slowest jets and the dispatcher's stream at four lanes, 53, 59 and 52
+  at three, and 52, 50 and 50 on ``minke_l3``.
 * The RTL's assertions are held off until the unit's reset copy has been high at a clock edge after the unit's
   first (simulation-only code, which synthesis never reads; the netlist is the same byte for byte). Before that,
   with every register started at a random value, the scheduler's rule against a read and a write of one bank

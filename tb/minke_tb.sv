@@ -168,6 +168,7 @@ module minke_tb;
   int worst_latency;
   int last_latency;
   int result_cycles [$];
+  int interval_record [string];
   int lag_from;
   int lag_to;
   bit lag_match [8];
@@ -828,6 +829,51 @@ module minke_tb;
     end
   endtask
 
+  // The interval record holds a line for each stream, its mean interval in hex and then its figure after "//", as
+  // +record_interval prints them. A line that is neither that nor a comment fails the run.
+  task automatic read_interval_record(input string path);
+    string figures [$];
+    string line;
+    string word;
+    string figure;
+    string rest;
+    int value;
+    int fd;
+    bit known;
+    figures = '{"jet_interval_cases_cycles", "jet_interval_slowest_cycles", "jet_interval_dispatch_cycles"};
+    interval_record.delete();
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    while ($fgets(line, fd) != 0) begin
+      if (line.len() > 0 && line[line.len() - 1] == "\n")
+        line = line.substr(0, line.len() - 2);
+      word = "";
+      if ($sscanf(line, "%s", word) != 1 || word.substr(0, 1) == "//")
+        continue;
+      figure = "";
+      known = 0;
+      if ($sscanf(line, "%h // %s", value, figure) == 2)
+        foreach (figures[k])
+          if (figure == figures[k])
+            known = 1;
+      if ($sscanf(line, "%s %s %s %s", word, word, word, rest) == 4)
+        known = 0;
+      if (!known)
+        fail($sformatf("%s: cannot read the line '%s'", path, line));
+      else if (interval_record.exists(figure))
+        fail($sformatf("%s holds %s twice", path, figure));
+      else
+        interval_record[figure] = value;
+    end
+    $fclose(fd);
+    foreach (figures[k])
+      if (!interval_record.exists(figures[k]))
+        fail($sformatf("%s holds no interval for %s", path, figures[k]));
+  endtask
+
   // mean interval from result first to result last, rounded up
   task automatic report_interval(input string figure, input int first, input int last, input int limit,
                                  inout int worst);
@@ -845,6 +891,13 @@ module minke_tb;
       worst = mean;
     if (mean > limit)
       fail($sformatf("%s: %0d cycles a jet over results %0d to %0d, limit %0d", figure, mean, first, last, limit));
+    if ($test$plusargs("record_interval"))
+      $display("RECORD %04h // %s", mean, figure);
+    else if (!interval_record.exists(figure))
+      fail($sformatf("no recorded interval for %s", figure));
+    else if (mean != interval_record[figure])
+      fail($sformatf("%s: %0d cycles a jet over results %0d to %0d, recorded %0d", figure, mean, first, last,
+                     interval_record[figure]));
   endtask
 
   // Results that left while the banks were full, after the stream's first refusal at capacity and before its
@@ -863,6 +916,10 @@ module minke_tb;
     end
   endtask
 
+  // Each stream's mean interval must equal its entry in interval_lanesN.mem, a record of the RTL that
+  // `make interval-record` writes with +record_interval. The specification bounds the interval and leaves the
+  // schedule free. The record pins the scheduler's choice of pass, so any change that moves a stream fails.
+  // +interval_record=FILE names another record in the case folder.
   task automatic run_workload();
     int count;
     int first;
@@ -872,7 +929,18 @@ module minke_tb;
     int from;
     int full_cycle;
     int last_taken;
+    int errors_before;
+    string record_name;
     cycle_limit = (128 + 2 * STREAM_JETS) * JET_INTERVAL * 2 + 6000;
+
+    if (!$test$plusargs("record_interval")) begin
+      if (!$value$plusargs("interval_record=%s", record_name))
+        record_name = $sformatf("interval_lanes%0d.mem", LANES);
+      errors_before = errors;
+      read_interval_record({case_dir, "/", record_name});
+      if (errors != errors_before)
+        return;
+    end
 
     // +hold_interval fails the run on a stream over the jet interval, +hold_interval=N over N cycles
     limit = NEVER;
