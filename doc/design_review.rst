@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before any design work, by reviewers who had no part in it and
 who worked concrete cases through it. A second reading of the plan against the requirements gave findings 11 to 14.
 The findings on the plan of ECO 1 (broadcast configuration, release 1.1) are E1 to E8, and those on the plan of
-the three-lane derivative ``minke_l3`` (release 1.2) are D1 to D7.
+the three-lane derivative ``minke_l3`` (release 1.2) are D1 to D7. The change of the scheduler and the lanes for
+the jet rate (specification, sections *Seeding source*, *Ordering* and *Throughput*) was reviewed in the same way,
+from the requirements and the plan alone, with a cycle model of the plan's rules, and gave J1 to J5.
 Each finding below has its failing case, its severity, the fix that the plan took, and the test or run that
 covers it. Bench runs are named by their ``+test=`` argument (see the verification plan).
 
@@ -262,3 +264,41 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
        derivative's first detailed route peaked at 47.8 GB in its second pass and used the swap file; it was
        stopped in its third pass (run record *Clock tree and route of minke_l3*), so its final figure is not
        made yet
+   * - J1
+     - Three lanes, banks full, the read-back of the next jet on bank 0 from the start of a seeding. The other
+       bank's jets are not ready or wait in acceptance order, so the choice falls back to bank 0's jets three
+       times in a row, and bank 0 is first free 11 cycles after the seeder's done cycle. The seeder starts the
+       next jet 14 cycles late, and up to 16 in the model. The plan had said the read-back has the whole seeding.
+     - moderate
+     - The specification now says that the seeder's rate holds only when the read-back is done in time, and that
+       at three lanes its 14 cycles of slack and the six contexts absorb such a delay. A load buffer for two jets
+       (272 flip-flops) would remove it at both lane counts and is not built.
+     - ``workload`` on ``minke_l3``: 52, 50 and 50 cycles on its three streams against 55, held to the record;
+       84 streams with 0 to 13 empty slots after the first jet, all at 50 (run record *Jet rate at R = 3*)
+   * - J2
+     - Four lanes: the fixed-schedule seeder takes 42 cycles, so a backlogged stream gets 41 cycles a jet against
+       40, and the released seeder gives S - 1 = 61 on its 62-cycle jet.
+     - serious
+     - None yet. The bound at four lanes is 41 cycles and needs a seeder that also fits the cell ceiling (the
+       fixed-schedule one gives 173,140 cells). The miss is listed in ``signoff/pending``.
+     - ``workload`` (59 on the slowest jets, recorded), ``make stream-interval`` (fails)
+   * - J3
+     - The latency table added up to 137 cycles plus the seeder's time, where the plan's own figures give 134.
+     - minor
+     - The table was taken again from a trace of an isolated jet: the first read comes one cycle after the
+       seeder's done cycle, and the final pass takes 28 cycles to its queued result. It now gives 134 + T, with T
+       defined.
+     - ``latency`` (each jet against its record, 171 to 178 cycles at four lanes)
+   * - J4
+     - The plan quoted about 59 cycles a jet on the slowest jets, where its own rule S - 1 gives 61 for the
+       62-cycle jet.
+     - minor
+     - The specification gives S - 1, up to 61, and 59 on average over the six slowest jets in turn.
+     - ``workload`` (``jet_interval_slowest_cycles``)
+   * - J5
+     - Three lanes: a header for this engine in a beat slot of a jet whose beats 0 to 3 were taken finds two
+       words still queued in lane 0, so *Full banks* refuses it, while the table said only that it may be taken.
+     - minor
+     - The interface specification states that such a header is refused and counted while the dropped jet's
+       words are still queued.
+     - ``broken`` at three lanes (``make bench-lanes3`` and ``minke_l3``'s bench): a header in the seventh slot

@@ -192,8 +192,10 @@ Header while unnumbered or in reset         Not taken and not counted. The jet p
 Data beat that no jet expects               Passes unchanged, even when addressed to this engine.
 A beat slot of a jet holds anything else    The jet breaks: it is dropped and a jet-dropped status word is queued
 than the expected beat                      with its sequence number. The word in that slot is then handled on its own
-                                            merits (a header for this engine may be taken). The remaining beats of
-                                            the dropped jet are not expected, so they pass unchanged.
+                                            merits (a header for this engine may be taken). At three lanes such a
+                                            header is refused and counted while the dropped jet's words are still in
+                                            the write queues (see *Full banks*). The remaining beats of the dropped
+                                            jet are not expected, so they pass unchanged.
 Configuration beat during a jet's beats     It occupies a beat slot, so the jet breaks as above, and the
                                             configuration beat acts. It is taken unless it is a broadcast beat
                                             (release 1.1).

@@ -195,12 +195,17 @@ The lanes idle only when no jet in flight is ready. About five jets keep them bu
 (section *Latency*) and the contexts hold six, so that happens only when the seeder falls behind.
 
 The seeder starts the next jet in the done cycle of the previous one, with that jet's leading eight already
-loaded, so a seeder that takes S cycles (start and done cycles counted) seeds a jet every S - 1 cycles. That must
-not exceed 5P, so S may be at most 41 at four lanes and 56 at three. The fixed-schedule seeder of ``minke_l3``
+loaded, so a seeder that takes S cycles (start and done cycles counted) seeds a jet every S - 1 cycles, as long
+as the read-back is done by then. That must not exceed 5P, so S may be at most 41 at four lanes and 56 at three.
+The read-back usually finds its bank free within a few cycles, but not always within the seeding: when no jet
+on the other bank is ready, the pass choice falls back to a jet on the read-back's bank, and a run of such passes
+and a final pass held in acceptance order can keep that bank streamed past the seeder's done cycle (by up to 16
+cycles in a cycle model of these rules). At three lanes the seeder's 14 cycles of slack and the six contexts
+absorb such a delay. At four lanes there would be no slack. The fixed-schedule seeder of ``minke_l3``
 takes 42 cycles on every jet (section *Seeder with a fixed schedule*), 14 cycles inside the three-lane bound. The
 released seeder's time depends on the data, and it takes up to 62 cycles on the slowest jets found (section
-*Latency*). On such jets it sets the rate of the four-lane engine, and of the same engine at three lanes, at about
-59 cycles a jet, so both miss the jet interval. A four-lane seeder bounded at 41 cycles is not designed yet. The
+*Latency*). On such jets it sets the rate of the four-lane engine, and of the same engine at three lanes, at S - 1
+cycles a jet, up to 61 (59 on average over the six slowest jets in turn), so both miss the jet interval. A four-lane seeder bounded at 41 cycles is not designed yet. The
 fixed-schedule seeder does not serve: it takes 42 cycles, and with it the four-lane engine synthesizes to 173,140
 cells by sign-off's count, over the 150,000 that its size check allows (run record *Jet rate at R = 3*).
 
@@ -219,15 +224,17 @@ Step                                                                   Cycle
 header taken at the middle stage, jet chosen for direct seeding        3
 beats 0 and 1 loaded into the seeder, seeder start                     4 to 6
 jet stored (beat 7 taken)                                              11
-seeder done, context allocated                                         6 + seeder time
+seeder done, context allocated                                         6 + T
+first pass chosen, its first read                                      + 1
 three rounds of 32 cycles (8 reads, lane pipeline, reduction, six      + 96
 refit issues, divider, axis write)
-final pass, two ratio issues and the divider                           + 32
-result queued and on ``res_out``                                       + 3
+final pass, two ratio issues and the divider, result queued            + 28
+result on ``res_out``                                                  + 3
 ====================================================================== ======================
 
-The latency is therefore about 137 cycles plus the seeder's time, which is 37 to 53 cycles (39 on average over
-the seeder's unit vectors) against the plan's 36, because a merge is retried when the cluster it picked was
+Here T is the seeder's time from the cycle after its start to its done cycle, one less than S. The latency is
+therefore 134 cycles plus T, and T is 37 to 53 cycles (39 on average over the seeder's unit vectors) against the
+plan's 36, because a merge is retried when the cluster it picked was
 waiting for a new key. The bench's worst isolated jet (``latency`` run) takes 178 cycles against the limit of 200,
 and 190 at three lanes, where a pass takes 11 reads. The reduction's pair stage and the divider's rounding stage,
 added for placed timing, cost eight of these cycles. The seeder's 53 cycles are the worst of its unit vectors,
