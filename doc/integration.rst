@@ -206,7 +206,7 @@ Lanes, SRAMs                 4, eight 256x34                      3, six 256x34
 Jet interval at R = 3        39 to 40 (case sets, random jets),   50 to 52 cycles (every stream of the
                              59 (seeder's slowest jets)           bench), limit 55
 Latency, isolated jet        178 (bench), 195 (longest found)     187 cycles (every jet)
-Synthesized cells            145,659 by sign-off's count          147,243 by sign-off's count
+Synthesized cells            146,960 by sign-off's count          148,430 by sign-off's count
 ============================ ==================================== ====================================
 
 The pins have the same names, layers, order and rules: the ring and the result chain enter on the west and leave

@@ -548,8 +548,8 @@ the smaller P of two clusters is at most half of 8 x 16,383, so its square fits 
 
 The change costs area. The seeder grows from 35,752 to 60,029 synthesized cells, most of it in the table, the
 tree and the two extra multipliers. Its multipliers map their carry-save adders to the kit's full adder like the
-lanes' multipliers, which keeps the synthesized engine under sign-off's ceiling of 150,000 cells (147,243 by
-sign-off's count). Each stage of the seeder holds two levels of 53-bit comparison, or a slot search and a
+lanes' multipliers, which keeps the synthesized engine under sign-off's ceiling of 150,000 cells (148,430 by
+sign-off's count with the scheduler of section *Throughput*). Each stage of the seeder holds two levels of 53-bit comparison, or a slot search and a
 17-bit square, in one cycle. To meet timing with wires, every select that drives many inputs acts on finished
 results: each part of the tree has comparators of its own at both levels and the part select picks a result,
 the last stage compares the entries in both orders and the join picks one, and a new pair's square is picked
