@@ -122,7 +122,7 @@ release 1.0's figure differs, the row gives it too.
 | Clock skew | 80 ps | 61.4 ps at SS, 54.1 at TT, 51.7 at FF | `make clock-tree` |
 | Clock slew at TT | 60 ps | 31.2 ps | sign-off's clocks check |
 | Port skew | 47 ps | 18.1 ps | sign-off's clocks check |
-| Cells | about 50,000 placed; at most 150,000 synthesized | 145,659 in the reference netlist by sign-off's count (buffers and ties aside), 157,830 in all (release 1.0: 145,684 and 157,863); the ECO added 7 cells, moved none and rerouted 16 nets | sign-off's size and frozen checks |
+| Cells | about 50,000 placed; at most 150,000 synthesized | 145,659 in the reference netlist by sign-off's count (buffers and ties aside), 157,830 in all (release 1.0: 145,684 and 157,863); the ECO added 7 cells, moved none and rerouted 16 nets; the head's RTL synthesizes to 146,960 | sign-off's size and frozen checks |
 | SLVT share | 32% of cells | 26.87% | `make slvt-share` |
 | Outline | height 1.25 x width; at most 46,404 um2 | 192.672 x 240.840 um (46,403 um2) | sign-off's goals |
 | No unknown control output after reset | none | none in 711 cycles | `make four-state` |
