@@ -68,6 +68,17 @@ Isolated jets are 4 cycles faster, one for each pass (latency records rewritten 
 ``minke_l3``. ``make worst-latency`` on the new sources gives the seeder's slowest jets 190 to 195 cycles at four
 lanes and 202 to 207 at three with the released seeder.
 
+Placement
+---------
+
+``make place`` on the head's four-lane RTL (8 threads, 12 minutes for the placement stage, 3.5 GB) ended its repair
+at -14.2 ps at SS with the flow's constraints and placement parasitics (TNS -34.8 ps, 6 endpoints), hold +5.0 ps
+after its hold repair, 25,020 um2 at 56%. The fourth routed pass placed at -2.5 ps on the RTL before it. The worst
+path runs from lane 0's read-back flag (``seed_read[3]``) through the scheduler's load enables and the seeder's
+load select into a seeder distance unit, a path that the change did not add. The worst endpoint in the
+scheduler has +4.3 ps (``result_fields``), and the new read-back address registers +5.6 ps. ``minke_l3`` was
+placed too (run record *First placements of minke_l3*): -65.2 ps, with the seeder's paths worst as before.
+
 What stays open
 ---------------
 

@@ -1078,3 +1078,13 @@ deck where the row says so; the first routed pass is the first run with either.
      - \-
      - 24,081 + 2,250
      - First placements of minke_l3
+   * - four lanes, scheduler change (build/flow)
+     - 6e82514
+     - placement with repair
+     - -14.2
+     - -35
+     - +5.0 (placement's repair)
+     - \-
+     - \-
+     - 25,020
+     - Jet rate at R = 3
