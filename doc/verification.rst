@@ -135,9 +135,10 @@ every status word. Each must end ``BENCH FAIL`` with its own message.
        twelve at three lanes, where a dispatcher leaves three empty slots behind each jet), a refused jet offered
        again in the next header slot. Last, after the same restart, as many jets of ``random`` at the same
        spacing, except that six empty slots follow the first jet. The chain is empty in the last two streams.
-     - every result, the refused count modulo 256, each stream's mean interval against the record of the RTL
-       (``interval_lanes4.mem``, ``interval_lanes3.mem``), ``jet_interval_cases_cycles``,
-       ``jet_interval_slowest_cycles``, ``jet_interval_dispatch_cycles`` and ``jet_interval_cycles``
+     - every result, the refused count modulo 256, each stream's window (its cycles and its number of intervals)
+       against the record of the RTL (``interval_lanes4.mem``, ``interval_lanes3.mem``),
+       ``jet_interval_cases_cycles``, ``jet_interval_slowest_cycles``, ``jet_interval_dispatch_cycles`` and
+       ``jet_interval_cycles``
      - second jet never seeded; jet 64 reads the OR of two jets
    * - ``latency``
      - eight isolated jets from all four sets on an empty chain, each sent after the previous result
@@ -242,9 +243,11 @@ late merge of that constituent changes their ratios at R = 1, and for one of the
 The engine settles into a phase once its banks are full, and which one depends on the earlier traffic, so the
 workload run's last stream starts with six empty slots after its first jet. The run does not hold the streams to the
 limit, because sign-off's goal judges ``jet_interval_cycles`` and a run failing on the limit would stop the mutant
-and gate-level checks. Instead, each stream's mean interval must equal its entry in a record that the bench wrote
-from the RTL with ``+record_interval`` (``make interval-record``), so a scheduler change that only picks another
-ready jet for the next pass fails the run once it moves a stream. ``minke_l3`` names its own record in its run list
+and gate-level checks. Instead, each stream's window must equal its entry in a record that the bench wrote from
+the RTL with ``+record_interval`` (``make interval-record``): the cycles from its first to its last result and the
+number of intervals between them, not the rounded-up mean, which a change of a few cycles leaves as it was. A
+scheduler change that only picks another ready jet for the next pass thus fails the run once it changes a stream's
+cycles by one. ``minke_l3`` names its own record in its run list
 (``+interval_record=interval_minke_l3.mem``, written by ``make l3-interval-record``). With ``+hold_interval`` the
 same run also fails when any stream's mean interval exceeds 5 x ceil(32/LANES) cycles (``+hold_interval=N`` holds it
 to N cycles). ``make stream-interval`` runs it at four lanes and ``make stream-interval-lanes3`` at three.
@@ -325,13 +328,15 @@ Limits of the bench
   right or wrong, fails the run until the record is written again. ``make latency-fault`` runs it on a record with
   one jet's latency one cycle higher and must see it fail. The record was written from the RTL of commit 6e82514;
   its values are 171 to 178 cycles at four lanes and 183 to 190 at three, and 187 on ``minke_l3``.
-* The workload run compares each stream's mean interval with a record that the bench wrote from the RTL
-  (``make interval-record``), not with the specification's jet interval, which is a limit and leaves the schedule
-  free. The record pins the schedule: any RTL change that moves a stream's interval, right or wrong, fails the run
-  until the record is written again. ``make interval-fault`` runs it on a record with the slowest stream's
-  interval one cycle lower and must see it fail. The record was written from the RTL of commit 6e82514. It gives
-  39, 59 and 40 cycles for the case sets, the slowest jets and the dispatcher's stream at four lanes, 53, 59 and 52
-  at three, and 52, 50 and 50 on ``minke_l3``.
+* The workload run compares each stream's window, its cycles and its number of intervals, with a record that the
+  bench wrote from the RTL (``make interval-record``), not with the specification's jet interval, which is a limit
+  and leaves the schedule free. The record pins the schedule: any RTL change to a stream's cycles or intervals,
+  right or wrong, fails the run until the record is written again. ``make interval-fault`` runs it on a
+  record with the slowest stream's cycles one lower, which leaves its rounded-up mean as it was, and must see it
+  fail. The record was written from the RTL of commit 6e82514. For the case sets, the slowest jets and the
+  dispatcher's stream it gives 4250 cycles for 111 intervals, 3220 for 55 and 1989 for 50 at four lanes (means of
+  39, 59 and 40 cycles), 5832 for 111, 3504 for 60 and 3055 for 59 at three (53, 59 and 52), and 5764 for 111, 2986
+  for 60 and 2941 for 59 on ``minke_l3`` (52, 50 and 50).
 * The RTL's assertions are held off until the unit's reset copy has been high at a clock edge after the unit's
   first (simulation-only code, which synthesis never reads; the netlist is the same byte for byte). Before that,
   with every register started at a random value, the scheduler's rule against a read and a write of one bank

@@ -168,7 +168,8 @@ module minke_tb;
   int worst_latency;
   int last_latency;
   int result_cycles [$];
-  int interval_record [string];
+  int interval_cycles_record [string];
+  int interval_count_record [string];
   int lag_from;
   int lag_to;
   bit lag_match [8];
@@ -829,19 +830,21 @@ module minke_tb;
     end
   endtask
 
-  // The interval record holds a line for each stream, its mean interval in hex and then its figure after "//", as
-  // +record_interval prints them. A line that is neither that nor a comment fails the run.
+  // The interval record holds a line for each stream: its window's cycles and intervals in hex, then its figure
+  // after "//", as +record_interval prints them. A line that is neither that nor a comment fails the run.
   task automatic read_interval_record(input string path);
     string figures [$];
     string line;
     string word;
     string figure;
     string rest;
-    int value;
+    int cycles;
+    int intervals;
     int fd;
     bit known;
     figures = '{"jet_interval_cases_cycles", "jet_interval_slowest_cycles", "jet_interval_dispatch_cycles"};
-    interval_record.delete();
+    interval_cycles_record.delete();
+    interval_count_record.delete();
     fd = $fopen(path, "r");
     if (fd == 0) begin
       fail($sformatf("cannot read %s", path));
@@ -855,49 +858,56 @@ module minke_tb;
         continue;
       figure = "";
       known = 0;
-      if ($sscanf(line, "%h // %s", value, figure) == 2)
+      if ($sscanf(line, "%h %h // %s", cycles, intervals, figure) == 3)
         foreach (figures[k])
           if (figure == figures[k])
             known = 1;
-      if ($sscanf(line, "%s %s %s %s", word, word, word, rest) == 4)
+      if ($sscanf(line, "%s %s %s %s %s", word, word, word, word, rest) == 5)
         known = 0;
       if (!known)
         fail($sformatf("%s: cannot read the line '%s'", path, line));
-      else if (interval_record.exists(figure))
+      else if (interval_cycles_record.exists(figure))
         fail($sformatf("%s holds %s twice", path, figure));
-      else
-        interval_record[figure] = value;
+      else begin
+        interval_cycles_record[figure] = cycles;
+        interval_count_record[figure] = intervals;
+      end
     end
     $fclose(fd);
     foreach (figures[k])
-      if (!interval_record.exists(figures[k]))
+      if (!interval_cycles_record.exists(figures[k]))
         fail($sformatf("%s holds no interval for %s", path, figures[k]));
   endtask
 
-  // mean interval from result first to result last, rounded up
+  // mean interval from result first to result last, rounded up; the record holds the window's cycles and intervals
   task automatic report_interval(input string figure, input int first, input int last, input int limit,
                                  inout int worst);
+    int cycles;
+    int intervals;
     int mean;
     if (first < 0 || last - first < STEADY_INTERVALS) begin
       fail($sformatf("%s: %0d intervals in the steady state, at least %0d needed", figure, last - first,
                      STEADY_INTERVALS));
       return;
     end
-    mean = (result_cycles[last] - result_cycles[first] + last - first - 1) / (last - first);
-    $display("workload: %s over results %0d to %0d, %0d cycles for %0d intervals", figure, first, last,
-             result_cycles[last] - result_cycles[first], last - first);
+    cycles = result_cycles[last] - result_cycles[first];
+    intervals = last - first;
+    mean = (cycles + intervals - 1) / intervals;
+    $display("workload: %s over results %0d to %0d, %0d cycles for %0d intervals", figure, first, last, cycles,
+             intervals);
     $display("FIGURE %s %0d", figure, mean);
     if (mean > worst)
       worst = mean;
     if (mean > limit)
       fail($sformatf("%s: %0d cycles a jet over results %0d to %0d, limit %0d", figure, mean, first, last, limit));
     if ($test$plusargs("record_interval"))
-      $display("RECORD %04h // %s", mean, figure);
-    else if (!interval_record.exists(figure))
+      $display("RECORD %04h %04h // %s", cycles, intervals, figure);
+    else if (!interval_cycles_record.exists(figure))
       fail($sformatf("no recorded interval for %s", figure));
-    else if (mean != interval_record[figure])
-      fail($sformatf("%s: %0d cycles a jet over results %0d to %0d, recorded %0d", figure, mean, first, last,
-                     interval_record[figure]));
+    else if (cycles != interval_cycles_record[figure] || intervals != interval_count_record[figure])
+      fail($sformatf("%s: %0d cycles for %0d intervals over results %0d to %0d, recorded %0d cycles for %0d intervals",
+                     figure, cycles, intervals, first, last, interval_cycles_record[figure],
+                     interval_count_record[figure]));
   endtask
 
   // Results that left while the banks were full, after the stream's first refusal at capacity and before its
@@ -916,9 +926,10 @@ module minke_tb;
     end
   endtask
 
-  // Each stream's mean interval must equal its entry in interval_lanesN.mem, a record of the RTL that
-  // `make interval-record` writes with +record_interval. The specification bounds the interval and leaves the
-  // schedule free. The record pins the scheduler's choice of pass, so any change that moves a stream fails.
+  // Each stream's window, its cycles and its intervals, must equal its entry in interval_lanesN.mem, a record of
+  // the RTL that `make interval-record` writes with +record_interval. The specification bounds the interval and
+  // leaves the schedule free. The record pins the scheduler's choice of pass, so any change to a stream's cycles
+  // or intervals fails.
   // +interval_record=FILE names another record in the case folder.
   task automatic run_workload();
     int count;

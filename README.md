@@ -167,7 +167,7 @@ Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3 and 
 | `make bench`, `make bench-lanes3` | all bench runs at four and at three lanes |
 | `make gate-monitor`, `make gate-monitor-fault` | all bench runs with a monitor on every clock-gate cell, which fails a run on a gated edge while no unit has work (kept out of sign-off's bench, which may not reach inside the engine), and the idle run with the gates' test enable held at 1, which must fail |
 | `make stream-interval`, `make stream-interval-lanes3` | the workload run held to 5 x ceil(32/LANES) cycles on each of its three streams, at four and at three lanes; both fail at the head on the seeder's slowest jets (59 cycles) |
-| `make interval-record`, `make l3-interval-record`, `make interval-fault` | rewrite the workload run's record of each stream's mean interval (tests/cases/interval_lanes4.mem, interval_lanes3.mem, interval_minke_l3.mem) from the RTL, only for an RTL change whose report explains the new figures; and the workload run on a record with the slowest stream one cycle lower, which must fail (in CI) |
+| `make interval-record`, `make l3-interval-record`, `make interval-fault` | rewrite the workload run's record of each stream's window (its cycles and intervals) (tests/cases/interval_lanes4.mem, interval_lanes3.mem, interval_minke_l3.mem) from the RTL, only for an RTL change whose report explains the new figures; and the workload run on a record with the slowest stream one cycle lower, which must fail (in CI) |
 | `make latency-record`, `make latency-fault` | rewrite the latency run's record (tests/cases/latency_lanes4.mem and latency_lanes3.mem) from the RTL, only for an RTL change whose report explains the new cycle counts; and the latency run on a record with one jet one cycle off, which must fail |
 | `make place` | synthesis, floorplan, SRAMs, pins, taps, grid, scan cells, global placement, chains, placement with repair |
 | `make function` | sign-off's function checks |
