@@ -40,6 +40,11 @@ The change costs 1,301 cells: the head's four-lane engine synthesizes to 146,960
 (``make synth``, then sign-off's size check), against 145,659 for release 1.1, and its scheduler to 8,179 cells in
 the hierarchical count.
 
+Sign-off's function checks (lock, design, bench, coverage, mutants) pass on the head's sources for ``minke``
+(mutants 26 of 30 and 19 of 20) and ``minke_l3`` (27 of 30 and 18 of 20). One control mutant, a step of the
+preferred search stuck at 0, survived until the workload run's interval record held each stream's window exactly:
+it moves the case stream from 4,250 to 4,244 cycles, which the rounded mean did not show.
+
 The lane's unit bench (``tb/unit/lane_tb.sv``) drives read-backs beside pass reads and loads axes one cycle after
 the first read as well. The lane asserts that a read-back never meets a write or a pass read on its bank, and that
 no second axis load comes before the swap.

@@ -76,7 +76,7 @@ limit (207 cycles on the longest jet found at the head), so the derivative has a
 
 - `minke_l3`'s lock, design, bench, coverage and mutant checks pass on the head's sources (sign-off `--only`,
   not a whole run). The workload run gives 52 cycles a jet at worst over its three streams, 57 before the
-  scheduler change. Mutants: 27 of 30 and 17 of 20 caught.
+  scheduler change. Mutants: 27 of 30 and 18 of 20 caught.
 - Its synthesis counts 148,430 cells by sign-off's rule against 150,000 at the head (147,243 before the scheduler change), with the seeder's key multipliers
   mapped to full adders.
 - Floorplan at 54%: die 189.216 x 236.520 um (44,753 um2), lanes 0 and 1 in the north corners, lane 2 in the
