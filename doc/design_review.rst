@@ -272,7 +272,9 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
      - moderate
      - The specification now says that the seeder's rate holds only when the read-back is done in time, and that
        at three lanes its 14 cycles of slack and the six contexts absorb such a delay. A load buffer for two jets
-       (272 flip-flops) would remove it at both lane counts and is not built.
+       (272 flip-flops) would remove it at both lane counts. Tried on the head's RTL, it gave ``minke_l3`` 53, 51
+       and 50 cycles on the bench's three streams (52, 50 and 50 without it) and the four-lane engine the same 39,
+       59 and 40, so it was not kept.
      - ``workload`` on ``minke_l3``: 52, 50 and 50 cycles on its three streams against 55, held to the record;
        84 streams with 0 to 13 empty slots after the first jet, all at 50 (run record *Jet rate at R = 3*)
    * - J2

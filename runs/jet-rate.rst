@@ -84,6 +84,26 @@ load select into a seeder distance unit, a path that the change did not add. The
 scheduler has +4.3 ps (``result_fields``), and the new read-back address registers +5.6 ps. ``minke_l3`` was
 placed too (run record *First placements of minke_l3*): -65.2 ps, with the seeder's paths worst as before.
 
+A load buffer for two jets
+--------------------------
+
+A review of the change (design review, finding J1) showed in a cycle model that the read-back can end after the
+seeder's done cycle when the pass choice falls back to the read-back's bank several times in a row. We tried a
+buffer between the read-back and the seeder's load registers, so that a jet's read-back starts two seedings ahead,
+on a copy of the head's RTL outside the repository:
+
+========================================= ================== ================== ==================
+Engine                                    case sets          slowest jets       dispatch stream
+========================================= ================== ================== ==================
+``minke``, without and with the buffer    4,250 / 4,233      3,220 / 3,220      1,989 / 2,185
+``minke_l3``, without and with the buffer 5,764 / 5,774      2,986 / 3,048      2,941 / 2,982
+========================================= ================== ================== ==================
+
+(cycles of each stream's window; the windows of the dispatch stream and of ``minke_l3``'s slowest jets also
+changed their lengths). The rounded means were 39, 59 and 40 at four lanes either way, and 52, 50 and 50 against
+53, 51 and 50 on ``minke_l3``. The bench's streams do not show the late read-back, and the buffer costs about 272
+flip-flops, so it was not kept.
+
 What stays open
 ---------------
 
