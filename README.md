@@ -24,8 +24,9 @@ prefer a bank that takes no writes (runs/jet-rate.rst). `minke_l3` now gives 52 
 isolated jet is 4 cycles faster. The four-lane engine still gives 59 on the slowest jets, because the released
 seeder takes up to 62 cycles there and the bound is 41. No four-lane seeder that meets that bound within the
 150,000-cell ceiling is designed yet (the derivative's seeder would take the engine to 173,140 cells). On the
-head's sources the three levels pass sign-off's lock, design, bench, coverage and mutant checks, and the
-jet-interval goal is missed by `minke` and `minke_eco1` (signoff/pending). No layout has been built from the
+head's sources `minke` and `minke_l3` pass sign-off's lock, design, bench, coverage and mutant checks and
+`minke_eco1` its lock, design and bench checks, and the jet-interval goal is missed by `minke` and `minke_eco1`
+(signoff/pending). No layout has been built from the
 head's RTL, so releases 1.0 and 1.1 stand as released at their commits, and the figures below are theirs unless
 a row says otherwise.
 
