@@ -78,11 +78,11 @@ eco1-bench-faults: $(ECO_FAULT_DIR)/none/runs $(ECO_FAULTS:%=$(ECO_FAULT_DIR)/%/
 # Mutant survivors of the ECO level's draw that change only a clock gate's enable, planted one at a time as source
 # edits (eco/survivors/*.sed) in a copy of the copy, under the project's clock-gate monitor (make gate-monitor),
 # which reaches inside the engine and so cannot be part of sign-off's bench. The idle run must pass unplanted and
-# fail with survivor 22 (lane 3's test enable stuck at 1) and 23 (lane 2's write enable inverted in its gate's
-# activity). Survivor 18 (the divider's hold of 13 cycles for 12) ends before the monitor's windows open, 24
+# fail with survivor 22 (lane 3's test enable stuck at 1), release 1.1's survivor 23 (lane 2's write enable
+# inverted in its gate's activity) and the current draw's survivor 23 (lane 0's read-back enable inverted there). Survivor 18 (the divider's hold of 13 cycles for 12) ends before the monitor's windows open, 24
 # cycles after a run's last result: its verdict is printed and not judged.
 ECO_SURVIVOR_DIR = $(ECO_DIR)/survivors
-ECO_SURVIVORS := lane3_test_enable lane2_write_activity divider_hold
+ECO_SURVIVORS := lane3_test_enable lane2_write_activity lane0_readback_activity divider_hold
 
 .PHONY: eco1-gate-survivors
 
@@ -114,6 +114,7 @@ eco1-gate-survivors: $(ECO_SURVIVOR_DIR)/none/runs $(ECO_SURVIVORS:%=$(ECO_SURVI
 	@echo "eco1-gate-survivors: the gate monitor passes the idle run unplanted"
 	$(call eco_gate_fails,lane3_test_enable,g_lane\[3\]\.u_gate_lane)
 	$(call eco_gate_fails,lane2_write_activity,g_lane\[2\]\.u_gate_lane)
+	$(call eco_gate_fails,lane0_readback_activity,g_lane\[0\]\.u_gate_lane)
 	@echo "eco1-gate-survivors: under divider_hold the idle run ends" \
 	  "$$(grep -v -e '^- ' -e '^FIGURE ' $(ECO_SURVIVOR_DIR)/divider_hold/build/bench/gate_monitor/idle.log | tail -n 1)" \
 	  "(not judged)"

@@ -179,7 +179,7 @@ Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3 and 
 | `make eco1-src`, `make eco1-synth` | release 1.0's sources with the ECO 1 patches (`eco/rtl.patch`, `eco/bench.patch`) in `build/eco1/src`, its synthesis with release 1.0's settings, the module-by-module comparison (`build/eco1/modules.txt`) and the reference netlist |
 | `make eco1-final`, `make eco1-timing`, `make eco1-gds` | the ECO stage on release 1.0's final database (edit, place, route with every other net held, fill, extraction), timing at every corner and mode, and the GDS |
 | `make eco1-bench`, `make eco1-row`, `make eco1-model-check`, `make eco1-bench-faults` | the patched bench, row bench and model check, and the broadcast runs under two planted faults, which must fail |
-| `make eco1-gate-survivors` | the clock-gate monitor's idle run on the patched copy, unplanted (must pass) and with mutant survivors 22 and 23 planted as source edits (each must fail); survivor 18's verdict is printed, not judged; about 10 minutes, not in CI |
+| `make eco1-gate-survivors` | the clock-gate monitor's idle run on the patched copy, unplanted (must pass) and with mutant survivors 22 and 23 planted as source edits, release 1.1's 23 and the head's (lane 0's read-back enable inverted in its gate's activity), each of which must fail; survivor 18's verdict is printed, not judged; about 10 minutes, not in CI |
 | `make eco1-function`, `make eco1-signoff`, `make eco1-own-checks`, `make eco1-edit-fault`, `make eco1-picture` | the ECO level's lock, design and bench checks, its whole sign-off beside our own scripts on the ECO database, the edit refusing a database that is not release 1.0's, and the pictures |
 | `make seeder-search`, `make worst-latency` | the search of the released seeder's RTL for its longest jets (writes tests/cases/jets_worst.mem and its companions, about 80 s) and the latency run with those jets on release 1.1's sources at four and three lanes; the second fails while any latency is over 200 cycles, as it does at three lanes; `seeder-search-fault` and `worst-latency-fault` must fail |
 | `make l3-src`, `make l3-synth`, `make l3-size`, `make l3-place` | the derivative's copy in `build/l3/src` (release 1.1's sources with `derivative/`), its synthesis, sign-off's count of it and its floorplan and placement in `build/l3/build` |
