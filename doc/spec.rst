@@ -132,8 +132,9 @@ LANES  positions a lane     W         S         stored jets (both banks)
 
 At four lanes each beat writes one word into every lane. At three lanes a beat can bring two constituents for
 one lane, so each lane has a three-entry write queue, and a header is refused while any queue still holds words of
-the previous jet. A bank write always wins over a read of the same bank, and the read waits a cycle. A jet leaves
-its slot when its result enters the result queue.
+the previous jet. A bank write always wins over a pass read of the same bank, and the pass waits a cycle. A
+read-back for the seeder waits for a cycle in which its bank is neither written nor streamed. A jet leaves its
+slot when its result enters the result queue.
 
 Passes
 ~~~~~~
