@@ -155,7 +155,8 @@ straight to the seeder as they are taken. If that jet is dropped later, its seed
 seeder reads the jet's leading eight constituents back from its bank (positions 0 and 1 of each lane, or 0 to 2 at
 three lanes), oldest unseeded jet first. The two banks of a lane have their own reads, so the read-back goes
 beside the pass, in cycles when its bank is neither written nor streamed, and it never holds a pass. It starts
-when the previous jet's seeding starts, so it has the whole seeding time to find those cycles.
+when the previous jet's seeding starts and has that seeding's time to find those cycles, which it nearly always
+does (section *Throughput*).
 
 Ordering
 ~~~~~~~~
