@@ -142,4 +142,23 @@ l3-interval-record: $(L3_RECORD)/obj/Vminke_tb
 	  sed -n 's/^RECORD //p' $(L3_RECORD)/workload.log; } > tests/cases/interval_minke_l3.mem
 	@echo "l3-interval-record: tests/cases/interval_minke_l3.mem"
 
+# The workload run of minke_l3 held to 55 cycles a jet on each of its streams, and the same held to 51, below its
+# case sets' mean, which must fail.
+.PHONY: l3-stream-interval l3-stream-interval-fault
+
+l3-stream-interval: $(L3_RECORD)/obj/Vminke_tb
+	$(L3_RECORD)/obj/Vminke_tb +test=workload +hold_interval +interval_record=interval_minke_l3.mem \
+	  +period_ns=$(BENCH_PERIOD_NS) > $(L3_RECORD)/stream.log 2>&1 || true
+	grep -e '^FIGURE jet_interval' -e '^ERROR' $(L3_RECORD)/stream.log || true
+	grep -v -e '^- ' -e '^FIGURE ' $(L3_RECORD)/stream.log | tail -n 1 | grep -qx 'BENCH PASS' \
+	  || { echo "l3-stream-interval: a stream is over 55 cycles a jet, see $(L3_RECORD)/stream.log"; exit 1; }
+	@echo "l3-stream-interval: every stream within 55 cycles a jet"
+
+l3-stream-interval-fault: $(L3_RECORD)/obj/Vminke_tb
+	$(L3_RECORD)/obj/Vminke_tb +test=workload +hold_interval=51 +interval_record=interval_minke_l3.mem \
+	  +period_ns=$(BENCH_PERIOD_NS) > $(L3_RECORD)/stream_fault.log 2>&1 || true
+	grep -q '^ERROR .*jet_interval_cases_cycles: [0-9]* cycles a jet .*limit 51' $(L3_RECORD)/stream_fault.log
+	grep -v -e '^- ' -e '^FIGURE ' $(L3_RECORD)/stream_fault.log | tail -n 1 | grep -qx 'BENCH FAIL'
+	@echo "l3-stream-interval-fault: the run fails when held to 51 cycles a jet"
+
 include derivative/latency.mk derivative/seeder.mk derivative/handoff.mk derivative/release.mk

@@ -250,7 +250,9 @@ scheduler change that only picks another ready jet for the next pass thus fails 
 cycles by one. ``minke_l3`` names its own record in its run list
 (``+interval_record=interval_minke_l3.mem``, written by ``make l3-interval-record``). With ``+hold_interval`` the
 same run also fails when any stream's mean interval exceeds 5 x ceil(32/LANES) cycles (``+hold_interval=N`` holds it
-to N cycles). ``make stream-interval`` runs it at four lanes and ``make stream-interval-lanes3`` at three.
+to N cycles). ``make stream-interval`` runs it at four lanes and ``make stream-interval-lanes3`` at three, and
+``make l3-stream-interval`` runs it on ``minke_l3`` in CI, where ``make l3-stream-interval-fault`` holds it to 51
+cycles and must see it fail.
 
 Findings that no bench run covers are the clock-tree, floorplan and divider timing ones. The row-wide reset of
 several engines needs a row of engines, which the row bench below builds. Every run of this bench does start from

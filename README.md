@@ -164,10 +164,10 @@ Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3 and 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, sign-off's lock, design, bench, coverage and mutant checks, the ECO level's and the derivative's lock, design and bench checks on their copies, the derivative seeder's unit bench (and its deliberate failure), the row reset runs, the four-state run (and its deliberate failure), the clock-gate monitor (and its deliberate failure), the latency and interval records' deliberate failures, the row-of-three judgement's deliberate failures, the deliberate failures of the settings, reservations, first-slot and kind-order checks, every bench run from random starts at four seeds (`make bench-random`), the full-adder mapping proved on two carry-save trees (and its deliberate failure), the flow through global placement and scan stitching, the floorplan rule check (and its deliberate failure), and sign-off's early checks on the placed database |
+| `make ci` | the test command: model self-check, sign-off's lock, design, bench, coverage and mutant checks, the ECO level's and the derivative's lock, design and bench checks on their copies, the derivative seeder's unit bench (and its deliberate failure), `minke_l3`'s workload run held to 55 cycles a jet (and its deliberate failure), the row reset runs, the four-state run (and its deliberate failure), the clock-gate monitor (and its deliberate failure), the latency and interval records' deliberate failures, the row-of-three judgement's deliberate failures, the deliberate failures of the settings, reservations, first-slot and kind-order checks, every bench run from random starts at four seeds (`make bench-random`), the full-adder mapping proved on two carry-save trees (and its deliberate failure), the flow through global placement and scan stitching, the floorplan rule check (and its deliberate failure), and sign-off's early checks on the placed database |
 | `make bench`, `make bench-lanes3` | all bench runs at four and at three lanes |
 | `make gate-monitor`, `make gate-monitor-fault` | all bench runs with a monitor on every clock-gate cell, which fails a run on a gated edge while no unit has work (kept out of sign-off's bench, which may not reach inside the engine), and the idle run with the gates' test enable held at 1, which must fail |
-| `make stream-interval`, `make stream-interval-lanes3` | the workload run held to 5 x ceil(32/LANES) cycles on each of its three streams, at four and at three lanes; both fail at the head on the seeder's slowest jets (59 cycles) |
+| `make stream-interval`, `make stream-interval-lanes3`, `make l3-stream-interval` | the workload run held to 5 x ceil(32/LANES) cycles on each of its three streams, at four lanes, for the released engine at three lanes and for `minke_l3`; the first two fail at the head on the seeder's slowest jets (59 cycles), the third passes (52 at worst, in CI) and `l3-stream-interval-fault` holds it to 51 and must fail (in CI) |
 | `make interval-record`, `make l3-interval-record`, `make interval-fault` | rewrite the workload run's record of each stream's window (its cycles and intervals) (tests/cases/interval_lanes4.mem, interval_lanes3.mem, interval_minke_l3.mem) from the RTL, only for an RTL change whose report explains the new figures; and the workload run on a record with the slowest stream one cycle lower, which must fail (in CI) |
 | `make latency-record`, `make latency-fault` | rewrite the latency run's record (tests/cases/latency_lanes4.mem and latency_lanes3.mem) from the RTL, only for an RTL change whose report explains the new cycle counts; and the latency run on a record with one jet one cycle off, which must fail |
 | `make place` | synthesis, floorplan, SRAMs, pins, taps, grid, scan cells, global placement, chains, placement with repair |
