@@ -10,7 +10,6 @@
     "rtl/pt_multiplier.sv",
     "rtl/divider_stage.sv",
     "rtl/kt_pair_distance.sv",
-    "rtl/kt_nearest.sv",
     "rtl/kt_key_multiplier.sv",
     "rtl/distance_unit.sv",
     "rtl/lane.sv",
@@ -62,7 +61,7 @@
       "+test=reset_traffic",
       "+test=reset_idle",
       "+test=edge",
-      "+test=transformed"
+      "+test=transformed,seeding"
     ]
   },
   "spec": "doc/spec.rst",

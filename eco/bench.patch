@@ -1,9 +1,8 @@
 ECO 1, broadcast configuration: the model, bench and test changes, for patch -p1
 diff --git a/design.json b/design.json
-index 7b10464..3121fa1 100644
 --- a/design.json
 +++ b/design.json
-@@ -54,13 +54,13 @@
+@@ -53,13 +53,13 @@
        "+test=workload",
        "+test=latency",
        "+test=idle",
@@ -20,7 +19,7 @@ index 7b10464..3121fa1 100644
 -      "+test=reset_idle",
 +      "+test=reset_idle,broadcast_reset",
        "+test=edge",
-       "+test=transformed"
+       "+test=transformed,seeding"
      ]
 diff --git a/model/minke_model.py b/model/minke_model.py
 index 70b937f..45dbd79 100644

@@ -28,9 +28,11 @@ export SYNTH_ARGS = -noabc
 
 # Full adders (runs/full-adders.rst): the lanes, their distance units and their multipliers map the 3:2
 # compressors of their carry-save trees to the kit's full adder, each with the polarity that cancels the
-# inverters between adders. The seeder, the reduction and the divider keep ABC's gates, which their timing needs.
+# inverters between adders. So do the seeder's distance units and key multipliers, which keeps the engine
+# under sign-off's ceiling of 150,000 cells. The rest of the seeder, the reduction and the divider keep ABC's gates,
+# which their timing needs.
 export SYNTH_SCRIPT = $(CURDIR)/flow/scripts/synth.tcl
-export FULL_ADDER_MODULES = lane* distance_unit* pt_multiplier*
+export FULL_ADDER_MODULES = lane* distance_unit* pt_multiplier* kt_pair_distance* kt_key_multiplier*
 export FULL_ADDER_MAP = $(CURDIR)/flow/yosys/full_adders.v
 export FULL_ADDER_POLARITY = $(CURDIR)/flow/scripts/adder_polarity.py
 

@@ -1,9 +1,8 @@
-// Exclusive kT seeding with winner-take-all recombination on the leading eight constituents.
-// Each cluster keeps a key, P^2 times the squared distance to its nearest live axis, so the smallest key names
-// the next pair: that cluster and its nearest neighbour. The 28 squared distances and the order of every row
-// are computed once after start, and a merge then needs a new key for the merged cluster only, which is compared
-// with the minimum of the others. Clusters whose nearest axis disappeared are refreshed in the background, and
-// their old keys stand in as lower bounds until then.
+// Exclusive kT seeding with winner-take-all recombination on the leading eight constituents, on a fixed schedule.
+// Winner-take-all never moves an axis, so the state is kept by axis: each live axis belongs to one cluster and
+// carries its label, P and P^2. After every merge all eight keys are computed afresh, each P^2 times the squared
+// distance to the nearest other live axis, and the smallest key with its pair label is the next merge. Nothing
+// waits on the data, so every jet takes the same 40 cycles.
 module kt_seeder (
   input  logic         clk,
   input  logic         rst,
@@ -15,7 +14,7 @@ module kt_seeder (
   output logic [119:0] axes
 );
 
-  // Pairs (v, w), v < w, of axes or clusters are numbered 0 to 27 in the order (0, 1), (0, 2) ... (6, 7).
+  // Pairs (v, w), v < w, of axes are numbered 0 to 27 in the order (0, 1), (0, 2) ... (6, 7).
   function automatic int pair_index(int first, int second);
     return first * (15 - first) / 2 + second - first - 1;
   endfunction
@@ -46,30 +45,12 @@ module kt_seeder (
     return 0;
   endfunction
 
-  function automatic logic [2:0] smaller(logic [2:0] one, logic [2:0] other);
-    return (one < other) ? one : other;
-  endfunction
-
-  function automatic logic [2:0] larger(logic [2:0] one, logic [2:0] other);
-    return (one < other) ? other : one;
-  endfunction
-
-  function automatic logic [2:0] lowest(logic [7:0] mask);
-    for (int k = 0; k < 8; k++) begin
-      if (mask[k])
-        return 3'(k);
-    end
-    return 3'd0;
-  endfunction
-
-  // Fill schedule, in cycles after the start cycle. Five distance units take pair batch k at tick k and write
-  // it at the end of tick k + 2. The order bits of row r are stored at tick ROW_TICK + r, and the nearest-axis
-  // unit takes the row in the next tick. Keys of rows 0 to 5 are in place for the first tree stage at TREE_TICK,
-  // row 6 joins in the second stage, and row 7 is the fresh key that the first decision compares with the tree.
-  localparam int UNITS = 5;
-  localparam int BATCHES = 6;
-  localparam int ROW_TICK = 4;
-  localparam logic [3:0] TREE_TICK = 4'd13;
+  // Fill schedule, in cycles after the start cycle. Four distance units take pair batch k at tick k and write it
+  // at the end of tick k + 2, and the squarer takes P of axis k at tick k. The search of axes 0 to 3 at tick 8
+  // needs pairs 0 to 21 only, and the last batch (pairs 24 to 27) is written in time for axes 4 to 7 at tick 9.
+  localparam int UNITS = 4;
+  localparam int BATCHES = 7;
+  localparam logic [3:0] LAST_FILL_TICK = 4'd7;
 
   // load registers
   logic [7:0][33:0] loaded;
@@ -87,64 +68,49 @@ module kt_seeder (
   typedef enum logic [1:0] {
     IDLE,
     INIT,
-    UPDATE,
-    WORK
+    LOOP
   } phase_t;
 
   phase_t     phase;
   logic [3:0] tick;
   logic [2:0] merges;
   logic       accept;
+  logic       search;
   logic       finish;
+  logic       multiply_first;
+  logic       multiply_second;
+  logic       tree_first;
   logic       decide;
-  logic       decision_valid;
-  logic       retry;
-  logic       tree_start;
-  logic [1:0] tree_stage;
 
   assign accept = start && phase == IDLE;
   assign busy = phase != IDLE;
-  assign finish = phase == UPDATE && merges == 3'd5;
+  assign finish = search && merges == 3'd6;
 
-  // cluster and axis state
+  // loop steps: search, two multiply cycles, two tree cycles, one-hot
+  always_ff @(posedge clk) begin
+    if (rst || phase == IDLE || finish) begin
+      search <= 1'b0;
+      multiply_first <= 1'b0;
+      multiply_second <= 1'b0;
+      tree_first <= 1'b0;
+      decide <= 1'b0;
+    end else begin
+      search <= (phase == INIT && tick == LAST_FILL_TICK) || decide;
+      multiply_first <= search;
+      multiply_second <= multiply_first;
+      tree_first <= multiply_second;
+      decide <= tree_first;
+    end
+  end
+
+  // axis state
   logic [7:0][19:0]  work_axis;
-  logic [7:0][16:0]  cluster_pt;
-  logic [7:0][33:0]  cluster_square;
-  logic [7:0][2:0]   cluster_axis;
-  logic [7:0][2:0]   cluster_partner;
-  logic [7:0][54:0]  cluster_key;
-  logic [7:0]        cluster_live;
-  logic [7:0]        cluster_zero;
-  logic [7:0]        stale;
-  logic [7:0]        pending;
   logic [7:0]        axis_live;
   logic [7:0][2:0]   axis_label;
+  logic [7:0][16:0]  axis_pt;
+  logic [7:0]        axis_zero;
+  logic [7:0][31:0]  axis_square;
   logic [27:0][20:0] pair_d2;
-  logic [7:0][27:0]  closer;
-  logic [7:0][27:0]  tied;
-
-  // merge chosen by the last decision
-  logic [2:0]  win_first;
-  logic [2:0]  win_second;
-  logic        win_second_heavier;
-  logic [2:0]  win_lighter;
-  logic [2:0]  win_heavier_axis;
-  logic [2:0]  win_lighter_axis;
-  logic [16:0] win_pt;
-  logic [16:0] square_pt;
-
-  // the cluster with the newest key, compared with the minimum of the others
-  logic [2:0]  fresh;
-  logic [54:0] fresh_key;
-  logic        fresh_key_ready;
-  logic        fresh_info_ready;
-  logic [2:0]  fresh_first;
-  logic [2:0]  fresh_second;
-  logic [16:0] fresh_pt;
-  logic        fresh_second_heavier;
-  logic [2:0]  fresh_lighter;
-  logic [2:0]  fresh_heavier_axis;
-  logic [2:0]  fresh_lighter_axis;
 
   // distance table
   logic [UNITS-1:0][19:0] unit_first;
@@ -152,14 +118,14 @@ module kt_seeder (
   logic [UNITS-1:0][20:0] unit_d2;
 
   // Batch 0 goes in during the start cycle, straight from the loads. A one-hot copy of the tick selects the
-  // later batches, because the decoded tick would have to drive all 200 operand bits.
-  logic [BATCHES-1:0] fill_batch;
+  // later batches and their writes, because the decoded tick would have to drive all 160 operand bits.
+  logic [BATCHES+1:0] fill_batch;
 
   always_ff @(posedge clk) begin
     if (rst)
       fill_batch <= '0;
     else if (accept)
-      fill_batch <= BATCHES'(2);
+      fill_batch <= (BATCHES + 2)'(2);
     else
       fill_batch <= fill_batch << 1;
   end
@@ -169,7 +135,7 @@ module kt_seeder (
       unit_first[unit] = incoming[pair_first(unit)][19:0];
       unit_second[unit] = incoming[pair_second(unit)][19:0];
       for (int batch = 1; batch < BATCHES; batch++) begin
-        if (UNITS * batch + unit < 28 && fill_batch[batch]) begin
+        if (fill_batch[batch]) begin
           unit_first[unit] = work_axis[pair_first(UNITS * batch + unit)];
           unit_second[unit] = work_axis[pair_second(UNITS * batch + unit)];
         end
@@ -187,172 +153,24 @@ module kt_seeder (
   end
 
   always_ff @(posedge clk) begin
-    if (phase == INIT) begin
-      for (int batch = 0; batch < BATCHES; batch++) begin
-        for (int unit = 0; unit < UNITS; unit++) begin
-          if (UNITS * batch + unit < 28 && tick == 4'(batch + 2))
-            pair_d2[UNITS * batch + unit] <= unit_d2[unit];
-        end
+    for (int batch = 0; batch < BATCHES; batch++) begin
+      for (int unit = 0; unit < UNITS; unit++) begin
+        if (fill_batch[batch + 2])
+          pair_d2[UNITS * batch + unit] <= unit_d2[unit];
       end
     end
   end
 
-  // order bits of a completed row
-  logic             bank_enable;
-  logic [2:0]       bank_row;
-  logic [7:0][20:0] row_d2;
-  logic [27:0]      row_closer;
-  logic [27:0]      row_tied;
-  logic [7:0]       bank_select;
+  // merge being decided
+  logic [2:0]  winner_low;
+  logic [2:0]  winner_keep;
+  logic [2:0]  winner_drop;
+  logic [16:0] winner_pt;
 
-  // one-hot row select, taken from the batch select so that no tick decode drives the gather
-  always_ff @(posedge clk) begin
-    if (rst)
-      bank_select <= '0;
-    else
-      bank_select <= {bank_select[6:0], fill_batch[ROW_TICK - 1]};
-  end
-
-  always_comb begin
-    bank_enable = bank_select != '0;
-    bank_row = '0;
-    for (int r = 0; r < 8; r++) begin
-      if (bank_select[r])
-        bank_row = bank_row | 3'(r);
-    end
-  end
-
-  for (genvar v = 0; v < 8; v++) begin : g_row_gather
-    always_comb begin
-      row_d2[v] = '0;
-      for (int r = 0; r < 8; r++) begin
-        if (r != v && bank_select[r])
-          row_d2[v] = row_d2[v] | pair_d2[pair_index(r < v ? r : v, r < v ? v : r)];
-      end
-    end
-  end
-
-  for (genvar pair = 0; pair < 28; pair++) begin : g_bank
-    assign row_closer[pair] = row_d2[pair_first(pair)] < row_d2[pair_second(pair)];
-    assign row_tied[pair] = row_d2[pair_first(pair)] == row_d2[pair_second(pair)];
-  end
-
-  always_ff @(posedge clk) begin
-    if (bank_enable) begin
-      closer[bank_row] <= row_closer;
-      tied[bank_row] <= row_tied;
-    end
-  end
-
-  // merge update, decoded from the decision
-  logic [7:0] live_after;
-
-  assign live_after = cluster_live & ~(8'd1 << win_second);
-
-  // The nearest-axis unit takes its job from the search registers, which are loaded one cycle ahead: with a
-  // stored row during the fill, with the merged cluster when a decision is taken, else with the lowest cluster
-  // that waits for a refresh. This keeps the decision and the pending logic out of the search path.
-  logic        search_valid;
-  logic        search_merge;
-  logic        search_fill;
-  logic [2:0]  search_cluster;
-  logic [7:0]  search_select;
-  logic [7:0]  search_exclude;
-  logic [7:0]  pending_next;
-  logic        pick;
-  logic [2:0]  pick_cluster;
-  logic [2:0]  pick_row;
-  logic        take;
-  logic [2:0]  take_first;
-  logic [2:0]  take_lighter;
-  logic        take_second_heavier;
-  logic [2:0]  take_heavier_axis;
-  logic [2:0]  take_lighter_axis;
-  logic [16:0] take_pt;
-
-  logic [27:0] near_closer;
-  logic [27:0] near_tied;
-  logic [7:0]  near_onehot;
-  logic [20:0] near_d2_now;
-  logic [2:0]  near_partner_now;
-
-  assign pick = (phase == WORK || (phase == UPDATE && !finish)) && pending_next != '0;
-  assign pick_cluster = lowest(pending_next);
-  assign pick_row = cluster_axis[pick_cluster];
-
-  always_ff @(posedge clk) begin
-    if (rst || phase == IDLE) begin
-      search_valid <= 1'b0;
-      search_merge <= 1'b0;
-      search_fill <= 1'b0;
-    end else begin
-      search_valid <= take || pick || bank_enable;
-      search_merge <= take;
-      search_fill <= bank_enable;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take) begin
-      search_cluster <= take_first;
-      search_select <= 8'd1 << take_heavier_axis;
-      search_exclude <= (8'd1 << take_heavier_axis) | (8'd1 << take_lighter_axis);
-    end else if (bank_enable) begin
-      search_cluster <= bank_row;
-      search_select <= bank_select;
-      search_exclude <= bank_select;
-    end else begin
-      search_cluster <= pick_cluster;
-      search_select <= 8'd1 << pick_row;
-      search_exclude <= 8'd1 << pick_row;
-    end
-  end
-
-  always_comb begin
-    near_closer = '0;
-    near_tied = '0;
-    for (int r = 0; r < 8; r++) begin
-      if (search_select[r]) begin
-        near_closer = near_closer | closer[r];
-        near_tied = near_tied | tied[r];
-      end
-    end
-  end
-
-  kt_nearest u_nearest (
-    .closer     (near_closer),
-    .tied       (near_tied),
-    .candidates (axis_live & ~search_exclude),
-    .labels     (axis_label),
-    .nearest    (near_onehot)
-  );
-
-  // The row of distances is gathered while the search runs, so only an AND-OR follows the one-hot result.
-  logic [7:0][20:0] near_row_d2;
-
-  for (genvar v = 0; v < 8; v++) begin : g_near_gather
-    always_comb begin
-      near_row_d2[v] = '0;
-      for (int r = 0; r < 8; r++) begin
-        if (r != v && search_select[r])
-          near_row_d2[v] = near_row_d2[v] | pair_d2[pair_index(r < v ? r : v, r < v ? v : r)];
-      end
-    end
-  end
-
-  always_comb begin
-    near_d2_now = '0;
-    near_partner_now = '0;
-    for (int v = 0; v < 8; v++) begin
-      if (near_onehot[v]) begin
-        near_d2_now = near_d2_now | near_row_d2[v];
-        near_partner_now = near_partner_now | axis_label[v];
-      end
-    end
-  end
-
-  // P^2 of the merged cluster during an update. During the fill each pT passes through square_pt first, so that
-  // the squarer always takes a register.
+  // P^2: one axis a tick during the fill, then the kept axis of each merge in its search cycle, written at the end
+  // of that cycle in time for the multipliers
+  logic [16:0] square_pt;
+  logic [2:0]  square_axis;
   logic [33:0] square_now;
 
   kt_square u_square (
@@ -361,228 +179,235 @@ module kt_seeder (
   );
 
   always_ff @(posedge clk) begin
-    if (phase == UPDATE)
-      cluster_square[win_first] <= square_now;
-    else if (phase == INIT && tick >= 4'd2 && tick <= 4'd9)
-      cluster_square[3'(tick - 4'd2)] <= square_now;
-  end
-
-  // key pipeline: nearest axis, partial products, key
-  logic        near_valid;
-  logic        near_fresh;
-  logic [2:0]  near_cluster;
-  logic [20:0] near_d2;
-  logic [33:0] near_square;
-  logic        half_valid;
-  logic        half_fresh;
-  logic [2:0]  half_cluster;
-  logic [54:0] key_now;
-
-  always_ff @(posedge clk) begin
-    if (rst || phase == IDLE) begin
-      near_valid <= 1'b0;
-      half_valid <= 1'b0;
-    end else begin
-      near_valid <= search_valid;
-      half_valid <= near_valid;
+    if (accept) begin
+      square_pt <= 17'(incoming[0][33:20]);
+      square_axis <= 3'd0;
+    end else if (phase == INIT) begin
+      square_pt <= axis_pt[3'(tick)];
+      square_axis <= 3'(tick);
+    end else if (decide) begin
+      square_pt <= winner_pt;
+      square_axis <= winner_keep;
     end
   end
 
   always_ff @(posedge clk) begin
-    near_cluster <= search_cluster;
-    near_d2 <= near_d2_now;
-    near_fresh <= search_merge || (search_fill && search_select[7]);
-    half_cluster <= near_cluster;
-    half_fresh <= near_fresh;
+    if (phase == INIT || search)
+      axis_square[square_axis] <= square_now[31:0];
   end
 
-  // The square of a merge comes straight from the squarer, so it passes the last multiplexer only.
-  always_ff @(posedge clk) begin
-    if (search_merge)
-      near_square <= square_now;
-    else
-      near_square <= cluster_square[search_cluster];
-  end
+  // Nearest other live axis, by squared distance and then by the lower label. An axis whose P is 0 is at distance
+  // 0 from every other one, so its partner is the live axis with the lowest label instead.
+  typedef struct packed {
+    logic        valid;
+    logic [20:0] d2;
+    logic [2:0]  label;
+    logic [2:0]  axis;
+  } candidate_t;
 
-  kt_key_multiplier u_multiplier (
-    .clk,
-    .square (near_square),
-    .d2     (near_d2),
-    .key    (key_now)
-  );
+  function automatic logic precedes(candidate_t one, candidate_t other);
+    return one.valid && (!other.valid || {one.d2, one.label} < {other.d2, other.label});
+  endfunction
 
-  always_ff @(posedge clk) begin
-    if (half_valid)
-      cluster_key[half_cluster] <= key_now;
-    if (half_valid && half_fresh)
-      fresh_key <= key_now;
-  end
+  function automatic candidate_t nearer(candidate_t one, candidate_t other);
+    return precedes(one, other) ? one : other;
+  endfunction
 
-  // minimum over the clusters other than the fresh one, in two stages
-  // A stale key is a lower bound, so it enters with the lowest pair label and wins every tie.
-  logic [7:0]       tree_mask;
-  logic [7:0][60:0] tree_value;
-  logic [1:0]       level_valid;
-  logic [1:0][60:0] level_value;
-  logic [1:0]       half_tree_valid;
-  logic [1:0][60:0] half_tree_value;
-  logic             extra_valid;
-  logic             tree_valid;
-  logic [60:0]      tree_best;
+  function automatic candidate_t lower(candidate_t one, candidate_t other);
+    if (one.valid && (!other.valid || one.label < other.label))
+      return one;
+    return other;
+  endfunction
 
-  assign tree_mask = (phase == INIT) ? 8'b0011_1111 : cluster_live & ~(8'd1 << fresh);
+  // Four search units serve axes 0 to 3 in the search cycle and axes 4 to 7 in the next, each a cycle ahead of the
+  // multipliers that take them. The merge is already in the axis state in both cycles.
+  localparam int HALF = 4;
 
-  for (genvar k = 0; k < 8; k++) begin : g_tree_value
-    logic [2:0] low;
-    logic [2:0] high;
-    assign low = smaller(3'(k), cluster_partner[k]);
-    assign high = larger(3'(k), cluster_partner[k]);
-    assign tree_value[k] = stale[k] ? {cluster_key[k], 6'd0} : {cluster_key[k], low, high};
-  end
+  logic [HALF-1:0][20:0] near_d2_now;
+  logic [HALF-1:0][2:0]  near_axis_now;
 
-  // each half of the tree takes four clusters through two levels
-  for (genvar half = 0; half < 2; half++) begin : g_half
-    logic [1:0]       pair_valid;
-    logic [1:0][60:0] pair_value;
-
-    for (genvar pair = 0; pair < 2; pair++) begin : g_pair
-      localparam int A = 4 * half + 2 * pair;
-      localparam int B = A + 1;
-      always_comb begin
-        pair_valid[pair] = tree_mask[A] || tree_mask[B];
-        if (tree_mask[A] && (!tree_mask[B] || tree_value[A] <= tree_value[B]))
-          pair_value[pair] = tree_value[A];
-        else
-          pair_value[pair] = tree_value[B];
-      end
-    end
+  for (genvar m = 0; m < HALF; m++) begin : g_near
+    candidate_t [1:0][6:0] choice;
+    candidate_t [6:0]      row;
+    candidate_t [3:0]      level_one;
+    logic [3:0]            level_wins;
+    candidate_t            best;
+    candidate_t [3:0]      low_one;
+    candidate_t [1:0]      low_two;
+    candidate_t            lowest_label;
+    logic                  own_zero;
 
     always_comb begin
-      level_valid[half] = pair_valid[0] || pair_valid[1];
-      if (pair_valid[0] && (!pair_valid[1] || pair_value[0] <= pair_value[1]))
-        level_value[half] = pair_value[0];
-      else
-        level_value[half] = pair_value[1];
+      for (int half = 0; half < 2; half++) begin
+        for (int w = 0; w < 8; w++) begin
+          if (w != m + HALF * half) begin
+            choice[half][w < m + HALF * half ? w : w - 1] = '{
+              valid: axis_live[w],
+              d2: pair_d2[pair_index(w < m + HALF * half ? w : m + HALF * half, w < m + HALF * half ? m + HALF * half : w)],
+              label: axis_label[w],
+              axis: 3'(w)
+            };
+          end
+        end
+      end
+      row = multiply_first ? choice[1] : choice[0];
+      own_zero = multiply_first ? axis_zero[m + HALF] : axis_zero[m];
+      level_one[0] = nearer(row[0], row[1]);
+      level_one[1] = nearer(row[2], row[3]);
+      level_one[2] = nearer(row[4], row[5]);
+      level_one[3] = row[6];
+      // Live labels differ, so exactly one live entry precedes the other three.
+      for (int i = 0; i < 4; i++) begin
+        level_wins[i] = 1'b1;
+        for (int j = 0; j < 4; j++) begin
+          if (j != i && !precedes(level_one[i], level_one[j]))
+            level_wins[i] = 1'b0;
+        end
+      end
+      best = '0;
+      for (int i = 0; i < 4; i++) begin
+        if (level_wins[i])
+          best = best | level_one[i];
+      end
+      low_one[0] = lower(row[0], row[1]);
+      low_one[1] = lower(row[2], row[3]);
+      low_one[2] = lower(row[4], row[5]);
+      low_one[3] = row[6];
+      low_two[0] = lower(low_one[0], low_one[1]);
+      low_two[1] = lower(low_one[2], low_one[3]);
+      lowest_label = lower(low_two[0], low_two[1]);
+    end
+
+    assign near_d2_now[m] = best.d2;
+    assign near_axis_now[m] = own_zero ? lowest_label.axis : best.axis;
+  end
+
+  // key pipeline: four multipliers take axes 0 to 3 in the first multiply cycle and axes 4 to 7 in the second
+  logic [HALF-1:0][20:0] key_d2;
+  logic [7:0][2:0]       near_axis;
+  logic [HALF-1:0][31:0] multiply_square;
+  logic [HALF-1:0][54:0] key_now;
+
+  // The distances are taken by the multipliers in the next cycle only, so they load every cycle.
+  always_ff @(posedge clk) begin
+    key_d2 <= near_d2_now;
+    for (int m = 0; m < HALF; m++) begin
+      if (search)
+        near_axis[m] <= near_axis_now[m];
+      if (multiply_first)
+        near_axis[m + HALF] <= near_axis_now[m];
     end
   end
 
-  // During the fill row 6 joins in the second stage, one cycle after the others.
-  assign extra_valid = phase == INIT && tree_stage == 2'd1;
+  for (genvar m = 0; m < HALF; m++) begin : g_multiplier
+    assign multiply_square[m] = multiply_second ? axis_square[m + HALF] : axis_square[m];
 
-  always_ff @(posedge clk) begin
-    logic [60:0] best;
-    logic        any;
-    half_tree_valid <= level_valid;
-    half_tree_value <= level_value;
-    any = half_tree_valid[0] || half_tree_valid[1];
-    if (half_tree_valid[0] && (!half_tree_valid[1] || half_tree_value[0] <= half_tree_value[1]))
-      best = half_tree_value[0];
-    else
-      best = half_tree_value[1];
-    if (extra_valid && (!any || tree_value[6] < best))
-      best = tree_value[6];
-    tree_best <= best;
-    tree_valid <= any || extra_valid;
+    kt_key_multiplier u_multiplier (
+      .clk,
+      .square ({2'b00, multiply_square[m]}),
+      .d2     (key_d2[m]),
+      .key    (key_now[m])
+    );
   end
 
-  // Every key other than the fresh one must be final before a retried tree starts.
-  logic others_ready;
+  // Each axis proposes the merge of its cluster with the cluster of its nearest axis. The lighter cluster of the
+  // pair that the model merges proposes that pair with its true distance, and no proposal is below its pair's
+  // distance, so the smallest proposal is the model's merge. A cluster holding more than half of the largest jet
+  // P (2^16 and up) is heavier than all others together, so its proposal is never needed and it makes none.
+  typedef struct packed {
+    logic        valid;
+    logic [52:0] key;
+    logic [2:0]  low;
+    logic [2:0]  high;
+    logic [2:0]  keep;
+    logic [2:0]  drop;
+    logic [16:0] pt;
+  } proposal_t;
 
-  assign others_ready = pending == '0 && !(search_valid && !search_merge) && !(near_valid && !near_fresh)
-                        && !(half_valid && !half_fresh);
-  assign tree_start = (phase == INIT && tick == TREE_TICK)
-                      || (phase == WORK && tree_stage == 2'd0 && (!retry || others_ready));
+  // Axes 0 to 3 propose in the second multiply cycle and axes 4 to 7 in the first tree cycle, on four units.
+  proposal_t [HALF-1:0] proposal_now;
 
-  always_ff @(posedge clk) begin
-    if (rst || phase == IDLE || phase == UPDATE || (decide && !decision_valid))
-      tree_stage <= 2'd0;
-    else if (tree_start)
-      tree_stage <= 2'd1;
-    else if (tree_stage == 2'd1)
-      tree_stage <= 2'd2;
+  for (genvar m = 0; m < HALF; m++) begin : g_proposal
+    logic [2:0]  own_axis;
+    logic [2:0]  partner;
+    logic [2:0]  own_label;
+    logic [2:0]  partner_label;
+    logic [16:0] own_pt;
+    logic [16:0] partner_pt;
+    logic        own_first;
+    logic [2:0]  first_axis;
+    logic [2:0]  second_axis;
+    logic        second_heavier;
+
+    assign own_axis = tree_first ? 3'(m + HALF) : 3'(m);
+    assign partner = tree_first ? near_axis[m + HALF] : near_axis[m];
+    assign own_label = axis_label[own_axis];
+    assign partner_label = axis_label[partner];
+    assign own_pt = axis_pt[own_axis];
+    assign partner_pt = axis_pt[partner];
+    assign own_first = own_label < partner_label;
+    assign first_axis = own_first ? own_axis : partner;
+    assign second_axis = own_first ? partner : own_axis;
+    assign second_heavier = own_first ? (partner_pt > own_pt) : (own_pt > partner_pt);
+
+    // The merged cluster keeps label a, takes P = Pa + Pb, and keeps the axis of b only when b is heavier.
+    assign proposal_now[m].valid = axis_live[own_axis] && !own_pt[16];
+    assign proposal_now[m].key = key_now[m][52:0];
+    assign proposal_now[m].low = own_first ? own_label : partner_label;
+    assign proposal_now[m].high = own_first ? partner_label : own_label;
+    assign proposal_now[m].keep = second_heavier ? second_axis : first_axis;
+    assign proposal_now[m].drop = second_heavier ? first_axis : second_axis;
+    assign proposal_now[m].pt = own_pt + partner_pt;
   end
 
+  // Smallest proposal by key, then pair label. Equal keys and labels name the same pair, so either entry serves.
+  function automatic logic not_above(proposal_t one, proposal_t other);
+    return one.valid && (!other.valid || {one.key, one.low, one.high} <= {other.key, other.low, other.high});
+  endfunction
+
+  function automatic proposal_t smaller(proposal_t one, proposal_t other);
+    return not_above(one, other) ? one : other;
+  endfunction
+
+  // Axes 0 to 3 are reduced to one in the first tree cycle. The decision then compares that entry and axes 4 to
+  // 7 in all ten pairs at once, so that the merge follows a single comparison level.
+  proposal_t [HALF-1:0] held;
+  proposal_t            early_best;
+  proposal_t [4:0]      final_entry;
+  logic [4:0]           final_wins;
+  proposal_t            winner;
+
+  // The proposals are read only in the cycle after they are made, axes 0 to 3 in the first tree cycle and axes 4
+  // to 7 in the decision cycle, so one register loads every cycle without an enable.
   always_ff @(posedge clk) begin
-    if (rst || phase == IDLE || phase == UPDATE)
-      retry <= 1'b0;
-    else if (decide && !decision_valid)
-      retry <= 1'b1;
+    held <= proposal_now;
+    early_best <= smaller(smaller(held[0], held[1]), smaller(held[2], held[3]));
   end
 
-  // the fresh cluster's merge candidate, once its nearest axis is known
-  logic [2:0] fresh_low_now;
-  logic [2:0] fresh_high_now;
+  assign final_entry = {held, early_best};
 
-  assign fresh_low_now = smaller(fresh, cluster_partner[fresh]);
-  assign fresh_high_now = larger(fresh, cluster_partner[fresh]);
-
-  always_ff @(posedge clk) begin
-    if (rst || phase == IDLE || phase == UPDATE) begin
-      fresh_key_ready <= 1'b0;
-      fresh_info_ready <= 1'b0;
-    end else begin
-      if (half_valid && half_fresh)
-        fresh_key_ready <= 1'b1;
-      if (near_valid && near_fresh)
-        fresh_info_ready <= 1'b1;
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      final_wins[i] = 1'b1;
+      for (int j = 0; j < 5; j++) begin
+        if (j < i && not_above(final_entry[j], final_entry[i]))
+          final_wins[i] = 1'b0;
+        if (j > i && !not_above(final_entry[i], final_entry[j]))
+          final_wins[i] = 1'b0;
+      end
+    end
+    winner = '0;
+    for (int i = 0; i < 5; i++) begin
+      if (final_wins[i])
+        winner = winner | final_entry[i];
     end
   end
 
-  logic fresh_second_heavier_now;
-
-  assign fresh_second_heavier_now = cluster_pt[fresh_high_now] > cluster_pt[fresh_low_now];
-
-  always_ff @(posedge clk) begin
-    if (near_valid && near_fresh) begin
-      fresh_first <= fresh_low_now;
-      fresh_second <= fresh_high_now;
-      fresh_pt <= cluster_pt[fresh_low_now] + cluster_pt[fresh_high_now];
-      fresh_second_heavier <= fresh_second_heavier_now;
-      fresh_lighter <= fresh_second_heavier_now ? fresh_low_now : fresh_high_now;
-      fresh_heavier_axis <= cluster_axis[fresh_second_heavier_now ? fresh_high_now : fresh_low_now];
-      fresh_lighter_axis <= cluster_axis[fresh_second_heavier_now ? fresh_low_now : fresh_high_now];
-    end
-  end
-
-  // decision between the fresh cluster's pair and the best of the others
-  // The best of the others may be a stale lower bound, recognised by its empty label, and is then retried.
-  logic       other_wins;
-  logic [2:0] other_first;
-  logic [2:0] other_second;
-  logic       other_second_heavier;
-
-  assign decide = (phase == WORK || phase == INIT) && tree_stage == 2'd2 && fresh_key_ready && fresh_info_ready;
-  assign other_first = tree_best[5:3];
-  assign other_second = tree_best[2:0];
-  assign other_wins = tree_valid && tree_best < {fresh_key, fresh_first, fresh_second};
-  assign decision_valid = !other_wins || tree_best[5:0] != '0;
-  assign other_second_heavier = cluster_pt[other_second] > cluster_pt[other_first];
-
-  assign take = decide && decision_valid;
-  assign take_pt = other_wins ? cluster_pt[other_first] + cluster_pt[other_second] : fresh_pt;
-  assign take_first = other_wins ? other_first : fresh_first;
-  assign take_second_heavier = other_wins ? other_second_heavier : fresh_second_heavier;
-  assign take_lighter = other_wins ? (other_second_heavier ? other_first : other_second) : fresh_lighter;
-  assign take_heavier_axis = other_wins ? cluster_axis[other_second_heavier ? other_second : other_first]
-                                        : fresh_heavier_axis;
-  assign take_lighter_axis = other_wins ? cluster_axis[other_second_heavier ? other_first : other_second]
-                                        : fresh_lighter_axis;
-
-  always_ff @(posedge clk) begin
-    if (phase == INIT && tick >= 4'd1 && tick <= 4'd8)
-      square_pt <= cluster_pt[3'(tick - 4'd1)];
-    else if (take)
-      square_pt <= take_pt;
-    if (take) begin
-      win_first <= take_first;
-      win_second <= other_wins ? other_second : fresh_second;
-      win_pt <= take_pt;
-      win_second_heavier <= take_second_heavier;
-      win_lighter <= take_lighter;
-      win_heavier_axis <= take_heavier_axis;
-      win_lighter_axis <= take_lighter_axis;
-    end
-  end
+  // The merge enters the axis state at the end of the decision cycle, so the searches read registers only.
+  assign winner_low = winner.low;
+  assign winner_pt = winner.pt;
+  assign winner_keep = winner.keep;
+  assign winner_drop = winner.drop;
 
   // phase and counters
   always_ff @(posedge clk) begin
@@ -596,15 +421,13 @@ module kt_seeder (
           if (accept)
             phase <= INIT;
         end
-        INIT, WORK: begin
-          if (decide && decision_valid)
-            phase <= UPDATE;
+        INIT: begin
+          if (tick == LAST_FILL_TICK)
+            phase <= LOOP;
         end
-        UPDATE: begin
+        LOOP: begin
           if (finish)
             phase <= IDLE;
-          else
-            phase <= WORK;
         end
         default: phase <= IDLE;
       endcase
@@ -614,177 +437,74 @@ module kt_seeder (
   always_ff @(posedge clk) begin
     if (accept)
       tick <= 4'd1;
-    else if (phase == INIT && tick != 4'hf)
+    else if (phase == INIT)
       tick <= tick + 4'd1;
   end
 
   always_ff @(posedge clk) begin
     if (accept)
       merges <= '0;
-    else if (phase == UPDATE)
+    else if (decide)
       merges <= merges + 3'd1;
   end
 
-  always_ff @(posedge clk) begin
-    if (accept)
-      fresh <= 3'd7;
-    else if (phase == UPDATE)
-      fresh <= win_first;
-  end
-
-  // cluster state: set up at start, then one merge an update
-  for (genvar k = 0; k < 8; k++) begin : g_cluster
+  // axis state: set up at start, then one merge at the end of each decision cycle
+  for (genvar k = 0; k < 8; k++) begin : g_axis
     always_ff @(posedge clk) begin
       if (accept) begin
         work_axis[k] <= incoming[k][19:0];
-        cluster_pt[k] <= 17'(incoming[k][33:20]);
-        cluster_zero[k] <= incoming[k][33:20] == '0;
-        cluster_axis[k] <= 3'(k);
-        cluster_live[k] <= 1'b1;
+        axis_pt[k] <= 17'(incoming[k][33:20]);
+        axis_zero[k] <= incoming[k][33:20] == '0;
         axis_live[k] <= 1'b1;
         axis_label[k] <= 3'(k);
-      end else if (phase == UPDATE) begin
-        if (3'(k) == win_second)
-          cluster_live[k] <= 1'b0;
-        if (3'(k) == win_lighter_axis)
+      end else if (decide) begin
+        if (3'(k) == winner_drop)
           axis_live[k] <= 1'b0;
-        if (win_second_heavier && 3'(k) == win_heavier_axis)
-          axis_label[k] <= win_first;
-        if (3'(k) == win_first) begin
-          cluster_pt[k] <= win_pt;
-          cluster_zero[k] <= win_pt == '0;
-          cluster_axis[k] <= win_heavier_axis;
+        if (3'(k) == winner_keep) begin
+          axis_label[k] <= winner_low;
+          axis_pt[k] <= winner_pt;
+          axis_zero[k] <= winner_pt == '0;
         end
       end
     end
   end
 
-  // Whether the heavier axis is as near to row u as axis v, for every u and v: a partner held at that distance
-  // is taken over by the lower index the heavier axis now carries.
-  logic [7:0][7:0] tie_with_heavier;
-
-  for (genvar u = 0; u < 8; u++) begin : g_tie_row
-    for (genvar v = 0; v < 8; v++) begin : g_tie_column
-      always_comb begin
-        tie_with_heavier[u][v] = 1'b0;
-        for (int h = 0; h < 8; h++) begin
-          if (h != v && win_heavier_axis == 3'(h))
-            tie_with_heavier[u][v] = tied[u][pair_index(h < v ? h : v, h < v ? v : h)];
-        end
-      end
-    end
-  end
-
-  // partners, refresh requests and stale keys
-  for (genvar k = 0; k < 8; k++) begin : g_partner
-    logic       other;
-    logic       tie_to_heavier;
-    logic [2:0] partner_axis;
-    logic       refreshed;
-
-    assign other = 3'(k) != win_first && 3'(k) != win_second && live_after[k];
-    assign partner_axis = cluster_axis[cluster_partner[k]];
-    assign tie_to_heavier = tie_with_heavier[cluster_axis[k]][partner_axis];
-    assign refreshed = half_valid && !half_fresh && half_cluster == 3'(k) && !pending[k]
-                       && !(near_valid && near_cluster == 3'(k))
-                       && !(search_valid && !search_merge && search_cluster == 3'(k));
-
-    // A refresh result computed before an update is out of date, so every stale cluster asks again.
-    always_comb begin
-      pending_next[k] = pending[k];
-      if (phase == UPDATE) begin
-        if (other && !cluster_zero[k] && (stale[k] || cluster_partner[k] == win_lighter))
-          pending_next[k] = 1'b1;
-        else if (!other)
-          pending_next[k] = 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (accept)
-        pending[k] <= 1'b0;
-      else
-        pending[k] <= pending_next[k] && !(pick && pick_cluster == 3'(k));
-    end
-
-    always_ff @(posedge clk) begin
-      if (accept) begin
-        stale[k] <= 1'b0;
-      end else if (phase == UPDATE) begin
-        if (other && !cluster_zero[k] && (stale[k] || cluster_partner[k] == win_lighter))
-          stale[k] <= 1'b1;
-        else if (!other)
-          stale[k] <= 1'b0;
-      end else if (refreshed) begin
-        stale[k] <= 1'b0;
-      end
-    end
-
-    // A cluster whose P is 0 is at distance 0 from every other one, so its partner is the lowest live index. That
-    // index only disappears by merging with the cluster itself, so it needs no update on other merges.
-    always_ff @(posedge clk) begin
-      if (search_valid && search_cluster == 3'(k)) begin
-        if (search_fill && cluster_zero[k])
-          cluster_partner[k] <= lowest(~(8'd1 << k));
-        else if (search_merge && win_pt == '0)
-          cluster_partner[k] <= lowest(live_after & ~(8'd1 << k));
-        else
-          cluster_partner[k] <= near_partner_now;
-      end else if (phase == UPDATE && other) begin
-        if (!stale[k] && win_second_heavier && cluster_partner[k] == win_second)
-          cluster_partner[k] <= win_first;
-        else if (!stale[k] && win_second_heavier && cluster_partner[k] != win_lighter && win_first < cluster_partner[k]
-                 && tie_to_heavier)
-          cluster_partner[k] <= win_first;
-      end
-    end
-  end
-
-  // seed sets: three axes after the fifth merge, then two after the sixth and the one left by the forced seventh
-  logic [2:0][2:0] live_order;
-  logic [7:0]      remaining;
-  logic [2:0]      last_first;
-  logic [2:0]      last_second;
-  logic [2:0]      last_first_axis;
-  logic [2:0]      last_second_axis;
-  logic [16:0]     last_first_pt;
-  logic [16:0]     last_second_pt;
+  // Seed sets: three axes after the fifth merge, two after the sixth, and the one that the forced seventh keeps.
+  // Each set lists its axes in the order of their clusters' labels.
+  logic [7:0][1:0] rank;
+  logic [2:0]      pair_lower;
+  logic [2:0]      pair_upper;
+  logic [5:0][2:0] set_axis;
 
   always_comb begin
-    remaining = cluster_live;
-    for (int n = 0; n < 3; n++) begin
-      live_order[n] = lowest(remaining);
-      remaining = remaining & ~(8'd1 << live_order[n]);
+    for (int k = 0; k < 8; k++) begin
+      rank[k] = '0;
+      for (int w = 0; w < 8; w++) begin
+        if (w != k && axis_live[w] && axis_label[w] < axis_label[k])
+          rank[k] = rank[k] + 2'd1;
+      end
+    end
+    pair_lower = '0;
+    pair_upper = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (axis_live[k] && rank[k] == 2'd0)
+        pair_lower = 3'(k);
+      if (axis_live[k] && rank[k] == 2'd1)
+        pair_upper = 3'(k);
     end
   end
 
-  assign last_first = lowest(live_after);
-  assign last_second = lowest(live_after & ~(8'd1 << last_first));
-  assign last_first_axis = (last_first == win_first) ? win_heavier_axis : cluster_axis[last_first];
-  assign last_second_axis = (last_second == win_first) ? win_heavier_axis : cluster_axis[last_second];
-  assign last_first_pt = (last_first == win_first) ? win_pt : cluster_pt[last_first];
-  assign last_second_pt = (last_second == win_first) ? win_pt : cluster_pt[last_second];
-
-  logic [5:0][2:0] set_axis;
-  logic            capture_three;
-
   always_ff @(posedge clk) begin
-    if (rst || accept)
-      capture_three <= 1'b0;
-    else
-      capture_three <= phase == UPDATE && merges == 3'd4;
-  end
-
-  always_ff @(posedge clk) begin
-    if (capture_three) begin
-      set_axis[3] <= cluster_axis[live_order[0]];
-      set_axis[4] <= cluster_axis[live_order[1]];
-      set_axis[5] <= cluster_axis[live_order[2]];
+    if (search && merges == 3'd5) begin
+      for (int k = 0; k < 8; k++) begin
+        if (axis_live[k] && rank[k] != 2'd3)
+          set_axis[3 + int'(rank[k])] <= 3'(k);
+      end
     end
     if (finish) begin
-      set_axis[1] <= last_first_axis;
-      set_axis[2] <= last_second_axis;
-      set_axis[0] <= (last_second_pt > last_first_pt) ? last_second_axis : last_first_axis;
+      set_axis[1] <= pair_lower;
+      set_axis[2] <= pair_upper;
+      set_axis[0] <= (axis_pt[pair_upper] > axis_pt[pair_lower]) ? pair_upper : pair_lower;
     end
   end
 
