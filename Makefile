@@ -157,6 +157,7 @@ early: $(EARLY_DB)
 
 # bench, model and sign-off
 include tb/bench.mk
+include tb/seeder.mk
 include tb/row.mk
 include flow/views.mk flow/checks.mk flow/gate.mk
 include eco/eco.mk
@@ -193,10 +194,12 @@ own-checks: views row clock-tree scan-shift four-state idle-power slvt-share
 # what CI runs at every landing: the RTL checks of the three levels beside the flow through global placement,
 # the four-state run, then the placed database against the floorplan rules and sign-off's early checks
 ci: model-check
-	$(MAKE) --no-print-directory -j 4 function eco1-function l3-function l3-stream-interval row-reset ci-flow
+	$(MAKE) --no-print-directory -j 6 function eco1-function l3-function l3-stream-interval row-reset ci-flow \
+	  stream-interval stream-interval-lanes3
 	$(MAKE) --no-print-directory four-state four-state-fault check-floorplan-fault gate-monitor-fault latency-fault interval-fault \
 	  adder-polarity adder-polarity-fault settings-fault reservations-fault first-slot-fault kind-order-fault bench-random \
-	  l3-seeder-unit l3-seeder-unit-fault l3-seeder-one-axis-fault row-slack-fault l3-stream-interval-fault
+	  l3-seeder-unit l3-seeder-unit-fault l3-seeder-one-axis-fault row-slack-fault l3-stream-interval-fault \
+	  seeder-unit seeder-unit-fault seeder-schedule-fault stream-interval-fault seeding-fault
 	$(MAKE) --no-print-directory early
 
 # layout pictures: the placement by unit (doc/images/placed.png, from PICTURE_DB) and the routed metal from the

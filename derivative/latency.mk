@@ -1,5 +1,6 @@
-# Seeder latency: the search for the seeder's longest jets, and the latency run with those jets on release 1.1's
-# sources at four and three lanes. Everything is built under $(WORST_DIR), outside sign-off and CI.
+# Seeder time and latency: a search of the seeder's RTL against its fixed schedule and the model, and the latency
+# run with the released seeder's slowest jets on the ECO level's copy of the sources at four and three lanes.
+# Everything is built under $(WORST_DIR), outside sign-off and CI.
 
 WORST_DIR = build/worst
 WORST_SRC = $(WORST_DIR)/src
@@ -8,28 +9,55 @@ LATENCY_LIMIT = 200
 
 .PHONY: seeder-search seeder-search-fault worst-latency worst-latency-fault
 
-# writes tests/cases/jets_worst.mem with its results, seeder times and detail
-seeder-search:
-	python3 model/seeder_search.py
+# Every jet that the search runs must take the seeder's fixed 40 cycles, start and done cycles counted, and give the
+# model's axes. The search stops on the first jet that does not and writes no case file. tests/cases/jets_worst.mem
+# keeps the slowest jets of the earlier seeder, whose time depended on the data.
+SEEDER_CYCLES = 40
+SEARCH_DIR = $(WORST_DIR)/search
 
-# The search must stop on the first jet that it runs when the RTL's axes differ from the model's, here in a seeder
-# that reverses its axes, and write nothing.
+seeder-search:
+	@mkdir -p $(SEARCH_DIR)
+	python3 model/seeder_search.py --expect-fixed $(SEEDER_CYCLES) --build $(SEARCH_DIR)/obj \
+	  > $(SEARCH_DIR)/search.log 2>&1 \
+	  || { tail -n 5 $(SEARCH_DIR)/search.log; echo "seeder-search: the search failed"; exit 1; }
+	grep '^seeder_search: ' $(SEARCH_DIR)/search.log
+	grep -qx 'seeder_search: 1 distinct seeder time, the longest $(SEEDER_CYCLES) cycles' $(SEARCH_DIR)/search.log
+	grep -qx 'seeder_search: all [0-9]* jets take $(SEEDER_CYCLES) cycles, as expected' $(SEARCH_DIR)/search.log
+	python3 model/seeder_search.py --build $(SEARCH_DIR)/obj --expect-fixed $(SEEDER_CYCLES) \
+	  --measure tests/cases/jets_*.mem > $(SEARCH_DIR)/measure.log 2>&1 \
+	  || { tail -n 2 $(SEARCH_DIR)/measure.log; echo "seeder-search: a bench jet fails"; exit 1; }
+	tail -n 1 $(SEARCH_DIR)/measure.log
+	@echo "seeder-search: every jet takes $(SEEDER_CYCLES) cycles, start and done counted, with the model's axes"
+
+# The search must stop on the first jet that it runs, and write nothing, when the RTL's axes differ from the
+# model's (a seeder that reverses its axes) and when its time differs from the schedule (a seeder whose fill ends
+# a cycle late).
 SEARCH_FAULT = $(WORST_DIR)/faults/seeder
 
-seeder-search-fault:
-	rm -rf $(SEARCH_FAULT)
-	mkdir -p $(SEARCH_FAULT)/cases
-	cp -r rtl $(SEARCH_FAULT)/
-	sed -i -f derivative/faults/seeder_axes_reversed.sed $(SEARCH_FAULT)/rtl/kt_seeder.sv
-	! cmp -s rtl/kt_seeder.sv $(SEARCH_FAULT)/rtl/kt_seeder.sv
-	! python3 model/seeder_search.py --rtl $(SEARCH_FAULT)/rtl --evaluations 20000 --build $(SEARCH_FAULT)/obj \
-	  --out $(SEARCH_FAULT)/cases > $(SEARCH_FAULT)/search.log 2>&1
-	grep -q "^seeder_search: evaluation 1: RTL axes [0-9a-f]*, model [0-9a-f]*, leading eight (" $(SEARCH_FAULT)/search.log
-	! ls $(SEARCH_FAULT)/cases | grep -q .
-	@echo "seeder-search-fault: the search stops on its first jet and writes nothing when the RTL's axes differ" \
-	  "from the model's"
+# $(1) fault name, $(2) sed script
+define search_fault
+	rm -rf $(SEARCH_FAULT)/$(1)
+	mkdir -p $(SEARCH_FAULT)/$(1)/cases
+	cp -r rtl $(SEARCH_FAULT)/$(1)/
+	sed -i -f $(2) $(SEARCH_FAULT)/$(1)/rtl/kt_seeder.sv
+	! cmp -s rtl/kt_seeder.sv $(SEARCH_FAULT)/$(1)/rtl/kt_seeder.sv
+	! python3 model/seeder_search.py --rtl $(SEARCH_FAULT)/$(1)/rtl --evaluations 20000 \
+	  --expect-fixed $(SEEDER_CYCLES) --build $(SEARCH_FAULT)/$(1)/obj --out $(SEARCH_FAULT)/$(1)/cases \
+	  > $(SEARCH_FAULT)/$(1)/search.log 2>&1
+	! ls $(SEARCH_FAULT)/$(1)/cases | grep -q .
+endef
 
-# release 1.1's sources with the latency run's patch
+seeder-search-fault:
+	$(call search_fault,axes_reversed,derivative/faults/seeder_axes_reversed.sed)
+	grep -q "^seeder_search: evaluation 1: RTL axes [0-9a-f]*, model [0-9a-f]*, leading eight (" \
+	  $(SEARCH_FAULT)/axes_reversed/search.log
+	$(call search_fault,fill_late,tests/cases/seeder_fill_late.sed)
+	grep -q "^seeder_search: evaluation 1: $$(( $(SEEDER_CYCLES) + 1 )) cycles, expected $(SEEDER_CYCLES)," \
+	  $(SEARCH_FAULT)/fill_late/search.log
+	@echo "seeder-search-fault: the search stops on its first jet and writes nothing when the RTL's axes differ" \
+	  "from the model's and when its time is $$(( $(SEEDER_CYCLES) + 1 )) cycles"
+
+# the ECO level's copy of the sources with the latency run's patch
 $(WORST_SRC)/tb/minke_tb.sv: $(ECO_DIR)/design.json derivative/latency.patch
 	rm -rf $(WORST_SRC)
 	mkdir -p $(WORST_SRC)
@@ -64,7 +92,7 @@ worst-latency: $(WORST_LANES:%=$(WORST_DIR)/lanes%/latency.log)
 	@over=0; \
 	printf '%-16s %14s %8s %8s %6s\n' jet "seeder cycles" "4 lanes" "3 lanes" limit; \
 	while read -r jet; do \
-	    seeder=$$(sed -n "s/^$$jet: latency [0-9]* cycles, release 1.1 seeder \([0-9]*\) cycles$$/\1/p" \
+	    seeder=$$(sed -n "s/^$$jet: latency [0-9]* cycles, seeder \([0-9]*\) cycles$$/\1/p" \
 	        $(WORST_DIR)/lanes4/latency.log); \
 	    line=$$(printf '%-16s %14s' "$$jet" "$${seeder:--}"); \
 	    for lanes in $(WORST_LANES); do \

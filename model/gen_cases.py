@@ -211,6 +211,138 @@ def ties_jets():
     return [(label, model.pad_jet(constituents)) for label, constituents in jets]
 
 
+# Seeding jets
+
+HARD_TAIL_SEED = 808
+HARD_POOL = 6000
+HARD_QUOTA = 48
+HEAVY_P = 1 << 16
+
+# Seeder faults that the hard jets must show at the ports, each one rule of the seeder broken another way
+SEEDER_FAULTS = ["equal keys to the later proposal", "equal keys to the lower axis", "proposals from P of 2^16",
+                 "keys cut to 52 bits", "d2 cut to 20 bits", "nearest by the higher label",
+                 "equal P keeps the upper axis", "three-axis set in axis order"]
+
+
+def proposal_seeds(c8, fault=None):
+    """Seeds by the seeder's own method: state kept by axis, each live axis proposing its cluster and that of its
+    nearest other live axis, and the smallest proposal merged. With no fault it gives the model's seeds."""
+    pt = [constituent[0] for constituent in c8]
+    axis = [constituent[1:] for constituent in c8]
+    label = list(range(model.SEED_CONSTITUENTS))
+    live = [True] * model.SEED_CONSTITUENTS
+    sign = -1 if fault == "nearest by the higher label" else 1
+    sets = {}
+    while len(sets) < 3:
+        proposals = []
+        for k in range(model.SEED_CONSTITUENTS):
+            if not live[k] or (pt[k] >= HEAVY_P and fault != "proposals from P of 2^16"):
+                continue
+            others = [w for w in range(model.SEED_CONSTITUENTS) if w != k and live[w]]
+            nearest = min(others, key=lambda w: (model.distance2(axis[k], axis[w]), sign * label[w]))
+            partner = min(others, key=lambda w: label[w]) if pt[k] == 0 else nearest
+
+            # P^2 is held in 32 bits, which only a cluster of P 2^16 or more overflows
+            d2 = model.distance2(axis[k], axis[nearest])
+            if fault == "d2 cut to 20 bits":
+                d2 %= 1 << 20
+            key = (pt[k] * pt[k] % (1 << 32)) * d2
+            if fault == "keys cut to 52 bits":
+                key %= 1 << 52
+
+            first, second = sorted((k, partner), key=lambda w: label[w])
+            if pt[second] > pt[first] or (fault == "equal P keeps the upper axis" and pt[second] == pt[first]):
+                keep, drop = second, first
+            else:
+                keep, drop = first, second
+            if fault == "equal keys to the later proposal":
+                order = (key, -k)
+            elif fault == "equal keys to the lower axis":
+                order = (key, k)
+            else:
+                order = (key, label[first], label[second])
+            proposals.append((order, keep, drop, label[first], pt[k] + pt[partner]))
+
+        _, keep, drop, low, merged = min(proposals)
+        live[drop] = False
+        label[keep] = low
+        pt[keep] = merged
+        members = [k for k in range(model.SEED_CONSTITUENTS) if live[k]]
+        if fault != "three-axis set in axis order" or len(members) != 3:
+            members.sort(key=lambda k: label[k])
+        if len(members) <= 3:
+            sets[len(members)] = [axis[k] for k in members]
+        if len(members) == 2:
+            lower, upper = members
+            sets[1] = [axis[upper] if pt[upper] > pt[lower] else axis[lower]]
+    return sets[1] + sets[2] + sets[3]
+
+
+def ratios_from_seeds(jet, seeds, rounds):
+    """The result word from given seeds. It only chooses jets, and every result written comes from process_jet."""
+    axes = list(seeds)
+    for _ in range(rounds):
+        sums = [[0, 0, 0] for _ in axes]
+        for constituent in jet:
+            for members in model.AXIS_SETS:
+                member = model.nearest_axis(constituent, axes, members)[0]
+                sums[member][0] += constituent[0]
+                sums[member][1] += constituent[0] * constituent[1]
+                sums[member][2] += constituent[0] * constituent[2]
+        axes = [axis if sum_pt == 0 else (model.refit_divide(sum_eta, sum_pt), model.refit_divide(sum_phi, sum_pt))
+                for axis, (sum_pt, sum_eta, sum_phi) in zip(axes, sums)]
+    taus = [sum(constituent[0] * model.nearest_axis(constituent, axes, members)[1] for constituent in jet)
+            for members in model.AXIS_SETS]
+    return (model.ratio(taus[1], taus[0]) << model.RATIO_BITS) | model.ratio(taus[2], taus[1])
+
+
+def seeding_tail(source, c8):
+    """Constituents no harder than the eighth, at midpoints of two leading axes or close to one, where a change of
+    seeds moves them between axes."""
+    last = c8[-1][0]
+    if last == 0:
+        return []
+    tail = []
+    for _ in range(model.CONSTITUENTS - model.SEED_CONSTITUENTS):
+        first = source.pick(c8)
+        second = source.pick(c8)
+        if source.chance(0.5):
+            eta = (first[1] + second[1]) // 2
+            phi = (first[2] + second[2]) // 2
+        else:
+            eta = clip(first[1] + source.integer(-5, 5), model.COORD_MIN, model.COORD_MAX)
+            phi = clip(first[2] + source.integer(-5, 5), model.COORD_MIN, model.COORD_MAX)
+        tail.append((source.pick([last, source.integer(1, last)]), eta, phi))
+    return tail
+
+
+def hard_jets():
+    """Leading eights from the seeder's hard set generator and seed, which continue that set past its own 3000,
+    each with a tail. A jet is kept when its leading eight is one of the fixed ones, or when a seeder fault changes
+    its result at R = 1 and fewer than HARD_QUOTA kept jets show that fault yet."""
+    # imported here, because seeder_vectors imports this module
+    from seeder_vectors import FIXED, HARD_SEED, hard_vectors
+
+    source = Source(HARD_TAIL_SEED)
+    shown = {fault: 0 for fault in SEEDER_FAULTS}
+    jets = []
+    for number, c8 in enumerate(hard_vectors(HARD_SEED, HARD_POOL)):
+        jet = sort_jet(list(c8) + seeding_tail(source, c8))
+        assert jet[:model.SEED_CONSTITUENTS] == list(c8)
+        seeds = model.kt_seed(list(c8))
+        result = model.process_jet(jet, 1)["result"]
+        faults = []
+        for fault in SEEDER_FAULTS:
+            faulty = proposal_seeds(c8, fault)
+            if faulty != seeds and ratios_from_seeds(jet, faulty, 1) != result:
+                faults.append(fault)
+        if number < len(FIXED) or any(shown[fault] < HARD_QUOTA for fault in faults):
+            jets.append((None, jet))
+            for fault in faults:
+                shown[fault] += 1
+    return jets, shown
+
+
 # Unit vectors
 
 def seeder_vectors(jet_sets, later_sets):
@@ -380,12 +512,20 @@ def main():
     options = parser.parse_args()
     os.makedirs(options.out, exist_ok=True)
 
+    hard, shown = hard_jets()
+    print("gen_cases: hard jets " + ", ".join(f"{fault} {count}" for fault, count in shown.items()))
+    missing = [fault for fault, count in shown.items() if count == 0]
+    if missing:
+        print(f"gen_cases: no hard jet shows {', '.join(missing)}", file=sys.stderr)
+        return 1
+
     sets = {
         "workload": workload_jets(),
         "full": full_jets(),
         "edge": edge_jets(),
         "random": random_jets(),
         "ties": ties_jets(),
+        "hard": hard,
     }
 
     # jets and results

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes seeder unit vectors from the leading eight constituents of a set of bench jets."""
+"""Writes seeder unit vectors: the leading eight constituents of a set of bench jets, or the generated hard set."""
 
 import argparse
 import os
@@ -7,6 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import minke_model as model
+from gen_cases import Source
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -26,29 +27,325 @@ def write_mem(path, command, what, width, values, inputs):
         handle.write("\n".join(lines) + "\n")
 
 
+# Hard set: legal leading eights, pT-sorted and zero-padded, built around the seeder's ties and limits
+
+HARD = "hard"
+HARD_SEED = 1
+HARD_COUNT = 3000
+
+PT_MAX = model.PT_MAX
+LOW = model.COORD_MIN
+HIGH = model.COORD_MAX
+CORNERS = [(LOW, LOW), (HIGH, HIGH), (LOW, HIGH), (HIGH, LOW)]
+HEAVY = 1 << 16
+
+# offsets with many equal squared distances: the axes, the diagonals and the 3-4-5 triangles
+PATTERN = [(0, 0), (1, 0), (-1, 0), (0, 1), (0, -1), (1, 1), (-1, -1), (1, -1), (-1, 1),
+           (2, 0), (0, 2), (-2, 0), (0, -2), (3, 4), (4, 3), (-3, 4), (5, 0), (0, -5), (-4, -3)]
+
+
+def clip(value):
+    return max(LOW, min(HIGH, value))
+
+
+def jet_like(constituents):
+    """Sorted by descending pT, stable, and padded with empty constituents to eight."""
+    c8 = sorted(constituents, key=lambda constituent: -constituent[0])
+    return tuple(c8 + [(0, 0, 0)] * (model.SEED_CONSTITUENTS - len(c8)))
+
+
+def tied_pt(source):
+    base = source.pick([1, 2, 3, 100, 4095, 8191, PT_MAX])
+    return min(PT_MAX, base * source.pick([1, 1, 1, 2, 3]))
+
+
+def lattice(source):
+    step = source.pick([1, 2, 7, 64, 100])
+    cx = source.integer(LOW + 5 * step, HIGH - 5 * step)
+    cy = source.integer(LOW + 5 * step, HIGH - 5 * step)
+    real = source.integer(2, 8)
+    pt = tied_pt(source)
+    result = []
+    for _ in range(real):
+        dx, dy = source.pick(PATTERN)
+        if source.chance(0.3):
+            pt = tied_pt(source)
+        result.append((pt, cx + step * dx, cy + step * dy))
+    return result
+
+
+def coincident(source):
+    spots = [(source.integer(LOW, HIGH), source.integer(LOW, HIGH)) for _ in range(source.integer(1, 3))]
+    if source.chance(0.3):
+        spots[0] = source.pick(CORNERS)
+    return [(tied_pt(source),) + source.pick(spots) for _ in range(source.integer(2, 8))]
+
+
+def zero_pt(source):
+    real = source.integer(0, 6)
+    result = [(source.pick([tied_pt(source), source.integer(1, PT_MAX)]), source.integer(LOW, HIGH),
+               source.integer(LOW, HIGH)) for _ in range(real)]
+
+    # Zero pT at a position, on top of a real one or elsewhere, ahead of the padding.
+    for _ in range(source.integer(0, model.SEED_CONSTITUENTS - real)):
+        if result and source.chance(0.5):
+            where = source.pick(result)[1:]
+        else:
+            where = (source.integer(LOW, HIGH), source.integer(LOW, HIGH))
+        result.append((0,) + where)
+    return result
+
+
+def hub_nearest(c8, hub):
+    """Whether every other axis has the hub, or an axis on top of it, as its nearest by squared distance and then
+    lower label."""
+    for k in range(model.SEED_CONSTITUENTS):
+        if k == hub:
+            continue
+        nearest = min((w for w in range(model.SEED_CONSTITUENTS) if w != k),
+                      key=lambda w: (model.distance2(c8[k][1:], c8[w][1:]), w))
+        if nearest != hub and c8[nearest][1:] != c8[hub][1:]:
+            return False
+    return True
+
+
+def hub(source):
+    """A hub with three to six axes around it, each nearer to the hub than to any other, and twins on the hub."""
+    for _ in range(200):
+        radius = source.pick([2, 5, 20, 100, 200])
+        hx = source.integer(LOW + radius + 2, HIGH - radius - 2)
+        hy = source.integer(LOW + radius + 2, HIGH - radius - 2)
+        around = source.integer(3, 6)
+        turn = source.uniform()
+        pt = tied_pt(source)
+        hub_pt = source.pick([pt, PT_MAX, 1, source.integer(1, PT_MAX)])
+        result = [(hub_pt, hx, hy)]
+        for n in range(around):
+            x, y = unit_circle((turn + n / around) % 1.0)
+            length = radius * (1.0 + 0.08 * source.uniform())
+            result.append((pt if source.chance(0.7) else tied_pt(source), clip(hx + int(round(length * x))),
+                           clip(hy + int(round(length * y)))))
+        while len(result) < model.SEED_CONSTITUENTS:
+            result.append((source.pick([pt, hub_pt, 0]), hx, hy))
+        c8 = jet_like(result)
+        if hub_nearest(c8, c8.index((hub_pt, hx, hy))):
+            return result
+    raise RuntimeError("seeder_vectors: no hub jet in 200 tries")
+
+
+# Cosine and sine of a fraction of a turn, from twelve table points and straight steps between them, to keep
+# libm out of the set, which must come out the same on every host.
+TURN_TABLE = [(1.0, 0.0), (0.8660254, 0.5), (0.5, 0.8660254), (0.0, 1.0), (-0.5, 0.8660254), (-0.8660254, 0.5),
+              (-1.0, 0.0), (-0.8660254, -0.5), (-0.5, -0.8660254), (0.0, -1.0), (0.5, -0.8660254),
+              (0.8660254, -0.5)]
+
+
+def unit_circle(fraction):
+    position = fraction * len(TURN_TABLE)
+    index = int(position) % len(TURN_TABLE)
+    step = position - int(position)
+    x0, y0 = TURN_TABLE[index]
+    x1, y1 = TURN_TABLE[(index + 1) % len(TURN_TABLE)]
+    return x0 + (x1 - x0) * step, y0 + (y1 - y0) * step
+
+
+def heavy(source):
+    """Groups whose P reach 2^16 or stop just short of it, some at the corners."""
+    sizes = source.pick([[8], [5, 3], [5, 3], [4, 4], [4, 3, 1], [5, 2, 1], [5, 1, 1, 1], [6, 1, 1], [4, 2, 2],
+                         [3, 3, 2], [2] * 4])
+    total = source.pick([HEAVY - 1, HEAVY - 1, HEAVY, HEAVY + 1, 4 * PT_MAX, None])
+    spread = source.pick([0, 1, 3, 40])
+    opposite = source.chance(0.3)
+    result = []
+    for n, size in enumerate(sizes):
+        if opposite:
+            x, y = CORNERS[n % len(CORNERS)]
+        elif source.chance(0.4):
+            x, y = source.pick(CORNERS)
+        else:
+            x, y = source.integer(LOW, HIGH), source.integer(LOW, HIGH)
+        pts = [source.pick([PT_MAX, PT_MAX, PT_MAX - 1, source.integer(15000, PT_MAX)]) for _ in range(size)]
+        if total is not None and total - sum(pts[:-1]) in range(0, PT_MAX + 1):
+            pts[-1] = total - sum(pts[:-1])
+        for pt in pts:
+            result.append((pt, clip(x + source.integer(-spread, spread)), clip(y + source.integer(-spread, spread))))
+    return result
+
+
+def far_groups(source):
+    """Pairs of heavy constituents on the edges, so that a proposal key passes 2^52. Every other call keeps only a
+    leading eight in which such a key would win if its top bit were lost."""
+    wanted = source.chance(0.5)
+    for _ in range(200):
+        result = []
+        for size in source.pick([[2, 2, 2, 2], [2, 2, 2, 2], [4, 2, 1, 1], [4, 2, 2]]):
+            x = source.pick([LOW, HIGH, source.integer(LOW, HIGH)])
+            y = source.pick([LOW, HIGH, source.integer(LOW, HIGH)])
+            result += [(source.pick([PT_MAX, PT_MAX, source.integer(12000, PT_MAX)]), x, y) for _ in range(size)]
+        if not wanted or "top key bit decides" in merge_features(jet_like(result)):
+            return result
+    return result
+
+
+def extreme(source):
+    values = [LOW, HIGH, LOW + 1, HIGH - 1, 0, -1]
+    result = []
+    for _ in range(source.integer(2, 8)):
+        x = source.pick(values) if source.chance(0.8) else source.integer(LOW, HIGH)
+        y = source.pick(values) if source.chance(0.8) else source.integer(LOW, HIGH)
+        result.append((source.pick([PT_MAX, tied_pt(source), source.integer(0, PT_MAX)]), x, y))
+    return result
+
+
+def mixed(source):
+    spots = CORNERS + [(source.integer(LOW, HIGH), source.integer(LOW, HIGH)) for _ in range(3)]
+    result = []
+    for _ in range(source.integer(1, 8)):
+        if source.chance(0.5):
+            x, y = source.pick(spots)
+        else:
+            dx, dy = source.pick(PATTERN)
+            x, y = source.pick(spots)
+            x, y = clip(x + 10 * dx), clip(y + 10 * dy)
+        result.append((source.pick([0, 0, 1, PT_MAX, tied_pt(source), source.integer(0, PT_MAX)]), x, y))
+    return result
+
+
+FAMILIES = [lattice, coincident, zero_pt, hub, heavy, far_groups, extreme, mixed]
+
+
+# eight of pT 16,383 in groups at the corners, the P = 2^16 edge, and the emptiest leading eights
+FIXED = [
+    [(PT_MAX, LOW, LOW)] * 8,
+    [(PT_MAX, HIGH, HIGH)] * 8,
+    [(PT_MAX, LOW, LOW)] * 4 + [(PT_MAX, HIGH, HIGH)] * 4,
+    [(PT_MAX, HIGH, LOW)] * 4 + [(PT_MAX, LOW, HIGH)] * 4,
+    [(PT_MAX, LOW, LOW)] * 2 + [(PT_MAX, HIGH, HIGH)] * 2 + [(PT_MAX, LOW, HIGH)] * 2 + [(PT_MAX, HIGH, LOW)] * 2,
+    [(PT_MAX, LOW, LOW)] * 5 + [(PT_MAX, HIGH, HIGH)] * 3,
+    [(PT_MAX, LOW, LOW)] * 4 + [(4, LOW, LOW)] + [(PT_MAX, HIGH, HIGH)] * 3,
+    [(PT_MAX, LOW, LOW)] * 4 + [(3, LOW, LOW)] + [(PT_MAX, HIGH, HIGH)] * 3,
+    [(PT_MAX, LOW, LOW)] * 4 + [(4, LOW, LOW), (3, HIGH, HIGH), (2, HIGH, LOW), (1, LOW, HIGH)],
+    [(0, 0, 0)] * 8,
+    [(1, 0, 0)],
+    [(PT_MAX, HIGH, HIGH)],
+    [(0, LOW, LOW), (0, HIGH, HIGH), (0, LOW, HIGH), (0, HIGH, LOW), (0, 0, 0), (0, 1, 1), (0, -1, 0), (0, 5, 5)],
+]
+
+
+def hard_vectors(seed, count):
+    """The fixed leading eights, then the families in turn from a fixed seed, count in all and all distinct."""
+    source = Source(seed)
+    vectors = [jet_like(c8) for c8 in FIXED]
+    seen = set(vectors)
+    sentinel = (PT_MAX, -1, -1)
+    turn = 0
+    while len(vectors) < count:
+        family = FAMILIES[turn % len(FAMILIES)]
+        turn += 1
+        c8 = jet_like(family(source))
+        if c8 in seen or all(constituent == sentinel for constituent in c8):
+            continue
+        seen.add(c8)
+        vectors.append(c8)
+    return vectors
+
+
+# Each must turn up in at least one vector in a hundred.
+FEATURES = ["zero pT", "extreme coordinate", "coincident", "hub", "equal d2", "tied decision",
+            "tied decision above 0", "equal P merge", "proposal key 2^52 or more", "top key bit decides",
+            "P 2^16 before a decision", "P 2^16 - 1 before a decision"]
+
+
+def merge_features(c8):
+    """What the seeding of one leading eight goes through, by the model's rules."""
+    pt = [constituent[0] for constituent in c8]
+    axis = [constituent[1:] for constituent in c8]
+    live = list(range(model.SEED_CONSTITUENTS))
+    features = set()
+    if sum(1 for value in pt if value == 0) >= 2:
+        features.add("zero pT")
+    if any(value in (LOW, HIGH) for constituent in c8 for value in constituent[1:]):
+        features.add("extreme coordinate")
+    if len(set(axis)) < len(axis):
+        features.add("coincident")
+    if any(hub_nearest(c8, k) for k in range(model.SEED_CONSTITUENTS)):
+        features.add("hub")
+    for step in range(1, model.SEED_CONSTITUENTS):
+        pairs = [(min(pt[a], pt[b]) ** 2 * model.distance2(axis[a], axis[b]), a, b)
+                 for i, a in enumerate(live) for b in live[i + 1:]]
+        # Each live axis proposes P^2 times the squared distance to its nearest other live axis.
+        for k in live:
+            if 0 < pt[k] < HEAVY:
+                key = pt[k] ** 2 * min(model.distance2(axis[k], axis[w]) for w in live if w != k)
+                if key >= 1 << 52:
+                    features.add("proposal key 2^52 or more")
+                    if key - (1 << 52) < min(pairs)[0]:
+                        features.add("top key bit decides")
+        distances = sorted(model.distance2(axis[a], axis[b]) for _, a, b in pairs)
+        if any(x == y for x, y in zip(distances, distances[1:])):
+            features.add("equal d2")
+        best = min(pairs)
+        if sum(1 for pair in pairs if pair[0] == best[0]) > 1 and step < model.SEED_CONSTITUENTS - 1:
+            features.add("tied decision" if best[0] == 0 else "tied decision above 0")
+        _, a, b = best
+        if pt[a] == pt[b]:
+            features.add("equal P merge")
+        if pt[b] > pt[a]:
+            axis[a] = axis[b]
+        pt[a] += pt[b]
+        live.remove(b)
+        if pt[a] >= HEAVY and step < model.SEED_CONSTITUENTS - 2:
+            features.add("P 2^16 before a decision")
+        if pt[a] == HEAVY - 1 and step < model.SEED_CONSTITUENTS - 2:
+            features.add("P 2^16 - 1 before a decision")
+    return features
+
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--set", default="worst", help="jet set, read from jets_SET.mem")
+    parser.add_argument("--set", default="worst", help=f"jet set, read from jets_SET.mem, or {HARD} to generate")
+    parser.add_argument("--seed", type=int, default=HARD_SEED, help=f"seed of the {HARD} set")
+    parser.add_argument("--count", type=int, default=HARD_COUNT, help=f"vectors in the {HARD} set")
     parser.add_argument("--out", default=CASES, help="folder for seeder_SET_in.mem and seeder_SET_out.mem")
     options = parser.parse_args()
-
-    source = f"jets_{options.set}.mem"
-    jets = model.read_jets(os.path.join(CASES, source))
-    if not jets:
-        print(f"seeder_vectors: no jets in {source}", file=sys.stderr)
-        return 1
-
-    c8s = [jet[:model.SEED_CONSTITUENTS] for jet in jets]
-    inputs = [model.pack_group(c8) for c8 in c8s]
-    outputs = [model.pack_axes(model.kt_seed(c8)) for c8 in c8s]
 
     command = "python3 model/seeder_vectors.py"
     if options.set != "worst":
         command += f" --set {options.set}"
+    if options.set == HARD:
+        if options.seed != HARD_SEED:
+            command += f" --seed {options.seed}"
+        if options.count != HARD_COUNT:
+            command += f" --count {options.count}"
+        c8s = [list(c8) for c8 in hard_vectors(options.seed, options.count)]
+        what = f"legal leading eights from seed {options.seed}"
+        counts = {}
+        for c8 in c8s:
+            for feature in merge_features(c8):
+                counts[feature] = counts.get(feature, 0) + 1
+        summary = ", ".join(f"{feature} {counts.get(feature, 0)}" for feature in sorted(FEATURES))
+        print(f"seeder_vectors: {summary}")
+        missing = [feature for feature in FEATURES if counts.get(feature, 0) < len(c8s) // 100]
+        if missing:
+            print(f"seeder_vectors: too few vectors with {', '.join(missing)}", file=sys.stderr)
+            return 1
+        source = "the hard set"
+    else:
+        source = f"jets_{options.set}.mem"
+        jets = model.read_jets(os.path.join(CASES, source))
+        if not jets:
+            print(f"seeder_vectors: no jets in {source}", file=sys.stderr)
+            return 1
+        c8s = [jet[:model.SEED_CONSTITUENTS] for jet in jets]
+        what = f"leading eight constituents of {source}"
+
+    inputs = [model.pack_group(c8) for c8 in c8s]
+    outputs = [model.pack_axes(model.kt_seed(c8)) for c8 in c8s]
+
     os.makedirs(options.out, exist_ok=True)
     write_mem(os.path.join(options.out, f"seeder_{options.set}_in.mem"), command,
-              f"{len(inputs)} vectors, leading eight constituents of {source}", 8 * model.CONSTITUENT_BITS,
-              inputs, True)
+              f"{len(inputs)} vectors, {what}", 8 * model.CONSTITUENT_BITS, inputs, True)
     write_mem(os.path.join(options.out, f"seeder_{options.set}_out.mem"), command,
               f"{len(outputs)} vectors, six axes", 120, outputs, False)
     print(f"seeder_vectors: {len(inputs)} vectors from {source} in {options.out}")

@@ -155,6 +155,25 @@ interval-fault: $(BENCH_DIR)/faults/obj/Vminke_tb
 	[ $$(grep -c '^ERROR' $(BENCH_DIR)/faults/interval.log) -eq 1 ]
 	@echo "interval-fault: the workload run fails on a record one cycle off for the slowest stream"
 
+# The seeding run, simulated with transformed in sign-off. It must fail on a results file with one ratio of hard
+# jet 100 changed, and on nothing else.
+BENCH_RUNS += seeding
+SEEDING_FAULT_CASES = $(BENCH_DIR)/faults/seeding_cases
+
+.PHONY: seeding-fault
+
+seeding-fault: $(BENCH_DIR)/faults/obj/Vminke_tb
+	@rm -rf $(SEEDING_FAULT_CASES); mkdir -p $(SEEDING_FAULT_CASES)
+	cp -r tests/cases/. $(SEEDING_FAULT_CASES)/
+	python3 -c 'import sys; p = sys.argv[1]; lines = open(p).read().split("\n"); \
+	    i = [k for k, l in enumerate(lines) if l and not l.startswith("//")][100]; \
+	    lines[i] = "%05x" % (int(lines[i], 16) ^ 1); open(p, "w").write("\n".join(lines))' \
+	    $(SEEDING_FAULT_CASES)/results_hard_r1.mem
+	! cmp -s tests/cases/results_hard_r1.mem $(SEEDING_FAULT_CASES)/results_hard_r1.mem
+	$(call bench_fault,seeding,+test=seeding +cases=$(SEEDING_FAULT_CASES),result of hard jet 100 (seq [0-9]*$(comma) R=1): expected)
+	[ $$(grep -c '^ERROR' $(BENCH_DIR)/faults/seeding.log) -eq 1 ]
+	@echo "seeding-fault: the seeding run fails on hard jet 100 with one ratio changed"
+
 # Every run from random register and memory contents at four seeds, with the RTL's assertions on.
 BENCH_RANDOM_SEEDS := 1 2 3 4
 
@@ -182,7 +201,7 @@ bench-random:
 # exceeds 5 x ceil(32/LANES) cycles. STREAM_HOLD=+hold_interval=N holds it to N cycles instead.
 STREAM_HOLD := +hold_interval
 
-.PHONY: stream-interval stream-interval-lanes3
+.PHONY: stream-interval stream-interval-lanes3 stream-interval-fault
 
 $(BENCH_DIR)/interval%/obj/Vminke_tb: $(filter-out -I%,$(BENCH_SOURCES))
 	@mkdir -p $(BENCH_DIR)/interval$*
@@ -205,3 +224,15 @@ stream-interval: $(BENCH_DIR)/interval4/obj/Vminke_tb
 
 stream-interval-lanes3: $(BENCH_DIR)/interval3/obj/Vminke_tb
 	$(call stream_interval_run,3)
+
+# The four-lane run held to 39 cycles a jet, one below the jet interval, must fail on the hold. The hold's
+# message is required, so a run that fails only on its interval record does not count.
+STREAM_FAULT_LOG = $(BENCH_DIR)/interval4/workload_fault.log
+
+stream-interval-fault: $(BENCH_DIR)/interval4/obj/Vminke_tb
+	$< +test=workload +hold_interval=39 +period_ns=$(BENCH_PERIOD_NS) > $(STREAM_FAULT_LOG) 2>&1 || true
+	grep -e '^FIGURE jet_interval' $(STREAM_FAULT_LOG)
+	grep -q '^ERROR .*jet_interval_[a-z]*_cycles: [0-9]* cycles a jet over results [0-9]* to [0-9]*, limit 39$$' \
+	  $(STREAM_FAULT_LOG)
+	grep -v -e '^- ' -e '^FIGURE ' $(STREAM_FAULT_LOG) | tail -n 1 | grep -qx 'BENCH FAIL'
+	@echo "stream-interval-fault: the four-lane run fails when held to 39 cycles a jet"

@@ -68,14 +68,18 @@ module minke_tb;
 
   // the seeder search's slowest jets, one table past the sets
   localparam int SLOWEST = SETS;
-  localparam int TABLES = SETS + 1;
+
+  // the hard seeding jets, three tables past the slowest
+  localparam int HARD = SETS + 1;
+  localparam int HARD_TABLES = 3;
+  localparam int TABLES = HARD + HARD_TABLES;
 
   logic [135:0] case_beat [TABLES*MAX_JETS*8];
   logic [19:0] case_ratio [3][TABLES*MAX_JETS];
   int case_jets [TABLES];
 
-  logic [135:0] beat_file [MAX_JETS*8 + 8];
-  logic [19:0] ratio_file [MAX_JETS + 1];
+  logic [135:0] beat_file [HARD_TABLES*MAX_JETS*8 + 8];
+  logic [19:0] ratio_file [HARD_TABLES*MAX_JETS + 1];
 
   // dut
   logic clk;
@@ -292,6 +296,8 @@ module minke_tb;
     endcase
     if (tag < 0)
       return "untagged";
+    if (tag >= HARD * MAX_JETS)
+      return $sformatf("hard jet %0d", tag - HARD * MAX_JETS);
     return $sformatf("%s jet %0d", name, tag % MAX_JETS);
   endfunction
 
@@ -306,7 +312,8 @@ module minke_tb;
     return 1;
   endfunction
 
-  task automatic load_set(input int set, input string name);
+  // A set of more than MAX_JETS jets goes on into the tables after its own.
+  task automatic load_set(input int set, input string name, input int tables = 1);
     string path;
     int count;
 
@@ -321,7 +328,7 @@ module minke_tb;
 
     // a jet starting with the all-ones line marks the end
     count = -1;
-    for (int jet = 0; jet <= MAX_JETS && count < 0; jet++)
+    for (int jet = 0; jet <= tables * MAX_JETS && count < 0; jet++)
       if (beat_file[jet*8] == {136{1'b1}})
         count = jet;
     if (count <= 0) begin
@@ -357,6 +364,7 @@ module minke_tb;
     load_set(RANDOM, "random");
     load_set(TIES, "ties");
     load_set(SLOWEST, "worst");
+    load_set(HARD, "hard", HARD_TABLES);
   endtask
 
   // engine model
@@ -1347,6 +1355,16 @@ module minke_tb;
     wait_drain();
   endtask
 
+  // The hard seeding jets back to back at R = 1, where a wrong seed is least hidden by the refits.
+  task automatic run_seeding();
+    cycle_limit = case_jets[HARD] * JET_INTERVAL * 2 + 3000;
+    bring_up();
+    res_mode = RES_SOME;
+    configure(ENGINE, SELECT_ROUNDS, 136'd1);
+    send_jets(HARD, 0, case_jets[HARD], ENGINE);
+    wait_drain();
+  endtask
+
   // case jets mirrored or softened, at each round count
   task automatic run_transformed();
     cycle_limit = (case_jets[WORKLOAD] + case_jets[RANDOM] + 3 * case_jets[EDGE]) * JET_INTERVAL * 2 + 3000;
@@ -1583,6 +1601,7 @@ module minke_tb;
       "reset_traffic": run_reset_traffic();
       "reset_idle": run_reset_idle();
       "edge": run_edge();
+      "seeding": run_seeding();
       "transformed": run_transformed();
       "settings": run_settings();
       "reservations": run_reservations();
