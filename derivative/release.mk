@@ -1,11 +1,11 @@
-# Release 1.2: make signoff also builds and signs off minke_l3, and checks that releases 1.0 and 1.1 came out as
-# released. The derivative's flow is a prerequisite of signoff, so its detailed route runs alone, after or before
-# release 1.0's. Its sign-off and own checks join release 1.0's own checks, beside release 1.0's sign-off run.
+# Release 1.2: make signoff also builds and signs off minke_l3. The derivative's flow is a prerequisite of signoff,
+# so its detailed route runs alone, after or before the engine's. Its sign-off and own checks join the engine's own
+# checks, beside the engine's sign-off run.
 
 .PHONY: l3-signoff l3-hand-off released-defs released-defs-fault
 
 signoff: l3-gds
-own-checks: l3-signoff released-defs
+own-checks: l3-signoff
 
 # views, the row of three and the own checks in one make of the copy, so that the row waits for its views
 l3-hand-off: $(L3_DIR)/design.json
@@ -20,7 +20,8 @@ l3-signoff: l3-gds
 	cat build/signoff/l3-run.log build/signoff/l3-own-checks.log; \
 	exit $$status
 
-# MD5 sums of the final DEFs of release 1.0 and of release 1.1's ECO level, as released
+# MD5 sums of the final DEFs of release 1.0 and of release 1.1's ECO level, as released. The engine's RTL has
+# changed since, so this comparison is not part of make signoff: it holds for a build of commit 92c4607.
 RELEASED_DEFS = derivative/released_defs.md5
 
 released-defs: $(FLOW_DIR)/6_final.def $(ECO_FLOW)/6_final.def

@@ -6,7 +6,10 @@ who worked concrete cases through it. A second reading of the plan against the r
 The findings on the plan of ECO 1 (broadcast configuration, release 1.1) are E1 to E8, and those on the plan of
 the three-lane derivative ``minke_l3`` (release 1.2) are D1 to D7. The change of the scheduler and the lanes for
 the jet rate (specification, sections *Seeding source*, *Ordering* and *Throughput*) was reviewed in the same way,
-from the requirements and the plan alone, with a cycle model of the plan's rules, and gave J1 to J5.
+from the requirements and the plan alone, with a cycle model of the plan's rules, and gave J1 to J5. The seeder
+with a fixed schedule (specification, sections *Seeder*, *Throughput* and *Latency*) was reviewed in the same way,
+with the reference model and about 19.9 million generated leading eights (16.8 million of them exhaustive over
+small grids), against which its proposal rule matched every merge and seed, and gave K1 to K5.
 Each finding below has its failing case, its severity, the fix that the plan took, and the test or run that
 covers it. Bench runs are named by their ``+test=`` argument (see the verification plan).
 
@@ -281,9 +284,10 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
      - Four lanes: the fixed-schedule seeder takes 42 cycles, so a backlogged stream gets 41 cycles a jet against
        40, and the released seeder gives S - 1 = 61 on its 62-cycle jet.
      - serious
-     - None yet. The bound at four lanes is 41 cycles and needs a seeder that also fits the cell ceiling (the
-       fixed-schedule one gives 173,140 cells). The miss is listed in ``signoff/pending``.
-     - ``workload`` (59 on the slowest jets, recorded), ``make stream-interval`` (fails)
+     - A new seeder keeps its state by axis and takes 40 cycles on every jet within the cell ceiling
+       (specification, section *Seeder*; 147,556 cells for the engine).
+     - ``workload`` (39, 38 and 40 on its three streams, recorded), ``make stream-interval`` and its fault,
+       ``make seeder-unit``, ``make seeder-search``
    * - J3
      - The latency table added up to 137 cycles plus the seeder's time, where the plan's own figures give 134.
      - minor
@@ -304,3 +308,35 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
      - The interface specification states that such a header is refused and counted while the dropped jet's
        words are still queued.
      - ``broken`` at three lanes (``make bench-lanes3`` and ``minke_l3``'s bench): a header in the seventh slot
+   * - K1
+     - The plan described three seeders at once: a 40-cycle seeder in *Seeder*, *Throughput* and *Latency* (185
+       cycles at three lanes) and the derivative's 42-cycle table seeder (187 cycles), with a stream figure
+       credited to a record named like the derivative's section.
+     - moderate
+     - The specification says which seeder each build carries (``minke`` the seeder by axis, ``minke_l3`` its own
+       table seeder), the derivative's section is renamed, and the stream figures name the new run record.
+     - ``latency`` records at four and three lanes (173 and 185 cycles on every jet), ``minke_l3``'s record (187)
+   * - K2
+     - Kept by axis, the seeds come out in axis order unless sorted: for the leading eight (4, -10, -30), (4, 20,
+       -10), (4, 30, 0), (3, -30, 10), (3, 30, 0), (2, -10, 0), (2, 10, 30), (1, -30, 0) label 0 holds axis 3 and
+       label 1 axis 2 after the sixth merge, and the two-axis set is reversed.
+     - minor
+     - The specification states that the sets are read out in ascending label order.
+     - ``make seeder-unit`` (axes against the model on 3,532 vectors and the slowest jets)
+   * - K3
+     - The zero-P rule ("the live cluster with the lowest label") lets an axis that holds the lowest label propose
+       its own cluster, for example in an empty jet.
+     - minor
+     - Reworded to the lowest live label other than its own, and the argument covers a lighter cluster with P = 0.
+     - ``make seeder-unit`` (hard set with several zero-pT constituents), ``edge`` (empty jets)
+   * - K4
+     - "Zero-pT constituents merge first" is false with coincident axes: for (10, 0, 0), (8, 0, 0), (6, 40, 0),
+       (5, -40, 0), (4, 0, 40), (3, 0, -40), (2, 80, 80), (0, 200, 200) the model merges (0, 1) before (0, 7).
+     - minor
+     - Reworded: pairs at kT distance 0 merge first, in pair order.
+     - ``make seeder-unit`` (hard set with coincident positions)
+   * - K5
+     - The pair numbering was not defined, and "axes 0 to 3 need pairs 0 to 21 only" holds only for row order.
+     - minor
+     - The specification defines row order and the order in which the distance units take the pairs.
+     - ``make seeder-unit``, ``make seeder-schedule-fault`` (the fill a cycle late fails every run)

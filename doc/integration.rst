@@ -191,22 +191,22 @@ Three-lane derivative minke_l3 (release 1.2)
 ``minke_l3`` is the same engine with three lanes and six SRAMs, for a chip that can accept one jet every 55
 cycles in place of 40. It carries release 1.1's function, broadcast configuration included, with the same clock,
 modes, ports and pin rules. Its seeder runs a fixed schedule of 42 cycles, so every isolated jet takes 187 cycles
-from header to result, where ``minke`` takes from 178 cycles on the bench's jets to 195 on the longest jet that
-the seeder search found (specification, section *Derivative minke_l3: three lanes*). The same fixed seeder keeps
-the jet interval of ``minke_l3`` within 55 cycles on every stream that the bench offers. ``minke`` returns one jet
-every 40 cycles or fewer on the bench's case sets and on random jets, but its seeder sets the interval at 59 cycles
-on the slowest jets that the seeder search found, back to back, against the specification's 40 (specification,
-section *Throughput*, and run record *Jet rate at R = 3* for the figures, from the bench at commit 6e82514). A dispatcher that must hold 40 cycles on every jet cannot rely on ``minke`` yet.
+from header to result (specification, section *Derivative minke_l3: three lanes*), and the jet interval stays
+within 55 cycles on every stream that the bench offers. ``minke`` at the head of the repository has a seeder with a
+fixed schedule of 40 cycles (specification, section *Seeder*), so every isolated jet takes 173 cycles, and it
+returns one jet every 40 cycles or fewer on every stream of the bench, the slowest jets of the earlier seeder
+included. Releases 1.0 and 1.1 carry the earlier seeder, which gives 59 cycles a jet on those jets (run record
+*Jet rate at R = 3*). The layout of the head's ``minke`` is described in the README.
 
 ============================ ==================================== ====================================
 Item                         ``minke``                            ``minke_l3``
 ============================ ==================================== ====================================
 Outline                      192.672 x 240.840 um                 189.216 x 236.520 um
 Lanes, SRAMs                 4, eight 256x34                      3, six 256x34
-Jet interval at R = 3        39 to 40 (case sets, random jets),   50 to 52 cycles (every stream of the
-                             59 (seeder's slowest jets)           bench), limit 55
-Latency, isolated jet        178 (bench), 195 (longest found)     187 cycles (every jet)
-Synthesized cells            146,960 by sign-off's count          148,430 by sign-off's count
+Jet interval at R = 3        38 to 40 cycles (every stream of     50 to 52 cycles (every stream of the
+                             the bench), limit 40                 bench), limit 55
+Latency, isolated jet        173 cycles (every jet)               187 cycles (every jet)
+Synthesized cells            147,556 by sign-off's count          148,430 by sign-off's count
 ============================ ==================================== ====================================
 
 The pins have the same names, layers, order and rules: the ring and the result chain enter on the west and leave

@@ -37,6 +37,7 @@ difference of eta or phi           signed 11            -1023 to 1023
 squared distance d2                unsigned 21          at most 2 x 1023^2 = 2,093,058
 cluster P in the seeder            unsigned 17          at most 8 x 16,383
 kT distance min(Pa, Pb)^2 x d2     unsigned 55
+seeder key P^2 x d2                unsigned 53          P below 2^16 (section *Seeder*)
 sum of pT of one axis              unsigned 19          at most 32 x 16,383
 sums of pT x eta, pT x phi         signed 29            magnitude at most 32 x 16,383 x 512
 tau                                unsigned 40          at most 32 x 16,383 x 2,093,058 < 2^40
@@ -46,8 +47,8 @@ ratio                              unsigned 10          value / 1024
 **Seeding.** The leading eight constituents start as eight clusters, cluster k with P = pT_k and the axis
 (eta_k, phi_k). Each step merges the live pair a < b with the smallest kT distance min(Pa, Pb)^2 x d2(a, b).
 Ties go to the lower a, then to the lower b. The merged cluster keeps index a, its P is Pa + Pb, and its axis is
-that of the cluster with the larger P (equal P keeps a's axis). There is no beam distance, so zero-pT
-constituents merge first. After five merges the three live clusters are the three-axis set, after the sixth the
+that of the cluster with the larger P (equal P keeps a's axis). There is no beam distance, so pairs at kT
+distance 0 (a cluster with P = 0, or two clusters on one axis) merge first, in pair order. After five merges the three live clusters are the three-axis set, after the sixth the
 two-axis set, and after the seventh the one-axis set, each in ascending cluster index. Because every axis is the
 axis of an original constituent, the 28 pairwise d2 values are fixed for the whole seeding.
 
@@ -93,7 +94,7 @@ Units
      - checks each jet's beat sequence, counts sequence numbers, writes the banks, feeds beats 0 and 1 to the seeder
    * - seeder
      - ``kt_seeder``
-     - exclusive kT with winner-take-all on eight constituents
+     - exclusive kT with winner-take-all on eight constituents, 40 cycles a jet
    * - lane (x LANES)
      - ``lane``, ``distance_unit`` (x6), ``sram_bank`` (x2)
      - streams one bank, d2 to the six axes, nearest axis in each set, local sums, tau sums in the final pass
@@ -196,20 +197,17 @@ which is the specification's 5 x ceil(32/LANES), with no margin left when every 
 The lanes idle only when no jet in flight is ready. About five jets keep them busy through the 32-cycle round loop
 (section *Latency*) and the contexts hold six, so that happens only when the seeder falls behind.
 
-The seeder starts the next jet in the done cycle of the previous one, with that jet's leading eight already
-loaded, so a seeder that takes S cycles (start and done cycles counted) seeds a jet every S - 1 cycles, as long
-as the read-back is done by then. That must not exceed 5P, so S may be at most 41 at four lanes and 56 at three.
-The read-back usually finds its bank free within a few cycles, but not always within the seeding: when no jet
-on the other bank is ready, the pass choice falls back to a jet on the read-back's bank, and a run of such passes
-and a final pass held in acceptance order can keep that bank streamed past the seeder's done cycle (by up to 16
-cycles in a cycle model of these rules). At three lanes the seeder's 14 cycles of slack and the six contexts
-absorb such a delay. At four lanes there would be no slack. The fixed-schedule seeder of ``minke_l3``
-takes 42 cycles on every jet (section *Seeder with a fixed schedule*), 14 cycles inside the three-lane bound. The
-released seeder's time depends on the data, and it takes up to 62 cycles on the slowest jets found (section
-*Latency*). On such jets it sets the rate of the four-lane engine, and of the same engine at three lanes, at S - 1
-cycles a jet, up to 61 (59 on average over the six slowest jets in turn), so both miss the jet interval. A four-lane seeder bounded at 41 cycles is not designed yet. The
-fixed-schedule seeder does not serve: it takes 42 cycles, and with it the four-lane engine synthesizes to 173,140
-cells by sign-off's count, over the 150,000 that its size check allows (run record *Jet rate at R = 3*).
+The seeder takes S = 40 cycles on every jet, start and done cycles counted (section *Seeder*), and starts the
+next jet in the done cycle of the previous one with that jet's leading eight already loaded. It therefore seeds a
+jet every 39 cycles, one cycle inside the 40 of four lanes and 16 inside the 55 of three, as long as the read-back
+is done by then. The read-back usually finds its bank free within a few cycles, but not always within the seeding.
+When no jet on the other bank is ready, the pass choice falls back to a jet on the read-back's bank, and a run of
+such passes and a final pass held in acceptance order can keep that bank streamed past the seeder's done cycle (by
+up to 16 cycles in a cycle model of these rules). At three lanes the seeder's slack and the six contexts absorb
+such a delay. At four lanes the seeder has one cycle a jet to spare, and the contexts hold seeded jets in reserve
+while it is ahead, so an occasional delay is absorbed. A stream in which such delays add up to more than one cycle
+a jet would be paced by the seeder. The bench's three streams give 38 to 40 cycles a jet at four lanes (run record
+*A fixed-schedule seeder for four lanes*).
 
 The divider, with 20 issues a jet (18 refits and 2 ratios), is used half the time at four lanes.
 
@@ -234,27 +232,66 @@ final pass, two ratio issues and the divider, result queued            + 28
 result on ``res_out``                                                  + 3
 ====================================================================== ======================
 
-Here T is the seeder's time from the cycle after its start to its done cycle, one less than S. The latency is
-therefore 134 cycles plus T, and T is 37 to 53 cycles (39 on average over the seeder's unit vectors) against the
-plan's 36, because a merge is retried when the cluster it picked was
-waiting for a new key. The bench's worst isolated jet (``latency`` run) takes 178 cycles against the limit of 200,
-and 190 at three lanes, where a pass takes 11 reads. The reduction's pair stage and the divider's rounding stage,
-added for placed timing, cost eight of these cycles. The seeder's 53 cycles are the worst of its unit vectors,
-not a bound. The seeder search of section *Derivative minke_l3: three lanes* found leading eights that take it up
-to 61 cycles in this count, which gives 195 cycles at four lanes and 207 at three (``make worst-latency``).
-
-A retry moves only the cycle in which the seeder finishes, never a merge. Each cluster holds a key, P^2 times the
-squared distance to its nearest live axis, and the smallest key names the next pair. When a merge removes the
-axis that a cluster had as its nearest, that cluster waits for a new key, and until it arrives the old key stays
-in the search with the lowest pair label. A merge only removes axes, so the old key is a lower bound of the new one,
-and with its label it also wins every tie. If it comes out smallest, the decision is refused. If another key comes
-out smallest, that key lies below every old key and so below every new one, and it names the pair that the model
-merges. The retry flag only holds the next search until every waiting key is in, so that one more search is
-enough. Without it the search repeats at once and is refused again while the old key is still the smallest, which
-changes how many searches are made but not their outcome.
+Here T is the seeder's time from the cycle after its start to its done cycle, one less than S, and it is 39
+cycles on every jet (section *Seeder*). The latency is therefore 134 + 39 = 173 cycles at four lanes for every
+isolated jet, whatever its data, and 185 at three lanes, where a pass takes 11 reads. The reduction's pair stage
+and the divider's rounding stage, added for placed timing, cost eight of these cycles.
 
 To keep the lanes busy through a 32-cycle round loop with 8-cycle passes, about five jets must be in flight, so
 the contexts hold six.
+
+Seeder
+~~~~~~
+
+Winner-take-all never moves an axis. Every live cluster has the axis of one of the eight constituents, and no two
+live clusters share one, so the seeder keeps its state by axis: whether the axis is live, the label of the cluster
+that holds it (its cluster index), that cluster's P and P^2. The 28 squared distances between the axes are computed
+once after the start and do not change. Pairs of axes are numbered row by row, (0, 1), (0, 2) ... (0, 7), (1, 2)
+... (6, 7), and the distance units take them in that order, four at a time.
+
+After every merge each live axis k proposes one pair: its own cluster and the cluster that holds the nearest other
+live axis, by squared distance and then by the lower label. Its key is P_k^2 x d2 to that axis. An axis whose P is
+0 proposes the live cluster with the lowest label other than its own, with key 0. The smallest proposal, by key,
+then the lower label,
+then the upper label, is the model's next merge. No proposal is below the kT distance of its own pair, since P_k is
+at least min(P_k, P_n). And the lighter cluster of the pair that the model merges proposes exactly that pair at its
+true distance. Its nearest axis is at that pair's distance, and among equal distances the lower label gives the
+lower pair label. When the lighter cluster has P = 0, every pair of it is at kT distance 0, and its proposal is
+its lowest such pair. For example, with clusters 2 (P = 5) and 6 (P = 9) at d2 = 40 as the model's next pair, axis 2
+proposes (2, 6) with key 25 x 40 = 1,000, the pair's kT distance. Axis 6 proposes its nearest neighbour with
+81 times that squared distance, which cannot be below 1,000, since it is at least the kT distance of its own pair.
+
+A cluster with P of 2^16 or more holds over half of the largest possible jet P (8 x 16,383 = 131,064), so it is
+heavier than all other clusters together and never the lighter of a pair. Its axis makes no proposal. Every other
+P^2 is below 2^32, so a key fits 53 bits.
+
+A merge takes five cycles. In the decision cycle the seeder takes the smallest proposal and applies the merge at
+its end: the kept axis takes P = Pa + Pb and label a, and the other axis leaves. In the next cycle it squares the
+new P and finds the nearest other live axis of axes 0 to 3, and a cycle later that of axes 4 to 7. Four two-stage
+multipliers form the keys of axes 0 to 3 and then of axes 4 to 7, one cycle apart. The first tree cycle reduces
+the proposals of axes 0 to 3 to one, and the decision compares that one with the four others, all ten pairs at
+once. The schedule, in cycles after the start cycle:
+
+=============== =================================================================================================
+Cycle           Step
+=============== =================================================================================================
+0               leading eight copied, first four squared distances started
+0 to 6          the 28 squared distances, four a cycle, written at the end of cycles 2 to 8
+0 to 8          P^2 of axes 0 to 7, one a cycle
+8 and 9         first search, axes 0 to 3 (which need pairs 0 to 21 only), then axes 4 to 7
+9 to 11         keys, axes 0 to 3 in cycles 9 and 10, axes 4 to 7 in cycles 10 and 11
+11 and 12       tree, first decision in cycle 12
+13 to 17        second merge: squares and searches, keys, decision in cycle 17
+22 to 37        third to sixth decision, every five cycles
+33              three-axis set, after the fifth merge
+38              two-axis set, and the one-axis set that the forced seventh merge leaves
+39              done
+=============== =================================================================================================
+
+The three-axis and two-axis sets are read out in ascending label order, which is not axis order once a merge has
+kept the axis of the higher label (a small sort by label does it). Every jet takes the same 40 cycles, start and
+done cycles counted. The seeder's axes hold from its done cycle until its next start, and it takes a start in its
+done cycle.
 
 Divider
 ~~~~~~~
@@ -336,7 +373,9 @@ With the carry-save trees inlined, sign-off's count (buffers and ties aside) was
 150,000. Synthesis now maps the 3:2 compressors of the lanes, their distance units and their multipliers to the
 kit's full adder, each adder taking true or inverted inputs so that the inverters between adders cancel. The RTL
 is unchanged. Sign-off's count is 146,322 cells and the standard cells take 22,750 um2 (run record *Full adders and
-the fourth routed pass*). The seeder, the reduction and the divider keep ABC's gates, which their timing needs.
+the fourth routed pass*). The seeder of section *Seeder* maps its distance units and key multipliers to the full
+adder too, and the engine with it counts 147,556 cells (run record *A fixed-schedule seeder for four lanes*). The
+rest of the seeder, the reduction and the divider keep ABC's gates, which their timing needs.
 
 RTL freeze
 ----------
@@ -473,7 +512,9 @@ timing stand exactly as for ``minke``. Release 1.0's and 1.1's files are not edi
 (``derivative/``) are applied to a copy of release 1.1's sources in ``build/l3/src``, as ECO 1's patch is, so
 ``make`` still rebuilds both releases unchanged.
 
-The derivative changes one unit, the seeder, for the reason below. Everything else is release 1.1's RTL.
+The derivative changes one unit, the seeder, for the reason below. Everything else is release 1.1's RTL. The
+seeder of section *Seeder*, which replaced the released one in ``minke`` later, also has a fixed schedule (40
+cycles). The derivative keeps its own, with which it was built and placed.
 
 Latency at three lanes
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -498,8 +539,8 @@ seeder the three-lane engine misses the 200-cycle limit by up to 7 cycles, and t
 cycles on the longest jet found. The search is not a proof, so a seeder time of 68 cycles or more, if one exists,
 would take the released four-lane engine over the limit.
 
-Seeder with a fixed schedule
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The derivative's seeder
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The released seeder keeps a key for each cluster, the distance to its nearest live axis. A merge leaves stale
 keys wherever a cluster's nearest axis disappears, and a decision that lands on a stale key waits for every

@@ -21,8 +21,10 @@ single engine from any power-up state. Unless the run says otherwise, the engine
 enumeration beat and enabled by a configuration beat.
 
 The case files are read with ``$readmemh`` from ``tests/cases/`` (``+cases=DIR`` points elsewhere). The bench
-uses the sets ``workload``, ``full``, ``edge``, ``random`` and ``ties``, each file ending at its all-ones line.
-The workload run also reads the set ``worst``, the seeder search's slowest jets (57 to 62 cycles of seeding).
+uses the sets ``workload``, ``full``, ``edge``, ``random``, ``ties`` and ``hard``, each file ending at its all-ones
+line.
+The workload run also reads the set ``worst``, the slowest jets that the seeder search found for the earlier seeder,
+whose time depended on the data (57 to 62 cycles of seeding). The current seeder takes 40 cycles on every jet.
 The number of jets in a set is taken from ``jets_<set>.mem``, and each ``results_<set>_r<R>.mem`` must end after
 the same number of lines.
 
@@ -112,12 +114,14 @@ Runs
 ----
 
 Every run below is in the sign-off list and is repeated at three lanes by ``make bench-lanes3``. Sign-off takes at
-most twelve runs, so ``settings`` and ``reservations`` share a simulation with ``config`` and ``full``
-(``+test=config,settings``, ``+test=full,reservations``). Four targets in CI show the newer checks failing on a bad
-input: ``make settings-fault`` expects the first header behind the enable to pass, ``make reservations-fault``
-expects the first request after the last place is reserved to be answered, ``make first-slot-fault`` counts each
-result of the latency run ready one cycle early, and ``make kind-order-fault`` claims one result more ahead of
-every status word. Each must end ``BENCH FAIL`` with its own message.
+most twelve runs, so ``settings``, ``reservations`` and ``seeding`` share a simulation with ``config``, ``full``
+and ``transformed`` (``+test=config,settings``, ``+test=full,reservations``, ``+test=transformed,seeding``). Five
+targets in CI show the newer checks failing on a bad input: ``make settings-fault`` expects the first header behind
+the enable to pass, ``make reservations-fault`` expects the first request after the last place is reserved to be
+answered, ``make first-slot-fault`` counts each result of the latency run ready one cycle early, ``make
+kind-order-fault`` claims one result more ahead of every status word, and ``make seeding-fault`` changes one ratio
+of hard jet 100 in a copy of the results at R = 1. Each must end ``BENCH FAIL`` with its own message, and the last
+with no other error.
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +225,10 @@ every status word. Each must end ``BENCH FAIL`` with its own message.
        negated and eta and phi swapped at R = 3
      - every result against the model's result for the jet as it was
      -
+   * - ``seeding`` (simulated with ``transformed``)
+     - the 275 jets of ``hard`` back to back at R = 1, with other engines' results in about 30% of the chain slots
+     - every result
+     -
 
 The ``transformed`` run gets new inputs with known results from the existing cases. Swapping eta and phi, or
 negating either, changes no squared distance, and rounding half away from zero treats a negated sum alike, so
@@ -239,6 +247,26 @@ lowest pair at distance 0. Which cluster takes it moves no seed, but if it merge
 among the three-axis seeds, and that axis only matters to constituents after it. Three jets therefore carry pT
 after a zero-pT eighth constituent, which the engine takes as given although a dispatcher would have sorted it. A
 late merge of that constituent changes their ratios at R = 1, and for one of them at every R.
+
+The ``hard`` set brings the seeder's rarer corners to the ports with sorted, zero-padded jets. Its leading eights
+come from the generator of the seeder bench's hard set (section *Seeder bench*) with the same seed, so the first 3000
+are that set, and ``model/gen_cases.py`` draws 3000 more. A leading eight whose eighth pT is above 0 gets 24 more
+constituents no harder than the eighth, each at the midpoint of two leading axes or within 5 of one, where other
+seeds would move it to another axis. The generator keeps the 13 fixed leading eights, and any other jet whose
+result at R = 1 changes under one of eight seeder faults applied to the model's seeding, until 48 kept jets show
+that fault. The faults are equal keys going to the later proposal or to the lower axis, proposals from clusters of
+P 2^16 or more, keys cut to 52 bits, squared distances cut to 20 bits, the nearest axis on equal distances taken by
+the higher label, equal P keeping the upper cluster's axis, and the three-axis set in axis order. This keeps 275
+jets, and the generator fails when a fault shows in none of them. The run uses R = 1, where the refits hide a wrong
+seed least. Three faults that we planted by hand in a copy of the seeder fail this run and no other: proposals from
+clusters of P 2^16 or more, the top bit of each key lost, and the top bit of the squared distance lost in the key.
+
+Two corners of the seeder do not show at the ports while jets are sorted, so only the seeder bench, which checks
+the axes themselves, can see them. A zero-pT cluster has a higher label than every cluster with pT, so whichever
+cluster takes it keeps its own axis, label and P. A zero-pT axis lives on into a seed set only while every merge so
+far was at kT distance 0, and then every constituent with pT sits on an axis of that set, whose tau is 0 whatever
+the zero-pT axis is. The other corner is the one-axis seed, which the first round replaces by the centroid of the
+whole jet.
 
 The engine settles into a phase once its banks are full, and which one depends on the earlier traffic, so the
 workload run's last stream starts with six empty slots after its first jet. The run does not hold the streams to the
@@ -263,11 +291,71 @@ Unit benches
 
 Each unit group has a short self-checking bench of its own in ``tb/unit/`` (Verilator): ``lane_tb`` (four lanes and
 the reduction), ``ring_side_tb`` (ring path, configuration, ingest and result queue), ``kt_seeder_tb`` and
-``shared_divider_tb`` (against the model's unit vectors in ``tests/cases/``). They are run by hand, not by CI.
-``kt_seeder_tb`` prints UNIT FAIL: its axes are all correct, but it also holds the seeder to the plan's budget of 36
-cycles from start to done, and the seeder now takes 37 to 53 cycles (39 on average), since its merge decision was
-registered for timing at 941 ps. The miss is listed and the check stays in. On the seeder's slowest jets the
-seeder sets the engine's jet interval (section *Figures*).
+``shared_divider_tb`` (against the model's unit vectors in ``tests/cases/``). CI runs ``kt_seeder_tb``, and the
+others are run by hand.
+
+Seeder bench
+~~~~~~~~~~~~
+
+``kt_seeder_tb`` holds the seeder to its fixed schedule (specification, section *Seeder*). In every run ``done``
+must rise exactly 39 cycles after the start cycle and stay high for that cycle alone, and ``busy`` must be high in
+every cycle between. At ``done`` the axes must equal the model's, and they must hold until the next start. Outside
+a run ``done`` and ``busy`` must stay low. The bench starts its vectors in five ways, taken in turn:
+
+* all eight loads with the start, in the previous run's done cycle,
+* the loads spread over the previous run, from its first cycle after start to its done cycle, with the start in
+  that done cycle,
+* two groups of four, the first in the previous run's done cycle and the second with the start,
+* one lane at a time in a shuffled order after a gap, with noise on the other lanes,
+* all eight with the start after a gap.
+
+Noise loads also reach random lanes in random cycles of every run, and they must never disturb the run in
+progress. After its vectors each set gets a reset in mid-run and a start in the first cycle after it. The bench
+ends with another reset in mid-run and no start for 44 cycles, in which ``done`` and ``busy`` must stay low. It
+prints UNIT PASS only when every check passed, every vector of each set was run and each set was started at least
+once in a done cycle. ``+set=NAME`` chooses the set (``seeder`` unless given), and ``+second_set=NAME`` runs
+another after it.
+
+================ ======= ==================================== ===================================================
+Set              Vectors Written by                           Content
+================ ======= ==================================== ===================================================
+``seeder``       532     ``model/gen_cases.py``               leading eights of the bench's case sets, tie
+                                                              patterns on small lattices, zero pT, unsorted
+                                                              and corner vectors
+``seeder_worst`` 6       ``model/seeder_vectors.py``          leading eights of ``jets_worst.mem``
+``seeder_hard``  3000    ``model/seeder_vectors.py --set      legal leading eights built around the seeder's
+                         hard``                               ties and limits
+================ ======= ==================================== ===================================================
+
+The hard set is pT-sorted and zero-padded like real jets, and it comes from a fixed seed, so it regenerates
+exactly. It holds ties at every level (equal pT, equal squared distances on small lattices and 3-4-5 triangles,
+coincident axes, several zero-pT constituents), hubs that are the nearest axis of every other axis, groups of pT
+16,383 whose clusters reach P of 2^16 or stop at 2^16 - 1 before a decision, coordinates of -512 and 511, and
+heavy pairs on the edges whose proposal keys pass 2^52. The generator counts the vectors that show each of these
+in the model's seeding and fails when one shows in fewer than one vector in a hundred. Two faults that we planted
+by hand in a copy of the seeder fail on this set alone: proposals from clusters of P 2^16 or more (13 runs) and
+keys that lose their top bit (27 runs).
+
+========================= =============================================================================================
+Target                    Check
+========================= =============================================================================================
+``seeder-unit``           regenerates ``seeder_worst`` and ``seeder_hard`` in the build folder and fails if
+                          ``tests/cases/`` differs, then runs the bench on the three sets, each of which must end with
+                          UNIT PASS and all its vectors checked
+``seeder-unit-fault``     the hard set on a seeder whose proposal tree gives equal keys to the later proposal must
+                          fail on its axes and on nothing else
+``seeder-schedule-fault`` the worst set on a seeder whose distance fill ends a cycle late must fail every run on its
+                          done cycle, with the right axes
+``seeder-search``         ``model/seeder_search.py`` (seed 1, 600,000 jets) expects 40 cycles on every jet, start and
+                          done counted, and the model's axes, then measures the jets of every bench set the same way,
+                          and writes no case file
+``seeder-search-fault``   the search must stop on its first jet, and write nothing, on a seeder with its axes
+                          reversed and on one whose fill ends a cycle late
+========================= =============================================================================================
+
+CI runs the first three. ``tests/cases/jets_worst.mem`` keeps the slowest jets that the search found for the
+earlier seeder, and it stays a bench case set. The derivative's copy of the bench differs only in its schedule of
+41 cycles (``make l3-seeder-unit``).
 
 Figures
 -------
@@ -319,8 +407,8 @@ Limits of the bench
   is the same.
 * The bench takes an accepted status request as queued eight slots after its beat, not at the delay that the
   interface specification gives (section *Status words*), so that delay is not checked.
-* The workload run drives the seeder search's slowest jets, which take 57 to 62 cycles of seeding, but a search
-  is not a proof, so a slower jet may exist.
+* The seeder's fixed schedule and its axes are checked on its unit vectors and on the seeder search's 600,000
+  jets (section *Seeder bench*), which is not a proof. The schedule does not depend on the data by design.
 * ``scan_out`` is not checked, since it is tied low in the RTL but carries the chains in the netlist.
 * Verilator simulates two states, so unknown values are left to the four-state simulation and the gate-level
   runs.
@@ -328,16 +416,16 @@ Limits of the bench
   freeze (``make latency-record``), not with a figure derived from the specification, which bounds the latency at
   200 cycles and leaves the exact cycle free. The record pins the seeder's schedule: any RTL change that moves it,
   right or wrong, fails the run until the record is written again. ``make latency-fault`` runs it on a record with
-  one jet's latency one cycle higher and must see it fail. The record was written from the RTL of commit 6e82514;
-  its values are 171 to 178 cycles at four lanes and 183 to 190 at three, and 187 on ``minke_l3``.
+  one jet's latency one cycle higher and must see it fail. The record was written from the RTL of commit b9ca327;
+  every jet takes 173 cycles at four lanes and 185 at three, and 187 on ``minke_l3``.
 * The workload run compares each stream's window, its cycles and its number of intervals, with a record that the
   bench wrote from the RTL (``make interval-record``), not with the specification's jet interval, which is a limit
   and leaves the schedule free. The record pins the schedule: any RTL change to a stream's cycles or intervals,
   right or wrong, fails the run until the record is written again. ``make interval-fault`` runs it on a
   record with the slowest stream's cycles one lower, which leaves its rounded-up mean as it was, and must see it
-  fail. The record was written from the RTL of commit 6e82514. For the case sets, the slowest jets and the
-  dispatcher's stream it gives 4250 cycles for 111 intervals, 3220 for 55 and 1989 for 50 at four lanes (means of
-  39, 59 and 40 cycles), 5832 for 111, 3504 for 60 and 3055 for 59 at three (53, 59 and 52), and 5764 for 111, 2986
+  fail. The record was written from the RTL of commit b9ca327. For the case sets, the slowest jets and the
+  dispatcher's stream it gives 4235 cycles for 111 intervals, 2072 for 55 and 1929 for 49 at four lanes (means of
+  39, 38 and 40 cycles), 5468 for 111, 2966 for 58 and 3047 for 60 at three (50, 52 and 51), and 5764 for 111, 2986
   for 60 and 2941 for 59 on ``minke_l3`` (52, 50 and 50).
 * The RTL's assertions are held off until the unit's reset copy has been high at a clock edge after the unit's
   first (simulation-only code, which synthesis never reads; the netlist is the same byte for byte). Before that,

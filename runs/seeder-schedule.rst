@@ -1,0 +1,54 @@
+A fixed-schedule seeder for four lanes
+======================================
+
+The four-lane engine missed its jet interval on the slowest jets of the released seeder, 59 cycles a jet against
+40 (run record *Jet rate at R = 3*). That seeder takes 37 to 62 cycles on legal jets, because a merge whose cluster
+was still waiting for a new key is retried, and the engine seeds a jet every S - 1 cycles. Four lanes need S of 41
+at most. The derivative's seeder takes 42 cycles on every jet but took the four-lane engine to 173,140 cells against
+sign-off's ceiling of 150,000. The new seeder (specification, section *Seeder*) keeps its state by axis and
+computes every key afresh after each merge, so it never waits, and takes 40 cycles on every jet.
+
+Trials
+------
+
+Each variant was synthesized alone with the flow's synthesis script and settings (a copy of ``flow/config.mk`` with
+the seeder as top, a one-clock SDC at 941 ps), counted by sign-off's rule (cells less buffers and ties) and timed
+unplaced at SS in OpenSTA with the SDC's 28 ps of uncertainty. These runs were made by hand in a scratch folder
+and their scripts are not in the repository. The released seeder, run the same way, counts 32,608 cells and has
++166.3 ps, and within the engine its count is about 1,000 cells lower than alone.
+
+======================================================================== =========== ==============
+Variant                                                                  Cells alone Worst slack
+======================================================================== =========== ==============
+released seeder (data-dependent)                                         32,608      +166.3 ps
+eight multipliers, eight search units                                    46,042      -39.5 ps
+four multipliers shared by axes 0 to 3 and 4 to 7, a tree level in the
+cycle of each key's final addition                                       38,403      not timed
+as above, four search units shared the same way                          35,739      not timed
+as above, the merge's P and kept axis formed after the decision           33,098      not timed
+four multipliers, keys registered, merge applied in the decision cycle   34,790      -43.8 ps
+as above, two-level search, proposals carry their merge                  36,962      +23.0 ps
+as above, four distance units, squarer with ABC's gates                  36,801      +119.4 ps
+as above, proposal and distance registers without enables (the RTL)      34,533      +163.8 ps
+======================================================================== =========== ==============
+
+The first four-multiplier variants put a comparison behind each key's final addition in the same cycle. In the
+engine the third one counted 146,315 cells, but its placement repair started at -687 ps on those paths
+(``u_seeder/early_pair[100]``, 1,653 ps of arrival against 884 ps required), so it was stopped. Registering the
+keys costs no cycle if the merge is applied at the end of the decision cycle: the searches then read registers
+only, and the last tree level compares five entries in all ten pairs at once. The search was the worst path after
+that (-43.8 ps through the axis label select and three comparison levels), and a search whose second level compares
+four entries at once took about 200 ps off it. The squarer with full adders was then the worst (+23.0 ps), so it
+keeps ABC's gates. Four distance units suffice because the search of axes 0 to 3 needs pairs 0 to 21 only, which
+are written by cycle 7, and the last batch (pairs 24 to 27) is written at the end of cycle 8 for axes 4 to 7.
+
+Checks
+------
+
+The unit bench (``make seeder-unit``) runs the seeder on the model's 532 unit vectors, the six slowest jets of the
+released seeder and 3,000 generated hard vectors (ties, zero pT, hubs, clusters of 2^16 and more), and every run is
+done 39 cycles after its start with the model's axes. ``make seeder-search`` ran 600,000 jets, each compared with
+the model, all at 40 cycles. The workload run at four lanes gives 39, 38 and 40 cycles a jet on its three streams
+(4,235 cycles for 111 intervals, 2,072 for 55 and 1,929 for 49), and ``make stream-interval`` now passes. At three
+lanes it gives 50, 52 and 51. Every isolated jet takes 173 cycles at four lanes and 185 at three (records rewritten
+by ``make latency-record`` and ``make interval-record``).
