@@ -322,7 +322,7 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
        label 1 axis 2 after the sixth merge, and the two-axis set is reversed.
      - minor
      - The specification states that the sets are read out in ascending label order.
-     - ``make seeder-unit`` (axes against the model on 3,532 vectors and the slowest jets)
+     - ``make seeder-unit`` (axes against the model on 3,534 vectors and the slowest jets)
    * - K3
      - The zero-P rule ("the live cluster with the lowest label") lets an axis that holds the lowest label propose
        its own cluster, for example in an empty jet.

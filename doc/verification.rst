@@ -239,7 +239,7 @@ so merges, refits and ratios stay as they were. Most ``edge`` jets become jets o
 distances are small integers that often differ by one or two. The run moves the eta data onto the phi datapath
 and back, and gives each round count a set that no other run uses at that count.
 
-The ``ties`` set holds eleven jets whose leading eight constituents tie in the seeder: equal pT at equal distances,
+The ``ties`` set holds thirteen jets whose leading eight constituents tie in the seeder: equal pT at equal distances,
 duplicated constituents, lattices of step 1 and 8 with one or two pT values, and zero pT at nonzero positions. In
 some of the lattice jets a merge hands a partner over to the lower index that the heavier axis now carries. A
 zero-pT cluster is at kT distance 0 from every other one, so it merges as soon as its pair with cluster 0 is the
@@ -319,7 +319,7 @@ another after it.
 ================ ======= ==================================== ===================================================
 Set              Vectors Written by                           Content
 ================ ======= ==================================== ===================================================
-``seeder``       532     ``model/gen_cases.py``               leading eights of the bench's case sets, tie
+``seeder``       534     ``model/gen_cases.py``               leading eights of the bench's case sets, tie
                                                               patterns on small lattices, zero pT, unsorted
                                                               and corner vectors
 ``seeder_worst`` 6       ``model/seeder_vectors.py``          leading eights of ``jets_worst.mem``
@@ -460,6 +460,10 @@ cycles, against 182. With that run, ``signoff run signoff/minke.toml --only muta
 survivors stand as before, and ``make gate-monitor`` still catches them. The table gives the mutants that the
 ``ties`` set, the monitor and the latency record catch and every survivor, with the line numbers of those runs.
 
+The fixed-schedule seeder (specification, section *Seeder*) moved the draw over all modules, which then caught 25
+of 30. Its two new survivors are the last two rows of the table. Two ``ties`` jets now catch the first, and the
+second changes no output.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 30 52
@@ -510,6 +514,29 @@ survivors stand as before, and ``make gate-monitor`` still catches them. The tab
      - the gate's test enable stuck at 1
      - Survives sign-off's bench; caught by ``make gate-monitor``. Lane 3's clock runs in every cycle, which
        changes only power.
+   * - ``kt_seeder.sv:217`` (``g_near[3].low_two``)
+     - ``!other.valid`` inverted in ``lower``, in the lowest-label search of search unit 3 (axis 3, then axis 7)
+     - Caught by ``edge`` with ``ties`` jets 11 and 12, added for it. A zero-pT axis 3 or 7 then proposes a cluster
+       other than the one with label 0 once a merge has moved label 0 onto a heavier constituent's axis (axis 2 in
+       jet 11, axis 6 in jet 12). Other pairs at kT distance 0 go first, the zero-pT axis merges late, and it stays
+       among the three-axis seeds. In a sorted jet cluster 0 keeps axis 0 while any zero-pT cluster lives, because
+       each merge of that time joins it to a partner no heavier than itself, and the mutated comparison never drops
+       the entry of axis 0. Only an unsorted jet shows the mutant. Jet 11 fails with the mutant on ``low_two[0]`` and
+       jet 12 with it on ``low_two[1]``, each at R = 3 and R = 1, where tau3/tau2 comes out as 380 instead of 708 and
+       973 for jet 11 and 1023 for jet 12. The seeder bench's ``seeder`` set fails on the same two jets, its vectors
+       532 and 533. Without them, that set, the hard set and the slowest jets all passed with the mutant.
+   * - ``pass_scheduler.sv:505``
+     - ``axes_load`` stuck at 1
+     - Not visible at the ports. Each lane's axis copy ``next_axes`` then loads ``axes_in`` in every cycle.
+       ``axes_in`` changes only at the end of a cycle with ``axes_pending``, and ``axes_load`` is high in the next
+       cycle anyway, so the copy holds the same value as before in every cycle after the first load, and every pass
+       takes it into ``active_axes`` at its first word. A reset between the two cycles only skips a load that no pass
+       uses, because the next pass loads again before its first word. The signal also feeds the lanes' gate activity
+       and the scheduler's ``active``, so the four lane gates and the gates of the contexts, the reduction and the
+       scheduler stay open, which changes only power. Every run of ``make bench`` passes with the mutant at four and
+       three lanes, and from random starts at seeds 1 and 2, with assertions off as in sign-off.
+       ``make gate-monitor`` catches it in every run, with 1,151 edges at each of those seven gates in the idle
+       run's window. With assertions on, ``axes_load_twice`` in ``lane`` stops the first run.
 
 For the three seeder survivors we also simulated ``kt_seeder`` against a copy with the mutant on 100,000 generated
 vectors of ties, zero pT and unsorted constituents, outside the repository. The mutants at lines 60 and 416 never

@@ -193,6 +193,13 @@ def ties_jets():
     line = [(12000, 0, -1), (12000, 0, 1), (8000, 0, 1), (4000, 0, 1), (0, 0, 0), (0, 1, 0), (0, 1, 0), (0, -1, 1)]
     mixed = [(50, 3, 0), (1, 3, 0), (0, 3, 0), (50, 1, 0), (200, 1, 0), (200, 1, 0), (0, -1, 0), (0, -2, 0)]
 
+    # Cluster 0 first moves onto a heavier duplicate, so the lowest label no longer sits on axis 0 when the
+    # zero-pT axis looks for its partner. A late merge of that axis puts it among the three-axis seeds.
+    moved_to_two = [(100, 0, 0), (50, 200, 0), (300, 0, 0), (0, -100, 100), (0, 50, -60), (0, -70, -30), (0, 90, 90),
+                    (20, 0, 0)]
+    moved_to_six = [(100, 0, 0), (50, 200, 0)] + [(30, 200, 0)] * 4 + [(300, 0, 0), (0, -100, 100)]
+    apart = [(40, -100, 100), (40, 100, 50)]
+
     jets = [
         ("equal pT at equal distances on a ring", ring + [(10, 0, 0), (10, 40, 0), (5, 0, -40)]),
         ("duplicated pairs on a square", pairs + [(20, 0, 0), (20, 30, 0)]),
@@ -207,6 +214,8 @@ def ties_jets():
         ("zero-pT constituents among equal pT on a line, pT after them",
          line + [(40, -1, 1), (40, -3, 1), (40, -1, 3)]),
         ("unsorted duplicates with zero pT, pT after them", mixed + [(30, -2, 0), (30, -4, 1), (30, -3, -2)]),
+        ("zero-pT fourth constituent after cluster 0 moved to axis 2, pT after it", moved_to_two + apart),
+        ("zero-pT eighth constituent after cluster 0 moved to axis 6, pT after it", moved_to_six + apart),
     ]
     return [(label, model.pad_jet(constituents)) for label, constituents in jets]
 

@@ -45,7 +45,7 @@ are written by cycle 7, and the last batch (pairs 24 to 27) is written at the en
 Checks
 ------
 
-The unit bench (``make seeder-unit``) runs the seeder on the model's 532 unit vectors, the six slowest jets of the
+The unit bench (``make seeder-unit``) runs the seeder on the model's 534 unit vectors, the six slowest jets of the
 released seeder and 3,000 generated hard vectors (ties, zero pT, hubs, clusters of 2^16 and more), and every run is
 done 39 cycles after its start with the model's axes. ``make seeder-search`` ran 600,000 jets, each compared with
 the model, all at 40 cycles. The workload run at four lanes gives 39, 38 and 40 cycles a jet on its three streams
