@@ -1088,3 +1088,53 @@ deck where the row says so; the first routed pass is the first run with either.
      - \-
      - 25,020
      - Jet rate at R = 3
+   * - four lanes, seeder trial with a tree level behind each key's final addition (build/flow)
+     - working copy before b9ca327
+     - stopped in placement repair
+     - -588 (during repair)
+     - -482,833
+     - \-
+     - \-
+     - \-
+     - \-
+     - A fixed-schedule seeder for four lanes
+   * - synthesis, four lanes, fixed-schedule seeder (build/flow)
+     - b9ca327
+     - synthesis; 147,556 cells by sign-off's count
+     - not timed
+     - \-
+     - \-
+     - \-
+     - \-
+     - 22,950
+     - A fixed-schedule seeder for four lanes
+   * - four lanes, fixed-schedule seeder (build/flow)
+     - b9ca327
+     - placement with repair
+     - -29.9
+     - -3,601
+     - +4.2 (placement's repair)
+     - \-
+     - \-
+     - 25,169 (56%)
+     - A fixed-schedule seeder for four lanes
+   * - four lanes, fixed-schedule seeder (build/flow)
+     - b9ca327
+     - clock tree with repair
+     - -38.4
+     - -5,871
+     - +11.8
+     - \-
+     - \-
+     - \-
+     - A fixed-schedule seeder for four lanes
+   * - four lanes, fixed-schedule seeder (build/flow)
+     - b9ca327
+     - global route with repair
+     - -46.1
+     - -21,909
+     - +8.0
+     - 0
+     - \-
+     - 26,323 (59%)
+     - A fixed-schedule seeder for four lanes

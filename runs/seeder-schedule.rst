@@ -52,3 +52,28 @@ the model, all at 40 cycles. The workload run at four lanes gives 39, 38 and 40 
 (4,235 cycles for 111 intervals, 2,072 for 55 and 1,929 for 49), and ``make stream-interval`` now passes. At three
 lanes it gives 50, 52 and 51. Every isolated jet takes 173 cycles at four lanes and 185 at three (records rewritten
 by ``make latency-record`` and ``make interval-record``).
+
+Layout
+------
+
+The flow was run on commit b9ca327 in ``build/flow`` with the released floorplan, at 8 threads.
+
+============== ========== ========== ========== ===============================================================
+Stage          WNS at SS  TNS        Hold at FF Worst endpoints
+============== ========== ========== ========== ===============================================================
+placement      -29.9 ps   -3.6 ns    +4.2 ps    seeder searches (``u_seeder/key_d2``), lane sums
+clock tree     -38.4 ps   -5.9 ns    +11.8 ps   lane sums (``g_lane[2].u_lane/sums``), the seeder's searches
+global route   -46.1 ps   -21.9 ns   +8.0 ps    the seeder's searches (``u_seeder/key_d2``); no overflow
+============== ========== ========== ========== ===============================================================
+
+Placement took 23 min 32 s, the clock tree with its repair 46 min 16 s, three times release 1.1's, since its
+setup repair ran 2,800 passes without passing -41 ps, and the global route with its repair 22 min 22 s at 4.7 GB.
+The cells take 26,323 um2 (59%) after the global route's repair. Release 1.0 entered its detailed route from
+-48.6 ps at global route and met timing after the ECO stage, so this database was routed too.
+
+At the clock tree, by unit, 310 lane endpoints miss (worst -49.2 ps, ``sum_select`` into ``sums``), 293 in the
+seeder (worst -47.3 ps, from the unit select of the shared searches, which synthesis had buffered through fifteen
+levels before the 784 multiplexer inputs that it drives), 9 on the ring's output stage (-44.1 ps) and 6 in the
+reduction (-12.3 ps), in our own reading of the database with the placement parasitics. Release 1.1 met the same
+lane paths after its clock tree, and the lanes' paths in this run were not traced further, so why they miss is not
+known yet.
