@@ -294,7 +294,7 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
      - The table was taken again from a trace of an isolated jet: the first read comes one cycle after the
        seeder's done cycle, and the final pass takes 28 cycles to its queued result. It now gives 134 + T, with T
        defined.
-     - ``latency`` (each jet against its record, 171 to 178 cycles at four lanes)
+     - ``latency`` (each jet against its record, 173 cycles on every jet at four lanes)
    * - J4
      - The plan quoted about 59 cycles a jet on the slowest jets, where its own rule S - 1 gives 61 for the
        62-cycle jet.
