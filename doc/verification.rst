@@ -462,7 +462,9 @@ survivors stand as before, and ``make gate-monitor`` still catches them. The tab
 
 The fixed-schedule seeder (specification, section *Seeder*) moved the draw over all modules, which then caught 25
 of 30. Its two new survivors are the last two rows of the table. Two ``ties`` jets now catch the first, and the
-second changes no output.
+second changes no output. With them, ``signoff run signoff/minke.toml --only lock,design,bench,coverage,mutants -j
+4`` (build/signoff/fn-final2, 529 s) caught 26 of 30 and 18 of 20 at commit 47a0ec9, and the check passes. The
+rows above with line numbers of ``kt_seeder.sv`` refer to the released seeder.
 
 .. list-table::
    :header-rows: 1

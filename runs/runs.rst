@@ -1138,3 +1138,13 @@ deck where the row says so; the first routed pass is the first run with either.
      - \-
      - 26,323 (59%)
      - A fixed-schedule seeder for four lanes
+   * - four lanes, fixed-schedule seeder (build/flow)
+     - b9ca327
+     - detailed route; ECO stage stopped on its via keeping
+     - -67.0
+     - -11,204
+     - +0.3
+     - 0
+     - 0 (router)
+     - \-
+     - A fixed-schedule seeder for four lanes

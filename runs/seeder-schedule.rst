@@ -64,6 +64,7 @@ Stage          WNS at SS  TNS        Hold at FF Worst endpoints
 placement      -29.9 ps   -3.6 ns    +4.2 ps    seeder searches (``u_seeder/key_d2``), lane sums
 clock tree     -38.4 ps   -5.9 ns    +11.8 ps   lane sums (``g_lane[2].u_lane/sums``), the seeder's searches
 global route   -46.1 ps   -21.9 ns   +8.0 ps    the seeder's searches (``u_seeder/key_d2``); no overflow
+detailed route -67.0 ps   -11.2 ns   +0.3 ps    0 violations after five passes, 1,772,203 vias
 ============== ========== ========== ========== ===============================================================
 
 Placement took 23 min 32 s, the clock tree with its repair 46 min 16 s, three times release 1.1's, since its
@@ -77,3 +78,13 @@ levels before the 784 multiplexer inputs that it drives), 9 on the ring's output
 reduction (-12.3 ps), in our own reading of the database with the placement parasitics. Release 1.1 met the same
 lane paths after its clock tree, and the lanes' paths in this run were not traced further, so why they miss is not
 known yet.
+
+The detailed route took 74 min 26 s at a peak of 48.9 GB with the 60 GB swap file (release 1.1's took 61 to 64
+min), and ended with no violation (984,005 um of wire). Its slack, read by the ECO stage before its swaps, was
+-67.0 ps (TNS -11.2 ns) at SS and +0.3 ps of hold at FF. The ECO stage swapped 2,110 cells to SLVT for setup and
+one to a slower twin for hold. Its full timing after the swaps read -812.7 ps of WNS with TNS down to -3.3 ns,
+which was not traced. Its slew repair then stopped with an error of our own script (``eco_keep_pin_vias``: the via
+at 86373 143685 on ``u_scheduler/_14294_/Y`` finds no place on the resized buffer's pin under its M2), so the final
+database, GDS and sign-off of this layout were not made. The next pass must take the seeder's unit select off its
+buffer chain, trace the lanes' sums, and let the ECO stage's via keeping handle a pin that moves under a resize.
+

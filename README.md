@@ -15,20 +15,23 @@ and doc/images/eco1.png the seven cells and sixteen nets of ECO 1.
 
 ## Status
 
-**The head's RTL is newer than every layout.** The bench's workload run now measures the jet interval on three
-streams: the case sets, the seeder search's slowest jets back to back, and random jets after six empty slots,
-which lead the engine into its slower phase. On release 1.1's RTL the four-lane engine gave 59 cycles a jet
-against the specification's 40, and `minke_l3` 57 against 55. Commit 6e82514 mends the lanes' part: the
-read-back for the seeder now reads the other bank beside the pass, no cycle is lost between passes, and passes
-prefer a bank that takes no writes (runs/jet-rate.rst). `minke_l3` now gives 52 cycles at worst, and every
-isolated jet is 4 cycles faster. The four-lane engine still gives 59 on the slowest jets, because the released
-seeder takes up to 62 cycles there and the bound is 41. No four-lane seeder that meets that bound within the
-150,000-cell ceiling is designed yet (the derivative's seeder would take the engine to 173,140 cells). On the
-head's sources `minke` and `minke_l3` pass sign-off's lock, design, bench, coverage and mutant checks and
-`minke_eco1` its lock, design and bench checks, and the jet-interval goal is missed by `minke` and `minke_eco1`
-(signoff/pending). No layout has been built from the
-head's RTL, so releases 1.0 and 1.1 stand as released at their commits, and the figures below are theirs unless
-a row says otherwise.
+**The head's RTL is newer than every layout, and it now meets the jet interval at four lanes.** The bench's
+workload run measures the jet interval on three streams: the case sets, the slowest jets of the released seeder
+back to back, and random jets after six empty slots. On release 1.1's RTL the four-lane engine gave 59 cycles a
+jet against the specification's 40, and `minke_l3` 57 against 55. Commit 6e82514 mended the lanes' part (the
+read-back for the seeder reads the other bank beside the pass, no cycle is lost between passes, and passes prefer a
+bank that takes no writes; runs/jet-rate.rst), which brought `minke_l3` to 52 at worst. Commit b9ca327 replaces the
+released seeder, whose time depended on the data (37 to 62 cycles), with one on a fixed schedule of 40 cycles
+(doc/spec.rst, section *Seeder*; runs/seeder-schedule.rst). The four-lane engine now gives 39, 38 and 40 cycles a
+jet on the three streams, every isolated jet takes 173 cycles, and the engine synthesizes to 147,556 cells by
+sign-off's count against the ceiling of 150,000. On the head's sources `minke` passes sign-off's lock, design,
+bench, coverage and mutant checks (26 of 30 and 18 of 20), and `minke_eco1` its lock, design and bench checks
+with its mutant draw open (signoff/pending). A layout of the head's RTL reached global route with no overflow at
+-46.1 ps of setup at SS (placement -29.9, clock tree -38.4; runs/seeder-schedule.rst), with the seeder's shared
+searches and the lanes' sums worst. Its detailed route ended with no violation at -67.0 ps, and the ECO stage
+stopped on an error of its via keeping, so that layout has no final database or GDS. No level has been signed off
+on the head's RTL, so releases 1.0 and 1.1 stand as released at their commits, and the figures below are theirs
+unless a row says otherwise.
 
 **Release 1.1 is commit 92c4607: release 1.0 with ECO 1, the broadcast configuration** (a configuration beat to
 engine address 15 acts on every numbered engine of a row and passes on unchanged; doc/interface.rst, section
@@ -53,20 +56,20 @@ What stays open:
   no port shows; the other four survivors are release 1.0's. Three of the five change only a clock gate's enable,
   which the mutant check means to replace by proof, but its proofs end undecided on this design. Our own check
   stands in for it: `make eco1-gate-survivors` plants survivors 22 and 23 and the clock-gate monitor fails on
-  each; survivor 18 (the divider's hold of 13 cycles for 12) is not caught by it.
+  each; survivor 18 (the divider's hold of 13 cycles for 12) is not caught by it. The head's draw catches 25 of 30
+  too, with four clock-gate survivors (signoff/pending).
 - The ECO stage's hold repair of release 1.0 stops on the timer's incremental figures, which after its swaps read
   +2.1 ps where a full new timing reads -2.5 ps with the flow's constraints (runs/eco-resize.rst). Sign-off, with
   the port budgets, reads +1.0 ps. ECO 1 timed every corner in a session of its own and needed no repair.
 - Sign-off's DRC deck runs on 100 of the die's 500 windows.
 - Margins stay thin: +4.5 ps of setup at SS and +1.0 ps of hold at FF inside the engine.
-- The released seeder's time depends on the data. A search of its RTL found jets that it seeds in 62 cycles,
-  which take 199 cycles from header to result at four lanes against the limit of 200 (195 at the head;
-  `make worst-latency`, runs/worst-latency.rst). That is within the limit, but a search is not a proof, and a jet
-  of 64 or more cycles (68 at the head) would miss it. The same jets set the four-lane engine's jet interval at
-  59 cycles (see above).
+- Release 1.1's seeder's time depends on the data. A search of its RTL found jets that it seeds in 62 cycles,
+  which take 199 cycles from header to result at four lanes against the limit of 200 (runs/worst-latency.rst).
+  That is within the limit, but a search is not a proof. The same jets set release 1.1's jet interval at 59
+  cycles (see above). The head's seeder takes 40 cycles on every jet by construction.
 
-Release 1.0 is commit fbd1539 (runs/release-1.0.rst); `make` still rebuilds it unchanged, and its level `minke`
-still passes.
+Release 1.0 is commit fbd1539 (runs/release-1.0.rst). `make` rebuilds it unchanged at any commit up to 31144ec,
+before the head's changes to the RTL.
 
 **Release 1.2, the three-lane derivative `minke_l3`, is in progress and not signed off.** It is release 1.1's
 engine with three lanes and six SRAMs (one jet every 55 cycles), built in a copy of the sources
@@ -114,16 +117,16 @@ release 1.0's figure differs, the row gives it too.
 
 | Target | Limit | Release 1.1 | From |
 |---|---|---|---|
-| Jet interval at R = 3, four lanes | 40 cycles | **missed**: 59 cycles on the seeder's slowest jets back to back, 40 on the case sets, 41 on random jets after six empty slots; at the head 59, 39 and 40 | bench `workload` at commits 08bba58 and 6e82514, runs/jet-rate.rst |
-| Latency, header in to result out | 200 cycles | 182 cycles (194 at three lanes, `make bench-lanes3`); at the head 178 (190); each jet equal to the record | bench `latency` |
+| Jet interval at R = 3, four lanes | 40 cycles | **missed**: 59 cycles on the seeder's slowest jets back to back, 40 on the case sets, 41 on random jets after six empty slots; **met at the head** (RTL only): 38, 39 and 40 | bench `workload` at commits 08bba58 and b9ca327, runs/jet-rate.rst, runs/seeder-schedule.rst |
+| Latency, header in to result out | 200 cycles | 182 cycles (194 at three lanes, `make bench-lanes3`); at the head 173 on every jet (185); each jet equal to the record | bench `latency` |
 | Ring and chain pass-through | 3 cycles on every bit | 3 cycles | bench `passthrough` |
-| Setup at SS | 0 ps | +4.5 ps in func (TT +247.2, FF +329.5) | sign-off's slack check |
+| Setup at SS | 0 ps | +4.5 ps in func (TT +247.2, FF +329.5); the head's layout: -67.0 ps after its detailed route, ECO stage not finished (the flow's figure, not sign-off's) | sign-off's slack check; runs/seeder-schedule.rst |
 | Hold | 0 ps | +1.0 ps at FF, +9.1 at TT, +20.8 at SS (release 1.0: +18.9), func and shift | same |
 | Clock insertion at SS | 350 ps | 346.1 ps latest sink, 313.1 ps mean; views' mean 237.1 ps | `make clock-tree`, `make views` |
 | Clock skew | 80 ps | 61.4 ps at SS, 54.1 at TT, 51.7 at FF | `make clock-tree` |
 | Clock slew at TT | 60 ps | 31.2 ps | sign-off's clocks check |
 | Port skew | 47 ps | 18.1 ps | sign-off's clocks check |
-| Cells | about 50,000 placed; at most 150,000 synthesized | 145,659 in the reference netlist by sign-off's count (buffers and ties aside), 157,830 in all (release 1.0: 145,684 and 157,863); the ECO added 7 cells, moved none and rerouted 16 nets; the head's RTL synthesizes to 146,960 | sign-off's size and frozen checks |
+| Cells | about 50,000 placed; at most 150,000 synthesized | 145,659 in the reference netlist by sign-off's count (buffers and ties aside), 157,830 in all (release 1.0: 145,684 and 157,863); the ECO added 7 cells, moved none and rerouted 16 nets; the head's RTL synthesizes to 147,556 | sign-off's size and frozen checks |
 | SLVT share | 32% of cells | 26.87% | `make slvt-share` |
 | Outline | height 1.25 x width; at most 46,404 um2 | 192.672 x 240.840 um (46,403 um2) | sign-off's goals |
 | No unknown control output after reset | none | none in 711 cycles | `make four-state` |
@@ -164,10 +167,11 @@ Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3 and 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, sign-off's lock, design, bench, coverage and mutant checks, the ECO level's and the derivative's lock, design and bench checks on their copies, the derivative seeder's unit bench (and its deliberate failure), `minke_l3`'s workload run held to 55 cycles a jet (and its deliberate failure), the row reset runs, the four-state run (and its deliberate failure), the clock-gate monitor (and its deliberate failure), the latency and interval records' deliberate failures, the row-of-three judgement's deliberate failures, the deliberate failures of the settings, reservations, first-slot and kind-order checks, every bench run from random starts at four seeds (`make bench-random`), the full-adder mapping proved on two carry-save trees (and its deliberate failure), the flow through global placement and scan stitching, the floorplan rule check (and its deliberate failure), and sign-off's early checks on the placed database |
+| `make ci` | the test command: model self-check, sign-off's lock, design, bench, coverage and mutant checks, the ECO level's and the derivative's lock, design and bench checks on their copies, the seeder's unit bench (and its two deliberate failures), the derivative seeder's unit bench (and its deliberate failure), the workload run held to the jet interval at four and three lanes (and its deliberate failure), the `seeding` run's deliberate failure, `minke_l3`'s workload run held to 55 cycles a jet (and its deliberate failure), the row reset runs, the four-state run (and its deliberate failure), the clock-gate monitor (and its deliberate failure), the latency and interval records' deliberate failures, the row-of-three judgement's deliberate failures, the deliberate failures of the settings, reservations, first-slot and kind-order checks, every bench run from random starts at four seeds (`make bench-random`), the full-adder mapping proved on two carry-save trees (and its deliberate failure), the flow through global placement and scan stitching, the floorplan rule check (and its deliberate failure), and sign-off's early checks on the placed database |
 | `make bench`, `make bench-lanes3` | all bench runs at four and at three lanes |
 | `make gate-monitor`, `make gate-monitor-fault` | all bench runs with a monitor on every clock-gate cell, which fails a run on a gated edge while no unit has work (kept out of sign-off's bench, which may not reach inside the engine), and the idle run with the gates' test enable held at 1, which must fail |
-| `make stream-interval`, `make stream-interval-lanes3`, `make l3-stream-interval` | the workload run held to 5 x ceil(32/LANES) cycles on each of its three streams, at four lanes, for the released engine at three lanes and for `minke_l3`; the first two fail at the head on the seeder's slowest jets (59 cycles), the third passes (52 at worst, in CI) and `l3-stream-interval-fault` holds it to 51 and must fail (in CI) |
+| `make stream-interval`, `make stream-interval-lanes3`, `make l3-stream-interval` | the workload run held to 5 x ceil(32/LANES) cycles on each of its three streams, at four lanes, for the engine at three lanes and for `minke_l3` (40, 52 and 52 at worst, all in CI); `stream-interval-fault` holds the four-lane run to 39 and `l3-stream-interval-fault` `minke_l3`'s to 51, and both must fail (in CI) |
+| `make seeder-unit`, `make seeder-unit-fault`, `make seeder-schedule-fault` | the seeder alone on its unit vectors, the released seeder's slowest jets and 3,000 hard vectors, every run done exactly 39 cycles after its start with the model's axes; and two planted faults (equal keys to the later proposal, the fill a cycle late), which must fail (all in CI) |
 | `make interval-record`, `make l3-interval-record`, `make interval-fault` | rewrite the workload run's record of each stream's window (its cycles and intervals) (tests/cases/interval_lanes4.mem, interval_lanes3.mem, interval_minke_l3.mem) from the RTL, only for an RTL change whose report explains the new figures; and the workload run on a record with the slowest stream one cycle lower, which must fail (in CI) |
 | `make latency-record`, `make latency-fault` | rewrite the latency run's record (tests/cases/latency_lanes4.mem and latency_lanes3.mem) from the RTL, only for an RTL change whose report explains the new cycle counts; and the latency run on a record with one jet one cycle off, which must fail |
 | `make place` | synthesis, floorplan, SRAMs, pins, taps, grid, scan cells, global placement, chains, placement with repair |
@@ -181,11 +185,11 @@ Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3 and 
 | `make eco1-bench`, `make eco1-row`, `make eco1-model-check`, `make eco1-bench-faults` | the patched bench, row bench and model check, and the broadcast runs under two planted faults, which must fail |
 | `make eco1-gate-survivors` | the clock-gate monitor's idle run on the patched copy, unplanted (must pass) and with mutant survivors 22 and 23 planted as source edits, release 1.1's 23 and the head's (lane 0's read-back enable inverted in its gate's activity), each of which must fail; survivor 18's verdict is printed, not judged; about 10 minutes, not in CI |
 | `make eco1-function`, `make eco1-signoff`, `make eco1-own-checks`, `make eco1-edit-fault`, `make eco1-picture` | the ECO level's lock, design and bench checks, its whole sign-off beside our own scripts on the ECO database, the edit refusing a database that is not release 1.0's, and the pictures |
-| `make seeder-search`, `make worst-latency` | the search of the released seeder's RTL for its longest jets (writes tests/cases/jets_worst.mem and its companions, about 80 s) and the latency run with those jets on release 1.1's sources at four and three lanes; the second fails while any latency is over 200 cycles, as it does at three lanes; `seeder-search-fault` and `worst-latency-fault` must fail |
+| `make seeder-search`, `make worst-latency` | 600,000 generated jets through the seeder's RTL, each against the model and the 40-cycle schedule (about 100 s, writes no case file), and the latency run with the released seeder's slowest jets on the ECO level's copy at four and three lanes, which fails on any latency over 200 cycles; `seeder-search-fault` and `worst-latency-fault` must fail |
 | `make l3-src`, `make l3-synth`, `make l3-size`, `make l3-place` | the derivative's copy in `build/l3/src` (release 1.1's sources with `derivative/`), its synthesis, sign-off's count of it and its floorplan and placement in `build/l3/build` |
 | `make l3-function`, `make l3-latency-record` | the derivative's lock, design and bench checks, and the rewrite of its latency record (tests/cases/latency_minke_l3.mem), only for an RTL change whose report explains the new cycle counts |
 | `make l3-seeder-unit`, `make l3-seeder-search` | the derivative's seeder alone: its unit bench (every jet done exactly 41 cycles after its start, axes as the model's) and a search that checks 300,000 jets against the model and the fixed time; each has a `-fault` target that must fail |
 | `make l3-placed-report`, `make l3-check-floorplan`, `make l3-early` | the derivative's placed timing, congestion estimate and placement picture, its floorplan check (`-fault` must fail) and sign-off's early checks |
 | `make l3-gds`, `make l3-views`, `make l3-row`, `make l3-own-checks`, `make l3-signoff` | the derivative's flow from its placement to GDS (clock tree, global and detailed route, ECO stage, final), its hand-off views, its row of three, our own checks on its final database (each with a `-fault` target) and its whole sign-off beside them |
-| `make l3-row-reset`, `make l3-seeder-one-axis-fault`, `make released-defs` | the row bench on four `minke_l3`; the seeder's unit bench with the one-axis mutant planted (must fail); the final DEFs of releases 1.0 and 1.1 against the released MD5 sums (`released-defs-fault` must fail) |
-| `make signoff` | everything to GDS for release 1.0 and for `minke_l3` (the two detailed routes one after the other), then release 1.0's whole sign-off with `--record` (10 cores) beside our own checks, the derivative's sign-off with its own checks and the comparison of the released DEFs, then the ECO and the ECO level's sign-off in the same way; for release 1.1 alone it took about 2 h 15 min to GDS, 40 min for release 1.0's sign-off and an hour for the ECO and its sign-off on 15 cores, with the 64 GB swap file for the detailed route |
+| `make l3-row-reset`, `make l3-seeder-one-axis-fault`, `make released-defs` | the row bench on four `minke_l3`; the seeder's unit bench with the one-axis mutant planted (must fail); the final DEFs of releases 1.0 and 1.1 against the released MD5 sums, which holds for a build of commit 92c4607 and not at the head, whose RTL differs (`released-defs-fault` must fail) |
+| `make signoff` | everything to GDS for `minke` and for `minke_l3` (the two detailed routes one after the other), then `minke`'s whole sign-off with `--record` (10 cores) beside our own checks, the derivative's sign-off with its own checks, then the ECO and the ECO level's sign-off in the same way; for release 1.1 alone it took about 2 h 15 min to GDS, 40 min for release 1.0's sign-off and an hour for the ECO and its sign-off on 15 cores, with the 64 GB swap file for the detailed route |
