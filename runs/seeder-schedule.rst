@@ -82,9 +82,11 @@ known yet.
 The detailed route took 74 min 26 s at a peak of 48.9 GB with the 60 GB swap file (release 1.1's took 61 to 64
 min), and ended with no violation (984,005 um of wire). Its slack, read by the ECO stage before its swaps, was
 -67.0 ps (TNS -11.2 ns) at SS and +0.3 ps of hold at FF. The ECO stage swapped 2,110 cells to SLVT for setup and
-one to a slower twin for hold. Its full timing after the swaps read -812.7 ps of WNS with TNS down to -3.3 ns,
-which was not traced. Its slew repair then stopped with an error of our own script (``eco_keep_pin_vias``: the via
-at 86373 143685 on ``u_scheduler/_14294_/Y`` finds no place on the resized buffer's pin under its M2), so the final
-database, GDS and sign-off of this layout were not made. The next pass must take the seeder's unit select off its
-buffer chain, trace the lanes' sums, and let the ECO stage's via keeping handle a pin that moves under a resize.
+one to a slower twin for hold. Its five rounds of swaps brought the timer's incremental figures to -45.0 ps (TNS
+-2.1 ns), and its full timing after them read -812.7 ps of WNS with TNS -3.3 ns, which was not traced. Its slew
+check then found nine lane and scheduler pins at up to 383 ps. Its slew repair then stopped with an error of our
+own script (``eco_keep_pin_vias``: the via at 86373 143685 on ``u_scheduler/_14294_/Y`` finds no place on the
+resized buffer's pin under its M2), so the final database, GDS and sign-off of this layout were not made. The next
+pass must take the seeder's unit select off its buffer chain, trace the lanes' sums, and let the ECO stage's via
+keeping handle a pin that moves under a resize.
 
