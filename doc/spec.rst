@@ -519,24 +519,24 @@ cycles). The derivative keeps its own, with which it was built and placed.
 Latency at three lanes
 ~~~~~~~~~~~~~~~~~~~~~~
 
-An isolated jet's latency is a fixed part plus the seeder's time. We measured both on release 1.1's sources with
-the seeder's longest jets. ``model/seeder_search.py`` runs the released seeder's RTL alone on pT-sorted,
-zero-padded leading eights and searches from seed 1 over 600,000 runs for the longest seeder times. It writes the
-six longest, 57 to 62 cycles, as the bench cases ``jets_worst.mem`` (run record *Worst-case latency*). Here a
-seeder time counts the start cycle and the done cycle. The latency run drives them as isolated jets
-(``make worst-latency``):
+An isolated jet's latency is a fixed part plus the seeder's time. ``model/seeder_search.py`` (``make
+seeder-search``) and ``make worst-latency`` produced the figures below on release 1.1's sources, with the released
+seeder, whose time depends on the data. The search ran the released seeder's RTL alone on pT-sorted, zero-padded
+leading eights from seed 1 over 600,000 runs for the longest seeder times, and wrote the six longest, 57 to 62
+cycles, as the bench cases ``jets_worst.mem`` (run record *Worst-case latency*). Here a seeder time counts the start
+cycle and the done cycle. The latency run drove them as isolated jets:
 
 =================== ============= ================ =================
 Jet                 Seeder cycles Four lanes       Three lanes
 =================== ============= ================ =================
-bench's eight jets  38 to 45      171 to 178       183 to 190
-worst jet 5         57            190              202
-worst jet 0         62            195              207
+bench's eight jets  38 to 45      175 to 182       187 to 194
+worst jet 5         57            194              206
+worst jet 0         62            199              211
 =================== ============= ================ =================
 
-The fixed part is exactly 133 cycles at four lanes and 145 at three on all fourteen jets. With the released
-seeder the three-lane engine misses the 200-cycle limit by up to 7 cycles, and the four-lane engine keeps 5
-cycles on the longest jet found. The search is not a proof, so a seeder time of 68 cycles or more, if one exists,
+The fixed part is exactly 137 cycles at four lanes and 149 at three on all fourteen jets. With the released
+seeder the three-lane engine misses the 200-cycle limit by up to 11 cycles, and the four-lane engine keeps 1
+cycle on the longest jet found. The search is not a proof, so a seeder time of 64 cycles or more, if one exists,
 would take the released four-lane engine over the limit.
 
 The derivative's seeder

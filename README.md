@@ -75,8 +75,8 @@ before the head's changes to the RTL.
 engine with three lanes and six SRAMs (one jet every 55 cycles), built in a copy of the sources
 (`build/l3/src`) from the files in `derivative/`, so that releases 1.0 and 1.1 are not touched (doc/spec.rst,
 section *Derivative minke_l3: three lanes*). At three lanes the released seeder takes jets over the latency
-limit (207 cycles on the longest jet found at the head), so the derivative has a seeder with a fixed schedule:
-42 cycles for every jet, which gives every isolated jet 187 cycles at the head. What has been done and measured:
+limit (211 cycles on the longest jet found, on release 1.1's sources), so the derivative has a seeder with a
+fixed schedule: 42 cycles for every jet, which gives every isolated jet 187 cycles at the head. What has been done and measured:
 
 - `minke_l3`'s lock, design, bench, coverage and mutant checks pass on the head's sources (sign-off `--only`,
   not a whole run). The workload run gives 52 cycles a jet at worst over its three streams, 57 before the
