@@ -269,8 +269,11 @@ A merge takes five cycles. In the decision cycle the seeder takes the smallest p
 its end: the kept axis takes P = Pa + Pb and label a, and the other axis leaves. In the next cycle it squares the
 new P and finds the nearest other live axis of axes 0 to 3, and a cycle later that of axes 4 to 7. Four two-stage
 multipliers form the keys of axes 0 to 3 and then of axes 4 to 7, one cycle apart. The first tree cycle reduces
-the proposals of axes 0 to 3 to one, and the decision compares that one with the four others, all ten pairs at
-once. The schedule, in cycles after the start cycle:
+the proposals of axes 0 to 3 to one, all six pairs at once, and the decision compares that one with the four others,
+all ten pairs at once. For timing, the selects that drive wide multiplexers (a search unit's row, a multiplier's
+P^2, a proposal's own axis) are register copies, one for each unit, and the
+operands of distance batches 1 to 6 are picked a cycle ahead into registers, so that a distance unit sees a 2:1
+select only. The schedule, in cycles after the start cycle:
 
 =============== =================================================================================================
 Cycle           Step

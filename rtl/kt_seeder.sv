@@ -49,6 +49,8 @@ module kt_seeder (
   // at the end of tick k + 2, and the squarer takes P of axis k at tick k. The search of axes 0 to 3 at tick 8
   // needs pairs 0 to 21 only, and the last batch (pairs 24 to 27) is written in time for axes 4 to 7 at tick 9.
   localparam int UNITS = 4;
+  // Four search units, multipliers and proposal units serve axes 0 to 3 in one cycle and axes 4 to 7 in the next.
+  localparam int HALF = 4;
   localparam int BATCHES = 7;
   localparam logic [3:0] LAST_FILL_TICK = 4'd7;
 
@@ -103,6 +105,41 @@ module kt_seeder (
     end
   end
 
+  // Copies of the step flags for the selects that drive wide multiplexers: the search row (28 bits an entry, seven
+  // entries and the zero flag a unit), the multipliers' P^2 (32 bits a unit) and the proposals' own axis. Each
+  // unit has its own registers, kept apart in synthesis, so that no select fans out to hundreds of inputs.
+  logic [HALF-1:0][7:0] row_second;
+  logic [HALF-1:0]      square_second;
+  logic [HALF-1:0]      propose_second;
+
+  for (genvar m = 0; m < HALF; m++) begin : g_select
+    for (genvar e = 0; e < 8; e++) begin : g_row
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (rst || phase == IDLE || finish)
+          row_second[m][e] <= 1'b0;
+        else
+          row_second[m][e] <= search;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst || phase == IDLE || finish)
+        square_second[m] <= 1'b0;
+      else
+        square_second[m] <= multiply_first;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst || phase == IDLE || finish)
+        propose_second[m] <= 1'b0;
+      else
+        propose_second[m] <= multiply_second;
+    end
+  end
+
   // axis state
   logic [7:0][19:0]  work_axis;
   logic [7:0]        axis_live;
@@ -130,17 +167,39 @@ module kt_seeder (
       fill_batch <= fill_batch << 1;
   end
 
-  always_comb begin
+  // The operands of batches 1 to 6 are picked a tick ahead into registers, batch 1 from the loads in the start
+  // cycle and the later ones from the axis registers, so that a distance unit sees a 2:1 select only: the loads
+  // in the start cycle, these registers in ticks 1 to 6. Each unit has its own copy of the select.
+  logic [UNITS-1:0][19:0] next_first;
+  logic [UNITS-1:0][19:0] next_second;
+  logic [UNITS-1:0]       use_next;
+
+  always_ff @(posedge clk) begin
     for (int unit = 0; unit < UNITS; unit++) begin
-      unit_first[unit] = incoming[pair_first(unit)][19:0];
-      unit_second[unit] = incoming[pair_second(unit)][19:0];
-      for (int batch = 1; batch < BATCHES; batch++) begin
-        if (fill_batch[batch]) begin
-          unit_first[unit] = work_axis[pair_first(UNITS * batch + unit)];
-          unit_second[unit] = work_axis[pair_second(UNITS * batch + unit)];
+      if (accept) begin
+        next_first[unit] <= incoming[pair_first(UNITS + unit)][19:0];
+        next_second[unit] <= incoming[pair_second(UNITS + unit)][19:0];
+      end
+      for (int batch = 2; batch < BATCHES; batch++) begin
+        if (fill_batch[batch - 1]) begin
+          next_first[unit] <= work_axis[pair_first(UNITS * batch + unit)];
+          next_second[unit] <= work_axis[pair_second(UNITS * batch + unit)];
         end
       end
     end
+  end
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_operand
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst)
+        use_next[unit] <= 1'b0;
+      else
+        use_next[unit] <= accept || fill_batch[BATCHES-1:1] != '0;
+    end
+
+    assign unit_first[unit] = use_next[unit] ? next_first[unit] : incoming[pair_first(unit)][19:0];
+    assign unit_second[unit] = use_next[unit] ? next_second[unit] : incoming[pair_second(unit)][19:0];
   end
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
@@ -166,6 +225,7 @@ module kt_seeder (
   logic [2:0]  winner_keep;
   logic [2:0]  winner_drop;
   logic [16:0] winner_pt;
+  logic        winner_zero;
 
   // P^2: one axis a tick during the fill, then the kept axis of each merge in its search cycle, written at the end
   // of that cycle in time for the multipliers
@@ -221,8 +281,6 @@ module kt_seeder (
 
   // Four search units serve axes 0 to 3 in the search cycle and axes 4 to 7 in the next, each a cycle ahead of the
   // multipliers that take them. The merge is already in the axis state in both cycles.
-  localparam int HALF = 4;
-
   logic [HALF-1:0][20:0] near_d2_now;
   logic [HALF-1:0][2:0]  near_axis_now;
 
@@ -250,8 +308,9 @@ module kt_seeder (
           end
         end
       end
-      row = multiply_first ? choice[1] : choice[0];
-      own_zero = multiply_first ? axis_zero[m + HALF] : axis_zero[m];
+      for (int e = 0; e < 7; e++)
+        row[e] = row_second[m][e] ? choice[1][e] : choice[0][e];
+      own_zero = row_second[m][7] ? axis_zero[m + HALF] : axis_zero[m];
       level_one[0] = nearer(row[0], row[1]);
       level_one[1] = nearer(row[2], row[3]);
       level_one[2] = nearer(row[4], row[5]);
@@ -300,7 +359,7 @@ module kt_seeder (
   end
 
   for (genvar m = 0; m < HALF; m++) begin : g_multiplier
-    assign multiply_square[m] = multiply_second ? axis_square[m + HALF] : axis_square[m];
+    assign multiply_square[m] = square_second[m] ? axis_square[m + HALF] : axis_square[m];
 
     kt_key_multiplier u_multiplier (
       .clk,
@@ -322,6 +381,7 @@ module kt_seeder (
     logic [2:0]  keep;
     logic [2:0]  drop;
     logic [16:0] pt;
+    logic        zero;
   } proposal_t;
 
   // Axes 0 to 3 propose in the second multiply cycle and axes 4 to 7 in the first tree cycle, on four units.
@@ -339,8 +399,8 @@ module kt_seeder (
     logic [2:0]  second_axis;
     logic        second_heavier;
 
-    assign own_axis = tree_first ? 3'(m + HALF) : 3'(m);
-    assign partner = tree_first ? near_axis[m + HALF] : near_axis[m];
+    assign own_axis = propose_second[m] ? 3'(m + HALF) : 3'(m);
+    assign partner = propose_second[m] ? near_axis[m + HALF] : near_axis[m];
     assign own_label = axis_label[own_axis];
     assign partner_label = axis_label[partner];
     assign own_pt = axis_pt[own_axis];
@@ -358,6 +418,8 @@ module kt_seeder (
     assign proposal_now[m].keep = second_heavier ? second_axis : first_axis;
     assign proposal_now[m].drop = second_heavier ? first_axis : second_axis;
     assign proposal_now[m].pt = own_pt + partner_pt;
+    // P of a jet is below 2^17, so the sum is zero exactly when both are
+    assign proposal_now[m].zero = axis_zero[own_axis] && axis_zero[partner];
   end
 
   // Smallest proposal by key, then pair label. Equal keys and labels name the same pair, so either entry serves.
@@ -365,23 +427,39 @@ module kt_seeder (
     return one.valid && (!other.valid || {one.key, one.low, one.high} <= {other.key, other.low, other.high});
   endfunction
 
-  function automatic proposal_t smaller(proposal_t one, proposal_t other);
-    return not_above(one, other) ? one : other;
-  endfunction
-
-  // Axes 0 to 3 are reduced to one in the first tree cycle. The decision then compares that entry and axes 4 to
-  // 7 in all ten pairs at once, so that the merge follows a single comparison level.
+  // Axes 0 to 3 are reduced to one in the first tree cycle, in all six pairs at once. The decision then compares
+  // that entry and axes 4 to 7 in all ten pairs at once, so that each step has a single comparison level. Both
+  // take the first of the smallest entries.
   proposal_t [HALF-1:0] held;
+  logic [HALF-1:0]      early_wins;
+  proposal_t            early_now;
   proposal_t            early_best;
   proposal_t [4:0]      final_entry;
   logic [4:0]           final_wins;
   proposal_t            winner;
 
+  always_comb begin
+    for (int i = 0; i < HALF; i++) begin
+      early_wins[i] = 1'b1;
+      for (int j = 0; j < HALF; j++) begin
+        if (j < i && not_above(held[j], held[i]))
+          early_wins[i] = 1'b0;
+        if (j > i && !not_above(held[i], held[j]))
+          early_wins[i] = 1'b0;
+      end
+    end
+    early_now = '0;
+    for (int i = 0; i < HALF; i++) begin
+      if (early_wins[i])
+        early_now = early_now | held[i];
+    end
+  end
+
   // The proposals are read only in the cycle after they are made, axes 0 to 3 in the first tree cycle and axes 4
   // to 7 in the decision cycle, so one register loads every cycle without an enable.
   always_ff @(posedge clk) begin
     held <= proposal_now;
-    early_best <= smaller(smaller(held[0], held[1]), smaller(held[2], held[3]));
+    early_best <= early_now;
   end
 
   assign final_entry = {held, early_best};
@@ -406,6 +484,7 @@ module kt_seeder (
   // The merge enters the axis state at the end of the decision cycle, so the searches read registers only.
   assign winner_low = winner.low;
   assign winner_pt = winner.pt;
+  assign winner_zero = winner.zero;
   assign winner_keep = winner.keep;
   assign winner_drop = winner.drop;
 
@@ -463,7 +542,7 @@ module kt_seeder (
         if (3'(k) == winner_keep) begin
           axis_label[k] <= winner_low;
           axis_pt[k] <= winner_pt;
-          axis_zero[k] <= winner_pt == '0;
+          axis_zero[k] <= winner_zero;
         end
       end
     end

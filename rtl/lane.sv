@@ -84,7 +84,7 @@ module lane #(
   logic [2:0][39:0]         partial_carry;
   logic [2:0][39:0]         product_sum;
   logic [2:0][39:0]         product_carry;
-  logic [5:0]               sum_select;
+  logic [2:0][5:0]          sum_select;
   logic [5:0]               sum_hit;
   logic [5:0]               sum_clear;
   logic                     tau_keep;
@@ -283,8 +283,15 @@ module lane #(
     assign member[axis] = multiply_pick[SET] == 2'(OFFSET);
   end
 
+  // sum_select drives 77 multiplexer inputs an axis, so pT, eta and phi each have their own copy, kept apart in
+  // synthesis.
+  for (genvar field = 0; field < 3; field++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk)
+      sum_select[field] <= member & {6{~start}};
+  end
+
   always_ff @(posedge clk) begin
-    sum_select <= member & {6{~start}};
     sum_hit <= member & {6{pass_valid[PRODUCT_STAGE]}};
     sum_clear <= ~member & {6{start}};
     tau_keep <= ~start;
@@ -309,9 +316,9 @@ module lane #(
       eta_picked = '0;
       phi_picked = '0;
       for (int axis = FIRST; axis < FIRST + SIZE; axis++) begin
-        pt_picked = pt_picked | (pt_total[axis] & {19{sum_select[axis]}});
-        eta_picked = eta_picked | (eta_total[axis] & {29{sum_select[axis]}});
-        phi_picked = phi_picked | (phi_total[axis] & {29{sum_select[axis]}});
+        pt_picked = pt_picked | (pt_total[axis] & {19{sum_select[0][axis]}});
+        eta_picked = eta_picked | (eta_total[axis] & {29{sum_select[1][axis]}});
+        phi_picked = phi_picked | (phi_total[axis] & {29{sum_select[2][axis]}});
       end
     end
 
