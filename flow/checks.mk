@@ -125,7 +125,7 @@ adder-polarity-fault:
 	grep -q 'proof did fail' $(ADDER_CHECK_DIR)/fault/check.log
 	@echo "adder-polarity-fault: the adders without their input inverters fail the proof"
 
-# The ECO stage's resize must stop on a size that does not fit and on a via with no M2 to land under. It needs
+# The ECO stage's resize must pass over a size that does not fit and one whose via has no M2 to land under. It needs
 # the routed database and its SPEF, so it runs on a build, not in CI.
 .PHONY: eco-fault
 eco-fault: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef

@@ -9,8 +9,9 @@
 # The larger cell must keep its place: it takes the free sites beside it, and the stage stops if legalisation
 # would move it. Its routes are kept. A larger ASAP7 buffer has the same input pin and an output pin whose
 # vertical bar lies further right, so a via from the output net's M2 that landed on the old bar lands inside the
-# new cell. Such a via is moved along its own M2 segment onto the new bar, and the stage stops if no such place
-# exists or if the via would come within M1 spacing of another shape of the cell. Routing the nets again
+# new cell. Such a via is moved along its own M2 segment onto the new bar. A candidate whose bar offers no such
+# place, or only one within M1 spacing of another shape of the cell, is passed over for the next size; a driver
+# that no size serves stays as it was, and its pins are listed over the limit. Routing the nets again
 # is no option here: the detailed router, started in a new session on a routed database, assigns tracks to every
 # net and routes the whole block again (seen in a trial on the release build: about 25 GB ten percent into its
 # first pass), which would cost a whole detailed route and a layout that this stage's timing never saw.
@@ -200,7 +201,7 @@ proc eco_via_box {via layer x y} {
 }
 
 # Vias from M2 onto the pin of a resized cell that no longer land on it are moved along their M2 segment.
-proc eco_keep_pin_vias {inst iterm old_rects} {
+proc eco_keep_pin_vias {inst iterm old_rects {apply 1}} {
   set tech [[ord::get_db] getTech]
   set net [$iterm getNet]
   set wire [$net getWire]
@@ -279,11 +280,13 @@ proc eco_keep_pin_vias {inst iterm old_rects} {
     if {$best eq ""} {
       error "eco_keep_pin_vias: the via at $x $y on [$inst getName]/$pin finds no place on the new pin under its M2"
     }
-    puts "eco_keep_pin_vias: [$net getName]: [$via getName] at $x $y moved to $best $y, onto [$inst getName]/$pin"
+    if {$apply} {
+      puts "eco_keep_pin_vias: [$net getName]: [$via getName] at $x $y moved to $best $y, onto [$inst getName]/$pin"
+    }
     lappend changed [list $layer $type [list point $best $y] $second]
     incr moved
   }
-  if {$moved > 0} {
+  if {$moved > 0 && $apply} {
     set before [eco_raw_wire $wire]
     eco_encode_wire $wire $changed
     set after [eco_raw_wire $wire]
@@ -306,6 +309,38 @@ proc eco_keep_pin_vias {inst iterm old_rects} {
   return $moved
 }
 
+# Whether the cell as it now is stays legal in its place with every other cell locked, and every via on its old
+# pins finds a place on the new ones: "" if so, else the reason. The cell is put back in its place either way.
+proc eco_resize_fits {block driver location old_rects} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ne $driver && [$inst getPlacementStatus] eq "PLACED"} {
+      lappend locked $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {[$driver getLocation] ne $location} {
+    set moved [$driver getLocation]
+    $driver setLocation {*}$location
+    return "does not fit (legalised to $moved)"
+  }
+  foreach iterm [$driver getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    if {[catch {eco_keep_pin_vias $driver $iterm [dict get $old_rects [[$iterm getMTerm] getName]] 0} message]} {
+      if {![string match "eco_keep_pin_vias: the via at * finds no place *" $message]} {
+        error $message
+      }
+      return "a via finds no place on [[$iterm getMTerm] getName]"
+    }
+  }
+  return ""
+}
+
 proc eco_resize_slew {corner fraction} {
   set violators [vt_slew_violators $corner]
   if {[llength $violators] == 0} {
@@ -314,10 +349,17 @@ proc eco_resize_slew {corner fraction} {
   }
   set block [ord::get_db_block]
   set resized 0
+  set tried {}
   foreach entry $violators {
     lassign $entry pin slew limit
     set driver [vt_slew_driver $pin]
     if {$driver eq "NULL"} continue
+    # a driver is sized once, for the first of its pins in the list, which the report gives worst first
+    if {[dict exists $tried [$driver getName]]} {
+      puts "eco_resize_slew: $pin ($slew ps) is driven by [$driver getName], sized already"
+      continue
+    }
+    dict set tried [$driver getName] 1
     set master [$driver getMaster]
     set candidates [eco_drive_candidates $master]
     if {![vt_logic $driver] || [llength $candidates] == 0} {
@@ -331,33 +373,34 @@ proc eco_resize_slew {corner fraction} {
       dict set old_rects [[$iterm getMTerm] getName] [eco_cell_rects $driver [$iterm getMTerm] M1]
     }
     set target [expr {$fraction * $limit}]
-    set chosen ""
+    # The smallest candidate that reaches the target, fits in its place and keeps its vias; failing that, the one
+    # with the lowest slew that is under the limit and fits; failing that, the cell stays as it was and the pin is
+    # listed.
+    set fits {}
     foreach candidate $candidates {
       $driver swapMaster $candidate
       set worst [eco_driven_slew $driver]
-      puts [format "eco_resize_slew: %s as %s: worst driven pin %.1f ps (target %.1f)" \
-        [$driver getName] [$candidate getName] $worst $target]
-      set chosen $candidate
+      set reason [eco_resize_fits $block $driver $location $old_rects]
+      puts [format "eco_resize_slew: %s as %s: worst driven pin %.1f ps (target %.1f, limit %.1f)%s" \
+        [$driver getName] [$candidate getName] $worst $target $limit \
+        [expr {$reason eq "" ? "" : ", $reason"}]]
+      if {$reason ne "" || $worst > $limit} continue
+      lappend fits [list $candidate $worst]
       if {$worst <= $target} break
     }
+    if {[llength $fits] == 0} {
+      $driver swapMaster $master
+      $driver setLocation {*}$location
+      puts "eco_resize_slew: [$driver getName] ([$master getName]) is left: no larger drive fits with its vias kept;\
+        $pin stays at $slew ps"
+      continue
+    }
+    set chosen [lindex [lsort -real -index 1 $fits] 0 0]
+    $driver swapMaster $chosen
+    if {[eco_resize_fits $block $driver $location $old_rects] ne ""} {
+      error "eco_resize_slew: [$driver getName] as [$chosen getName] fitted once and no longer does"
+    }
     puts "eco_resize_slew: [$driver getName] [$master getName] -> [$chosen getName] for $pin ($slew ps)"
-
-    # legal in its place, with every other cell locked
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {$inst ne $driver && [$inst getPlacementStatus] eq "PLACED"} {
-        lappend locked $inst
-        $inst setPlacementStatus LOCKED
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    if {[$driver getLocation] ne $location} {
-      error "eco_resize_slew: [$driver getName] as [$chosen getName] does not fit at $location\
-        (legalised to [$driver getLocation]), and its nets would need a new route"
-    }
     foreach iterm [$driver getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue

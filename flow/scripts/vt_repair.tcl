@@ -5,7 +5,7 @@
 # in rounds, until no path is below it or a round changes nothing.
 # vt_repair_hold: on each path whose hold slack is below `target` ps, the cell with the most setup slack goes to a
 # slower twin (SLVT to LVT, LVT to RVT) if its setup slack stays at least `setup_keep` ps afterwards; otherwise
-# the swap is taken back and the next cell is tried.
+# the swap is taken back and the next cell is tried. Registers are not slowed.
 # The resizer's own Vt move (repair_timing -sequence vt_swap) crashed in the global router's callback on a
 # routed database read from file, hence these.
 
@@ -112,7 +112,10 @@ proc vt_repair_hold {corner target setup_keep rounds} {
       # candidates on the path, the most setup slack first
       set candidates {}
       foreach inst $path_insts {
-        if {![vt_logic $inst]} continue
+        # Registers keep their Vt here: on the head's routed database a register slowed for hold (a ring input
+        # stage, SDFHx1 from LVT to RVT) left the timer with a worst setup slack of -812.7 ps at SS, the path's
+        # arrival time against a required time of 0, while report_checks gave the same path 350 ps of slack.
+        if {![vt_logic $inst] || [[$inst getMaster] isSequential]} continue
         set vt [vt_of [$inst getMaster]]
         set slower [dict get {SL L L R R ""} $vt]
         if {$slower eq ""} continue

@@ -1,5 +1,5 @@
-# Bad inputs for the ECO stage's slew resize (flow/scripts/eco_resize.tcl), on a routed database. Each case must
-# stop the resize with its own error:
+# Bad inputs for the ECO stage's slew resize (flow/scripts/eco_resize.tcl), on a routed database. In each case the
+# resize must pass over the size it is offered, for that case's own reason, and leave the driver as it was:
 #   FAULT_CASE=moved  the driver is offered only a size that does not fit where it stands
 #   FAULT_CASE=no_m2  the M2 segment under the output pin's via is taken out of the wire, so the moved via has
 #                     nothing to land under
@@ -55,20 +55,37 @@ switch -- $::env(FAULT_CASE) {
       }
       eco_encode_wire $wire $kept
       puts "eco_resize fault: $dropped M2 segments of [[$iterm getNet] getName] over [$driver getName] taken out"
+      if {$dropped == 0} {
+        error "eco_resize fault no_m2: no M2 segment of [[$iterm getNet] getName] passes over [$driver getName], so nothing is planted"
+      }
     }
-    set expected {finds no place}
+    set expected {a via finds no place}
   }
   default {
     error "eco_resize fault: FAULT_CASE must be moved or no_m2"
   }
 }
 
-if {[catch {eco_resize_slew slow 0.9} message]} {
-  puts "eco_resize fault $::env(FAULT_CASE): stopped: $message"
-  if {[string first $expected $message] < 0} {
-    error "eco_resize fault $::env(FAULT_CASE): stopped, but not with '$expected'"
-  }
-  puts "eco_resize fault $::env(FAULT_CASE): CAUGHT"
-} else {
+# every reason that the resize gives for passing over a size
+set ::fault_reasons {}
+rename eco_resize_fits eco_resize_fits_real
+proc eco_resize_fits {block driver location old_rects} {
+  set reason [eco_resize_fits_real $block $driver $location $old_rects]
+  lappend ::fault_reasons $reason
+  return $reason
+}
+
+set master_before [[$driver getMaster] getName]
+set location_before [$driver getLocation]
+set resized [eco_resize_slew slow 0.9]
+set master_after [[$driver getMaster] getName]
+set location_after [$driver getLocation]
+puts "eco_resize fault $::env(FAULT_CASE): $resized resized; reasons: $::fault_reasons;\
+  [$driver getName] $master_before at $location_before, now $master_after at $location_after"
+if {$resized != 0 || $master_after ne $master_before || $location_after ne $location_before} {
   error "eco_resize fault $::env(FAULT_CASE): the resize went through"
 }
+if {[llength $::fault_reasons] == 0 || [lsearch -glob $::fault_reasons "*$expected*"] < 0} {
+  error "eco_resize fault $::env(FAULT_CASE): the driver is left, but not for '$expected'"
+}
+puts "eco_resize fault $::env(FAULT_CASE): CAUGHT"
