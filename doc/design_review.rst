@@ -285,7 +285,7 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
        40, and the released seeder gives S - 1 = 61 on its 62-cycle jet.
      - serious
      - A new seeder keeps its state by axis and takes 40 cycles on every jet within the cell ceiling
-       (specification, section *Seeder*; 147,556 cells for the engine).
+       (specification, section *Seeder*; 147,218 cells for the engine).
      - ``workload`` (39, 38 and 40 on its three streams, recorded), ``make stream-interval`` and its fault,
        ``make seeder-unit``, ``make seeder-search``
    * - J3

@@ -206,7 +206,7 @@ Lanes, SRAMs                 4, eight 256x34                      3, six 256x34
 Jet interval at R = 3        38 to 40 cycles (every stream of     50 to 52 cycles (every stream of the
                              the bench), limit 40                 bench), limit 55
 Latency, isolated jet        173 cycles (every jet)               187 cycles (every jet)
-Synthesized cells            147,556 by sign-off's count          148,430 by sign-off's count
+Synthesized cells            147,218 by sign-off's count          147,972 by sign-off's count
 ============================ ==================================== ====================================
 
 The pins have the same names, layers, order and rules: the ring and the result chain enter on the west and leave

@@ -377,7 +377,7 @@ With the carry-save trees inlined, sign-off's count (buffers and ties aside) was
 kit's full adder, each adder taking true or inverted inputs so that the inverters between adders cancel. The RTL
 is unchanged. Sign-off's count is 146,322 cells and the standard cells take 22,750 um2 (run record *Full adders and
 the fourth routed pass*). The seeder of section *Seeder* maps its distance units and key multipliers to the full
-adder too, and the engine with it counts 147,556 cells (run record *A fixed-schedule seeder for four lanes*). The
+adder too, and the engine with it counts 147,218 cells (run record *A fixed-schedule seeder for four lanes*). The
 rest of the seeder, the reduction and the divider keep ABC's gates, which their timing needs.
 
 RTL freeze
@@ -594,8 +594,9 @@ the smaller P of two clusters is at most half of 8 x 16,383, so its square fits 
 
 The change costs area. The seeder grows from 35,752 to 60,029 synthesized cells, most of it in the table, the
 tree and the two extra multipliers. Its multipliers map their carry-save adders to the kit's full adder like the
-lanes' multipliers, which keeps the synthesized engine under sign-off's ceiling of 150,000 cells (148,430 by
-sign-off's count with the scheduler of section *Throughput*). Each stage of the seeder holds two levels of 53-bit comparison, or a slot search and a
+lanes' multipliers, which keeps the synthesized engine under sign-off's ceiling of 150,000 cells (147,972 by
+sign-off's count with the scheduler of section *Throughput* and the lanes' select copies of section
+*Seeder*). Each stage of the seeder holds two levels of 53-bit comparison, or a slot search and a
 17-bit square, in one cycle. To meet timing with wires, every select that drives many inputs acts on finished
 results: each part of the tree has comparators of its own at both levels and the part select picks a result,
 the last stage compares the entries in both orders and the join picks one, and a new pair's square is picked

@@ -79,14 +79,21 @@ puts [format "before repair: setup at SS: WNS %.1f ps, TNS %.1f ps; hold at FF: 
 
 # Repair against the global route's parasitics, and an incremental route of what changed. In the first routed
 # pass, setup was 36 ps worse once routed and extracted than at global route, and hold at FF lost 9 ps from the
-# clock tree to the routed design (runs/routed-pass.rst), hence the margins. A congested incremental route
+# clock tree to the routed design (runs/routed-pass.rst), hence the margins. The fixed-schedule seeder's first
+# layout lost 20.9 ps of setup from global route (-46.1 ps) to the routed database (-67.0 ps), so the setup
+# margin is 20 ps (10 before). A congested incremental route
 # stopped the stage there (GRT-0116); its overflow is now left to the detailed router and read from its report.
 global_route -start_incremental
 # Slew is repaired to 20% under the Liberty limit of 320 ps: the second pass's routed and extracted slews came out
 # up to 11% over the limit on 17 pins that this repair, without a margin, had passed (run record *Second routed
 # pass*). On that pass's final database, 191 pins lay above 272 ps.
 repair_design -slew_margin 20
-repair_timing -setup -hold -setup_margin 10 -hold_margin 8 -verbose
+repair_timing -setup -hold -setup_margin 20 -hold_margin 8 -verbose
+# Timing repair does not keep the slew limit behind it: on the global-routed database of the fixed-schedule
+# seeder's first layout, after this repair, the net seed_addr[2] (a BUFx2 to eight lane pins) read 564 ps at SS
+# against 320, and it stayed at 383 ps once routed, where the ECO stage has no larger drive that keeps its vias.
+# The slew repair therefore runs again after it.
+repair_design -slew_margin 20
 # The repair leaves its new and resized cells where it put them: in the second pass, 556 of them overlapped
 # their neighbours, and the detailed router stopped near 490 markers, most of them M1 shorts at those cells
 # (runs/second-pass.rst). They are legalised here, so that the incremental route takes their final places.

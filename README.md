@@ -81,7 +81,8 @@ fixed schedule: 42 cycles for every jet, which gives every isolated jet 187 cycl
 - `minke_l3`'s lock, design, bench, coverage and mutant checks pass on the head's sources (sign-off `--only`,
   not a whole run). The workload run gives 52 cycles a jet at worst over its three streams, 57 before the
   scheduler change. Mutants: 27 of 30 and 18 of 20 caught.
-- Its synthesis counts 148,430 cells by sign-off's rule against 150,000 at the head (147,243 before the scheduler change), with the seeder's key multipliers
+- Its synthesis counts 147,972 cells by sign-off's rule against 150,000 at the head (148,430 before the lanes'
+  select copies of commit e3cef97, 147,243 before the scheduler change), with the seeder's key multipliers
   mapped to full adders.
 - Floorplan at 54%: die 189.216 x 236.520 um (44,753 um2), lanes 0 and 1 in the north corners, lane 2 in the
   south-west and the seeder in the south-east; the floorplan check passes and fails on a planted fault.
