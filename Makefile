@@ -52,8 +52,10 @@ $(eval $(call content_stamp,eco,flow/scripts/eco.tcl flow/scripts/vt_recover.tcl
 .PHONY: FORCE
 FORCE:
 
+$(eval $(call content_stamp,slew_buffer,flow/scripts/eco_slew_buffer.tcl flow/scripts/vt_repair.tcl eco/scripts/route.py $(SETTINGS) flow/scripts/late_settings.tcl $(SDC)))
+
 .PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-fault early
-.PHONY: macros pins taps pdn global-place scan-chains cts global-route route eco final gds
+.PHONY: macros pins taps pdn global-place scan-chains cts global-route route eco slew-buffer final gds
 
 synth: $(FLOW_DIR)/1_synth.odb
 macros: $(FLOW_DIR)/2_2_macros.odb
@@ -68,6 +70,7 @@ cts: $(FLOW_DIR)/4_cts.odb
 global-route: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
+slew-buffer: $(FLOW_DIR)/5_4_slew.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 ci-flow: $(FLOW_DIR)/3_2_scan_chains.odb check-floorplan
@@ -119,8 +122,23 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb $(STAMPS)/detail_route
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_route.odb $(STAMPS)/eco
 	$(call stage,eco)
 
+# Slew ECO: a strong buffer beside the driver of each net that the ECO stage leaves over the slew limit, and the two
+# nets of each routed with every other net held (flow/scripts/eco_slew_buffer.tcl, eco/scripts/route.py). With no
+# such net the database passes on unchanged.
+$(FLOW_DIR)/5_4_slew.odb: $(FLOW_DIR)/5_3_eco.odb $(STAMPS)/slew_buffer
+	$(call stage,eco_slew_buffer)
+	if [ -s $(FLOW_DIR)/slew_changed_nets.txt ]; then \
+	  ECO_PLACE_DB=$(FLOW_DIR)/5_4_slew_place.odb ECO_CHANGED_NETS=$(FLOW_DIR)/slew_changed_nets.txt \
+	    ECO_ROUTE_DRC=$(FLOW_DIR)/reports/slew_route_drc.rpt ECO_ROUTE_DB=$@ \
+	    /usr/bin/time -f 'slew_route: %e s, %M kB peak' openroad -python -no_init -no_splash -exit eco/scripts/route.py \
+	    2>&1 | tee $(FLOW_DIR)/logs/slew_route.log; \
+	  grep -q 'eco route: 0 held nets changed, 0 changed nets unrouted' $(FLOW_DIR)/logs/slew_route.log; \
+	else \
+	  cp $(FLOW_DIR)/5_4_slew_place.odb $@; \
+	fi
+
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef &: \
-  $(FLOW_DIR)/5_3_eco.odb $(STAMPS)/final
+  $(FLOW_DIR)/5_4_slew.odb $(STAMPS)/final
 	$(call stage,final)
 
 # GDS streamed by KLayout from the final DEF, with the cells' GDS of every Vt merged in.

@@ -2,7 +2,7 @@
 
 source flow/scripts/late_settings.tcl
 read_corners
-read_db $build/5_3_eco.odb
+read_db $build/5_4_slew.odb
 
 # Fillers and decaps of every Vt, as the platform lists them: with one Vt's masters only, the filler
 # placement stops on the others' implant (DPL-0050, No fillers found for RVTN)
