@@ -464,6 +464,7 @@ The fixed-schedule seeder (specification, section *Seeder*) moved the draw over 
 of 30. Its two new survivors are the last two rows of the table. Two ``ties`` jets now catch the first, and the
 second changes no output. With them, ``signoff run signoff/minke.toml --only lock,design,bench,coverage,mutants -j
 4`` (build/signoff/fn-final2, 529 s) caught 26 of 30 and 18 of 20 at commit 47a0ec9, and the check passes. The
+select copies of commit e3cef97 left the same survivors (``make function``, 26 of 30 and 18 of 20). The
 rows above with line numbers of ``kt_seeder.sv`` refer to the released seeder.
 
 .. list-table::

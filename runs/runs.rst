@@ -1148,3 +1148,63 @@ deck where the row says so; the first routed pass is the first run with either.
      - 0 (router)
      - \-
      - A fixed-schedule seeder for four lanes
+   * - synthesis, four lanes, select copies (build/flow)
+     - e3cef97
+     - synthesis; 147,218 cells by sign-off's count
+     - not timed
+     - \-
+     - \-
+     - \-
+     - \-
+     - 22,883
+     - A fixed-schedule seeder for four lanes
+   * - four lanes, select copies (build/flow)
+     - e3cef97
+     - placement with repair
+     - +0.9
+     - 0
+     - +4.3
+     - \-
+     - \-
+     - 25,103 (56%)
+     - A fixed-schedule seeder for four lanes
+   * - four lanes, select copies (build/flow)
+     - e3cef97
+     - clock tree with repair
+     - -0.9
+     - -1.6
+     - +11.5
+     - \-
+     - \-
+     - 26,179 (59%)
+     - A fixed-schedule seeder for four lanes
+   * - four lanes, select copies (build/flow)
+     - e3cef97 with 549f125's global route
+     - global route with repair (margin 20 ps, slew repair after it)
+     - -16.4
+     - -47.0
+     - +8.0
+     - 0
+     - \-
+     - 26,300 (59%)
+     - A fixed-schedule seeder for four lanes
+   * - four lanes, select copies (build/flow)
+     - e3cef97 with 549f125's global route
+     - detailed route
+     - -11.1
+     - -71.5
+     - +0.8
+     - 0
+     - 0 (router)
+     - \-
+     - A fixed-schedule seeder for four lanes
+   * - four lanes, select copies (build/flow)
+     - e3cef97 with 549f125's global route
+     - ECO stage and final database; nine pins of seed_addr[2] over the slew limit
+     - +4.2
+     - 0
+     - +0.8
+     - 0
+     - 0 (router)
+     - 26,300 (59%)
+     - A fixed-schedule seeder for four lanes

@@ -90,3 +90,72 @@ resized buffer's pin under its M2), so the final database, GDS and sign-off of t
 pass must take the seeder's unit select off its buffer chain, trace the lanes' sums, and let the ECO stage's via
 keeping handle a pin that moves under a resize.
 
+
+Select copies and the second layout
+-----------------------------------
+
+Read on that routed database with its extracted parasitics (611 endpoints under 0 ps at SS), the worst paths fell
+into these groups: 84 endpoints of the searches' ``key_d2`` and 24 of ``near_axis`` behind ``multiply_first``
+(-67.0 and -55.0 ps), where the select reached the first logic through five buffers and an inverter, 192 ps
+after the register's output; 27 of
+the seeder's distance units behind the scheduler's ``seed_state`` (-38.5 ps), whose operands passed a 7:1 batch
+select; 123 lane ``sums`` behind ``sum_select`` (-35.1 ps), each select bit driving 77 multiplexer inputs
+through three buffers; 76 of the first proposal tree's ``early_best`` (-32.0 ps), two comparison levels of 59 bits;
+then ``set_axis`` (-27.8 ps), the scheduler's ``result_fields`` behind the ingest unit's ``stored_bank`` (-26.1 ps)
+and the decision's writes of the axis state (-25 to -19 ps). The launching registers of these worst paths sat 33 to 74
+ps later on the clock tree than the capturing ones, before up to 27.6 ps of reconvergence credit.
+
+Commit e3cef97 changed the RTL for the first five groups without changing the schedule or any output: copies of
+the selects for each unit (the row select in eight registers a search unit, the multipliers' P^2 select and the
+proposals' own-axis select in one a unit, ``sum_select`` in one for each of pT, eta and phi in each lane), kept
+apart in synthesis by ``(* keep *)``; the first proposal tree as all six pairs at once, taking the first of the
+smallest as before; the operands of distance batches 1 to 6 picked a tick ahead into registers (160 bits), so that
+a distance unit sees a 2:1 select; and a merged cluster's zero flag from its two axes' flags. Sign-off's count went
+from 147,556 to 147,218 cells. The seeder's unit bench, its two faults, the seeder search, sign-off's function
+checks (26 of 30 and 18 of 20, the same survivors) and the interval runs at four and three lanes passed.
+
+The ECO stage was traced on the same database. Its full timing of -812.7 ps came after the hold repair had slowed
+one register, ``u_ring/res_first[23]``, from SDFHx1 in LVT to RVT: the timer's worst slack then equalled minus the
+arrival time at that register's D pin, while report_checks gave the same path +350 ps. Registers now keep their Vt
+in the hold repair, and the stage read -45.0 ps after its swaps on that database. Its slew resize then passed over
+all eleven larger buffers for ``u_scheduler/_14294_`` (seven whose output bar offers no place under the via's M2,
+four that do not fit) and left the driver, so that nine pins stayed at up to 383 ps. That net, ``seed_addr[2]``,
+read 564 ps at SS on the global-routed database, after the global route's timing repair: the slew repair ran before
+the timing repair and was not run again. The global route's stage now repairs slew after timing too, and its
+setup margin is 20 ps, since that layout lost 20.9 ps from global route to the routed database.
+
+The flow was run again from synthesis on commit e3cef97 with those two changes to the global route's stage, in
+``build/flow`` at 8 threads.
+
+============== ========== ========== ========== ===============================================================
+Stage          WNS at SS  TNS        Hold at FF Notes
+============== ========== ========== ========== ===============================================================
+placement      +0.9 ps    0          +4.3 ps    10 min 31 s (23 min 32 s before); 25,103 um2 (56%)
+clock tree     -0.9 ps    -1.6 ps    +11.5 ps   19 min 44 s (46 min 16 s before); 7,525 hold buffers
+global route   -16.4 ps   -47.0 ps   +8.0 ps    no overflow; 26,300 um2 (59%); 50 min 48 s, the repair to a 20 ps
+                                                margin taking most of it; worst ``u_seeder/set_axis``
+detailed route -11.1 ps   -71.5 ps   +0.8 ps    0 violations after five passes, 941,831 um, 1,744,194 vias; 84 min
+                                                44 s at a peak of 48.9 GB (read by the ECO stage before its swaps)
+ECO stage      +4.2 ps    0          +0.8 ps    19 cells to SLVT; SLVT 24.58% of logic cells; nine pins of one net
+                                                over the slew limit, left
+final          +4.2 ps    0          +0.8 ps    the final stage's own timing of the filled, extracted database
+============== ========== ========== ========== ===============================================================
+
+The routed database came out 5.3 ps better than the global route's figure, where the first layout had lost 20.9
+ps. The ECO stage took 6 min 7 s and the final stage with its fill and extraction 5 min 17 s.
+
+One net stayed over the slew limit: ``seed_addr[2]``, from the scheduler's ``u_scheduler/_14274_`` (BUFx2) to two
+AO21 inputs in each of the four lanes, at the die's four corners (74 fF of wire). The ECO stage read 448.6 ps at
+the worst pin against 320, and its resize found no larger buffer that fits and keeps its vias. The global route's
+slew repair did not mend it either, though it ran after the timing repair this time: on the global-routed
+database, ``repair_design -slew_margin 20`` alone, in a session of our own, reported nine slew violations and 18
+buffers inserted in nine nets, and the net then had the same driver, the same eight loads and the same 572 ps at
+the worst pin. The nine reported violations are the nine pins of this net, so the resizer's buffers did not land
+on it. Why is not known; the net joins the scheduler's output port ``seed_addr`` to the lanes' ports in the
+hierarchical netlist. Mending it in this layout needs an ECO that buffers the net and routes the new nets with
+every other net held, as ECO 1 did; it was not done.
+
+Before its repair the global route read -47.6 ps (TNS -13.4 ns), worst in the lanes' distance units; the repair
+ended at -14.7 ps with six endpoints under 0, and the slew repair after it buffered two nets. The worst path at
+global route runs from ``axis_label`` through the three-axis set's ranking into ``set_axis``, in the search cycle
+after the fifth merge.
