@@ -1208,3 +1208,13 @@ deck where the row says so; the first routed pass is the first run with either.
      - 0 (router)
      - 26,300 (59%)
      - A fixed-schedule seeder for four lanes
+   * - four lanes, select copies, slew ECO (build/flow)
+     - 4664e0c
+     - final database; sign-off before the slew ECO: 18 of 19 checks passed, electrical failed on seed_addr[2]; own clock-tree check fails (356.0 ps at SS)
+     - +4.2
+     - 0
+     - +0.8
+     - 0
+     - 0 (router)
+     - 26,300 (59%)
+     - A fixed-schedule seeder for four lanes

@@ -159,3 +159,27 @@ Before its repair the global route read -47.6 ps (TNS -13.4 ns), worst in the la
 ended at -14.7 ps with six endpoints under 0, and the slew repair after it buffered two nets. The worst path at
 global route runs from ``axis_label`` through the three-axis set's ranking into ``set_axis``, in the search cycle
 after the fifth merge.
+
+The slew ECO stage (commit 4664e0c, ``make slew-buffer``) then put a BUFx16f 1.4 um from ``u_scheduler/_14274_``
+and routed its two nets with the other 181,973 nets held (none changed, 4 min 39 s at 11.5 GB). The final stage on
+it again read +4.2 ps of setup at SS and +0.8 ps of hold at FF.
+
+Sign-off's run on the final database before that stage (``signoff run signoff/minke.toml --record``, stopped by
+us after 19 checks) passed 18 of them, slack with 36 of 36 items, and failed electrical on the nine pins of
+``seed_addr[2]`` at SS (0.4486 ns at most against 0.32) and two of them at TT (0.3431 ns). The runs on the final
+database with the slew ECO stopped on a full disk and, beside the ECO level's run and CI, on the machine's memory,
+so this record has no verdict of it. Our own scripts on that database:
+
+.. code-block:: text
+
+   SLVT share 25.25% of 174192 standard cells, limit 32.0%
+   insertion, late arrival (ps): max 356.0, mean 323.6, min 296.4
+   failures: insertion 356.0 ps over 350 ps
+   CLOCK-TREE SS FAIL
+   8 chains, 2085 to 2086 flip-flops, 4236 shift cycles
+   idle / workload standard-cell power: 7.63% (limit 15%, SRAM macros excluded)
+   ARCS PASS: 5508 arcs and connections within 5 ps of flat timing
+   ROW PASS: all 10 row WNS figures of setup at SS and hold at FF are at least 0 ps
+
+The clock tree's latest sink misses the specification's insertion budget by 6.0 ps at SS (release 1.1: 346.1
+ps); four-state, SLVT share, scan shift, idle power, the views and the row pass.

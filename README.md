@@ -6,32 +6,49 @@ the jets addressed to it, seeds one, two and three axes by exclusive kT clusteri
 times in four SRAM-fed lanes, and returns tau2/tau1 and tau3/tau2 on a 31-bit result chain. The clock is
 941 ps (1.0625 GHz) at SS.
 
-<img src="doc/images/placed.png" alt="placement of the release 1.1 build by unit" width="320">
+<img src="doc/images/placed.png" alt="placement of the head's four-lane layout by unit" width="320">
 
-The picture is the placement of the release 1.1 build by unit: the four lanes in blue and green, the seeder in
-red, the divider in orange, the reduction in yellow, the contexts in violet, the scheduler in pink and the ring in
-black, with the eight SRAMs in dark blue at the corners. doc/images/routed.png shows release 1.0's routed metal,
-and doc/images/eco1.png the seven cells and sixteen nets of ECO 1.
+The picture is the placement of the head's four-lane layout (commit e3cef97, `make picture`) by unit: the four
+lanes in blue and green, the seeder in red, the divider in orange, the reduction in yellow, the contexts in violet,
+the scheduler in pink and the ring in black, with the eight SRAMs in dark blue at the corners. doc/images/routed.png
+shows the same layout's routed metal, and doc/images/eco1.png the seven cells and sixteen nets of ECO 1 on release
+1.0's database.
 
 ## Status
 
-**The head's RTL is newer than every layout, and it now meets the jet interval at four lanes.** The bench's
-workload run measures the jet interval on three streams: the case sets, the slowest jets of the released seeder
-back to back, and random jets after six empty slots. On release 1.1's RTL the four-lane engine gave 59 cycles a
-jet against the specification's 40, and `minke_l3` 57 against 55. Commit 6e82514 mended the lanes' part (the
-read-back for the seeder reads the other bank beside the pass, no cycle is lost between passes, and passes prefer a
-bank that takes no writes; runs/jet-rate.rst), which brought `minke_l3` to 52 at worst. Commit b9ca327 replaces the
-released seeder, whose time depended on the data (37 to 62 cycles), with one on a fixed schedule of 40 cycles
-(doc/spec.rst, section *Seeder*; runs/seeder-schedule.rst). The four-lane engine now gives 39, 38 and 40 cycles a
-jet on the three streams, every isolated jet takes 173 cycles, and the engine synthesizes to 147,556 cells by
-sign-off's count against the ceiling of 150,000. On the head's sources `minke` passes sign-off's lock, design,
-bench, coverage and mutant checks (26 of 30 and 18 of 20), and `minke_eco1` its lock, design and bench checks
-with its mutant draw open (signoff/pending). A layout of the head's RTL reached global route with no overflow at
--46.1 ps of setup at SS (placement -29.9, clock tree -38.4; runs/seeder-schedule.rst), with the seeder's shared
-searches and the lanes' sums worst. Its detailed route ended with no violation at -67.0 ps, and the ECO stage
-stopped on an error of its via keeping, so that layout has no final database or GDS. No level has been signed off
-on the head's RTL, so releases 1.0 and 1.1 stand as released at their commits, and the figures below are theirs
+**The head meets the jet interval at four lanes, and its four-lane layout is routed and repaired, but not signed off.**
+The bench's workload run measures the jet interval on three streams: the case sets, the slowest jets of the
+released seeder back to back, and random jets after six empty slots. On release 1.1's RTL the four-lane engine gave
+59 cycles a jet against the specification's 40, and `minke_l3` 57 against 55. Commit 6e82514 mended the lanes'
+part (the read-back for the seeder reads the other bank beside the pass, no cycle is lost between passes, and
+passes prefer a bank that takes no writes; runs/jet-rate.rst), which brought `minke_l3` to 52 at worst. Commit
+b9ca327 replaces the released seeder, whose time depended on the data (37 to 62 cycles), with one on a fixed
+schedule of 40 cycles (doc/spec.rst, section *Seeder*; runs/seeder-schedule.rst). The four-lane engine now gives
+39, 38 and 40 cycles a jet on the three streams, and every isolated jet takes 173 cycles. Commit e3cef97 gave the
+seeder's and lanes' wide selects register copies and shortened two seeder paths, with the same schedule and
+outputs; the engine synthesizes to 147,218 cells by sign-off's count against the ceiling of 150,000.
+
+The layout of e3cef97 (runs/seeder-schedule.rst, section *Select copies and the second layout*): placement +0.9
+ps of setup at SS, clock tree -0.9 ps, global route -16.4 ps with no overflow, detailed route with no violation at
+-11.1 ps, and +4.2 ps of setup and +0.8 ps of hold after the ECO stage's 19 Vt swaps (the flow's figures). One net,
+`seed_addr[2]`, stayed over the slew limit (448.6 ps against 320), and the slew ECO stage (`make slew-buffer`)
+buffers it and routes its two nets with every other net held.
+
+Sign-off's run on the final database before the slew ECO (`signoff run signoff/minke.toml --record`, stopped by
+us after 19 checks to add that stage) passed lock, size, placement, design, structure, bench, grid, coverage,
+equiv, mutants (26 of 30, 18 of 20), macros, crossings, gatesim, lvs, parasitics, slack (36 of 36), power and
+corners, and failed electrical on the nine pins of `seed_addr[2]` alone (two at TT); drc, routing, clocks, ir,
+sdc and the rest were not reached. On the final database with the slew ECO the whole run was started three times:
+the first stopped on a full disk, the second was killed for lack of memory beside the ECO level's run and CI, and
+the third was still running when these lines were written, so no verdict of the final database is recorded here.
+Our own scripts on that database: SLVT share 25.25%, four-state, scan shift (8 chains of 2,085 to 2,086
+flip-flops), idle power 7.63%, the views within 5 ps of flat timing (5,508 arcs) and the row of three pass; the
+clock-tree check **fails** at SS, with the latest sink at 356.0 ps against the specification's 350 (mean 323.6,
+skew 59.6; release 1.1: 346.1). The ECO 1 stage ran on the new database (`make eco1-final eco1-gds`: route 4 min
+47 s with every other net held), and the ECO level's sign-off was stopped the same way. No level is signed off on
+the head's RTL, so releases 1.0 and 1.1 stand as released at their commits, and the figures below are theirs
 unless a row says otherwise.
+
 
 **Release 1.1 is commit 92c4607: release 1.0 with ECO 1, the broadcast configuration** (a configuration beat to
 engine address 15 acts on every numbered engine of a row and passes on unchanged; doc/interface.rst, section
@@ -121,13 +138,13 @@ release 1.0's figure differs, the row gives it too.
 | Jet interval at R = 3, four lanes | 40 cycles | **missed**: 59 cycles on the seeder's slowest jets back to back, 40 on the case sets, 41 on random jets after six empty slots; **met at the head** (RTL only): 38, 39 and 40 | bench `workload` at commits 08bba58 and b9ca327, runs/jet-rate.rst, runs/seeder-schedule.rst |
 | Latency, header in to result out | 200 cycles | 182 cycles (194 at three lanes, `make bench-lanes3`); at the head 173 on every jet (185); each jet equal to the record | bench `latency` |
 | Ring and chain pass-through | 3 cycles on every bit | 3 cycles | bench `passthrough` |
-| Setup at SS | 0 ps | +4.5 ps in func (TT +247.2, FF +329.5); the head's layout: -67.0 ps after its detailed route, ECO stage not finished (the flow's figure, not sign-off's) | sign-off's slack check; runs/seeder-schedule.rst |
+| Setup at SS | 0 ps | +4.5 ps in func (TT +247.2, FF +329.5); the head's layout (e3cef97): +4.2 ps after its ECO stage (the flow's figure), and sign-off's slack check passed 36 of 36 before the slew ECO | sign-off's slack check; runs/seeder-schedule.rst |
 | Hold | 0 ps | +1.0 ps at FF, +9.1 at TT, +20.8 at SS (release 1.0: +18.9), func and shift | same |
-| Clock insertion at SS | 350 ps | 346.1 ps latest sink, 313.1 ps mean; views' mean 237.1 ps | `make clock-tree`, `make views` |
+| Clock insertion at SS | 350 ps | 346.1 ps latest sink, 313.1 ps mean; views' mean 237.1 ps; **the head's layout misses: 356.0 ps latest sink**, 323.6 mean | `make clock-tree`, `make views` |
 | Clock skew | 80 ps | 61.4 ps at SS, 54.1 at TT, 51.7 at FF | `make clock-tree` |
 | Clock slew at TT | 60 ps | 31.2 ps | sign-off's clocks check |
 | Port skew | 47 ps | 18.1 ps | sign-off's clocks check |
-| Cells | about 50,000 placed; at most 150,000 synthesized | 145,659 in the reference netlist by sign-off's count (buffers and ties aside), 157,830 in all (release 1.0: 145,684 and 157,863); the ECO added 7 cells, moved none and rerouted 16 nets; the head's RTL synthesizes to 147,556 | sign-off's size and frozen checks |
+| Cells | about 50,000 placed; at most 150,000 synthesized | 145,659 in the reference netlist by sign-off's count (buffers and ties aside), 157,830 in all (release 1.0: 145,684 and 157,863); the ECO added 7 cells, moved none and rerouted 16 nets; the head's RTL synthesizes to 147,218 | sign-off's size and frozen checks |
 | SLVT share | 32% of cells | 26.87% | `make slvt-share` |
 | Outline | height 1.25 x width; at most 46,404 um2 | 192.672 x 240.840 um (46,403 um2) | sign-off's goals |
 | No unknown control output after reset | none | none in 711 cycles | `make four-state` |
@@ -139,7 +156,7 @@ release 1.0's figure differs, the row gives it too.
 | Routing | no marker, signals on M2 to M7 | 0 markers; 951,617 um, 1,768,527 vias (release 1.0: 951,597 um, 1,768,461 vias) | sign-off's routing check |
 | DRC, LVS | clean | DRC 0 on the 100 of 500 windows that the deck ran on (45,777 markers in the 17 rules that stock blocks break, not judged); LVS passes as a trace of metal and vias (the kit has no LVS deck) | sign-off's drc and lvs checks |
 | IR drop, static | 2% of the supply | 1.32% (9.2 mV); 105.3 mW over the workload | sign-off's ir check |
-| Slew at SS | 320 ps | 292.8 ps worst (`u_reduce/_20381_/A`) | sign-off's electrical check |
+| Slew at SS | 320 ps | 292.8 ps worst (`u_reduce/_20381_/A`); the head's layout: 448.6 ps on `seed_addr[2]` before the slew ECO, not measured by sign-off after it | sign-off's electrical check |
 
 ## Layout of the repository
 
@@ -177,7 +194,7 @@ Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3 and 
 | `make latency-record`, `make latency-fault` | rewrite the latency run's record (tests/cases/latency_lanes4.mem and latency_lanes3.mem) from the RTL, only for an RTL change whose report explains the new cycle counts; and the latency run on a record with one jet one cycle off, which must fail |
 | `make place` | synthesis, floorplan, SRAMs, pins, taps, grid, scan cells, global placement, chains, placement with repair |
 | `make function` | sign-off's function checks |
-| `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | clock tree with repair, global route with repair, detailed route (peaks at about 49 GB, over the 47 GiB of the machine: add a 64 GB swap file first, as runs/route-memory.rst shows), setup and hold repair by Vt-twin swaps, Vt recovery by slack and slew repair (Vt swaps, then a larger drive in the same place, `make eco-fault` for its two stops) on the extracted routed database, fill with netlist, DEF and SPEF, GDS; each stage saves its database |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make slew-buffer`, `make final`, `make gds` | clock tree with repair, global route with repair, detailed route (peaks at about 49 GB, over the 47 GiB of the machine: add a 64 GB swap file first, as runs/route-memory.rst shows), setup and hold repair by Vt-twin swaps, Vt recovery by slack and slew repair (Vt swaps, then a larger drive in the same place, `make eco-fault` for two sizes that it must pass over) on the extracted routed database, a strong buffer for each net still over the slew limit with its two nets routed and every other net held, fill with netlist, DEF and SPEF, GDS; each stage saves its database |
 | `make views`, `make row`, `make row-slack-fault` | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order) and the row of three against them, which fails on an arc more than 5 ps from flat timing or on a negative setup WNS at SS or hold WNS at FF; and the row judgement on small reports with each kind of miss, which must fail (in CI) |
 | `make adder-polarity`, `make adder-polarity-fault` | synthesis's full-adder mapping, with each adder's polarity, on two carry-save trees (tests/cases/adder_tree_top.sv), proved equal to their RTL; and the same with the inverted adders' input inverters dropped, which must fail the proof |
 | `make clock-tree`, `make slvt-share`, `make four-state`, `make scan-shift`, `make idle-power` | our own checks of insertion and skew, SLVT share, unknown outputs after reset, the scan chains and idle power; each has a `-fault` target that must fail |
