@@ -1210,7 +1210,7 @@ deck where the row says so; the first routed pass is the first run with either.
      - A fixed-schedule seeder for four lanes
    * - four lanes, select copies, slew ECO (build/flow)
      - 4664e0c
-     - final database; sign-off before the slew ECO: 18 of 19 checks passed, electrical failed on seed_addr[2]; own clock-tree check fails (356.0 ps at SS)
+     - final database; SIGNOFF FAIL (25 passed; rtl, electrical on four pins of seed_addr[2], goals' die area); own clock-tree check fails (356.0 ps at SS)
      - +4.2
      - 0
      - +0.8

@@ -166,9 +166,14 @@ it again read +4.2 ps of setup at SS and +0.8 ps of hold at FF.
 
 Sign-off's run on the final database before that stage (``signoff run signoff/minke.toml --record``, stopped by
 us after 19 checks) passed 18 of them, slack with 36 of 36 items, and failed electrical on the nine pins of
-``seed_addr[2]`` at SS (0.4486 ns at most against 0.32) and two of them at TT (0.3431 ns). The runs on the final
-database with the slew ECO stopped on a full disk and, beside the ECO level's run and CI, on the machine's memory,
-so this record has no verdict of it. Our own scripts on that database:
+``seed_addr[2]`` at SS (0.4486 ns at most against 0.32) and two of them at TT (0.3431 ns). On the final
+database with the slew ECO, two runs stopped, on a full disk and, beside the ECO level's run and CI, on the
+machine's memory; the third, alone with ten jobs (50 min), gives SIGNOFF FAIL with 25 checks passed (setup +4.2
+ps, hold +0.8 ps) and three failed. Electrical: four pins of ``seed_addr[2]`` in lane 3 at 398 ps at SS and 392 ps
+at TT and FF, which the wire sets, so the net needs a buffer near each lane, not one at its driver. Rtl: 16
+registers of ``u_results.entry`` differ from the RTL, all through ``result_word[30]`` and ``u_config.own_code[0]``,
+which have no partner in the layout's netlist (not traced). Goals: a die of 47,239 um2 against 46,404. Our own
+scripts on that database:
 
 .. code-block:: text
 

@@ -16,7 +16,7 @@ shows the same layout's routed metal, and doc/images/eco1.png the seven cells an
 
 ## Status
 
-**The head meets the jet interval at four lanes, and its four-lane layout is routed and repaired, but not signed off.**
+**The head meets the jet interval at four lanes, and its four-lane layout is routed and repaired, but sign-off fails on three checks.**
 The bench's workload run measures the jet interval on three streams: the case sets, the slowest jets of the
 released seeder back to back, and random jets after six empty slots. On release 1.1's RTL the four-lane engine gave
 59 cycles a jet against the specification's 40, and `minke_l3` 57 against 55. Commit 6e82514 mended the lanes'
@@ -34,18 +34,20 @@ ps of setup at SS, clock tree -0.9 ps, global route -16.4 ps with no overflow, d
 `seed_addr[2]`, stayed over the slew limit (448.6 ps against 320), and the slew ECO stage (`make slew-buffer`)
 buffers it and routes its two nets with every other net held.
 
-Sign-off's run on the final database before the slew ECO (`signoff run signoff/minke.toml --record`, stopped by
-us after 19 checks to add that stage) passed lock, size, placement, design, structure, bench, grid, coverage,
-equiv, mutants (26 of 30, 18 of 20), macros, crossings, gatesim, lvs, parasitics, slack (36 of 36), power and
-corners, and failed electrical on the nine pins of `seed_addr[2]` alone (two at TT); drc, routing, clocks, ir,
-sdc and the rest were not reached. On the final database with the slew ECO the whole run was started three times:
-the first stopped on a full disk, the second was killed for lack of memory beside the ECO level's run and CI, and
-the third was still running when these lines were written, so no verdict of the final database is recorded here.
+Sign-off's run on the final database with the slew ECO (`signoff run signoff/minke.toml -j 10 --record`, 50
+min, runs/signoff.csv) gives **SIGNOFF FAIL**: 25 checks pass, slack among them (+4.2 ps of setup and +0.8 ps of
+hold, 67,468 endpoints), and three fail. Electrical: four pins of `seed_addr[2]` in lane 3 still read 398 ps at SS,
+392 at TT and FF against 320, so the wire itself, not the driver, sets their slew after the slew ECO's route; the
+net needs a buffer near each lane. Rtl: 16 registers of the result queue (`u_results.entry`) differ from the RTL,
+all through `result_word[30]` and `u_config.own_code[0]`, which have no partner in the layout's netlist; not
+traced. Goals: the die is 47,239 um2 against the specification's 46,404. An earlier run before the slew ECO had
+failed electrical on all nine pins of that net.
 Our own scripts on that database: SLVT share 25.25%, four-state, scan shift (8 chains of 2,085 to 2,086
 flip-flops), idle power 7.63%, the views within 5 ps of flat timing (5,508 arcs) and the row of three pass; the
 clock-tree check **fails** at SS, with the latest sink at 356.0 ps against the specification's 350 (mean 323.6,
 skew 59.6; release 1.1: 346.1). The ECO 1 stage ran on the new database (`make eco1-final eco1-gds`: route 4 min
-47 s with every other net held), and the ECO level's sign-off was stopped the same way. No level is signed off on
+47 s with every other net held); the ECO level's sign-off was stopped twice, on a full disk and for lack of memory,
+and was not run again. No level is signed off on
 the head's RTL, so releases 1.0 and 1.1 stand as released at their commits, and the figures below are theirs
 unless a row says otherwise.
 
@@ -138,7 +140,7 @@ release 1.0's figure differs, the row gives it too.
 | Jet interval at R = 3, four lanes | 40 cycles | **missed**: 59 cycles on the seeder's slowest jets back to back, 40 on the case sets, 41 on random jets after six empty slots; **met at the head** (RTL only): 38, 39 and 40 | bench `workload` at commits 08bba58 and b9ca327, runs/jet-rate.rst, runs/seeder-schedule.rst |
 | Latency, header in to result out | 200 cycles | 182 cycles (194 at three lanes, `make bench-lanes3`); at the head 173 on every jet (185); each jet equal to the record | bench `latency` |
 | Ring and chain pass-through | 3 cycles on every bit | 3 cycles | bench `passthrough` |
-| Setup at SS | 0 ps | +4.5 ps in func (TT +247.2, FF +329.5); the head's layout (e3cef97): +4.2 ps after its ECO stage (the flow's figure), and sign-off's slack check passed 36 of 36 before the slew ECO | sign-off's slack check; runs/seeder-schedule.rst |
+| Setup at SS | 0 ps | +4.5 ps in func (TT +247.2, FF +329.5); the head's layout (e3cef97): +4.2 ps after its ECO stage (the flow's figure), and +4.2 ps by sign-off (+0.8 ps hold) | sign-off's slack check; runs/seeder-schedule.rst |
 | Hold | 0 ps | +1.0 ps at FF, +9.1 at TT, +20.8 at SS (release 1.0: +18.9), func and shift | same |
 | Clock insertion at SS | 350 ps | 346.1 ps latest sink, 313.1 ps mean; views' mean 237.1 ps; **the head's layout misses: 356.0 ps latest sink**, 323.6 mean | `make clock-tree`, `make views` |
 | Clock skew | 80 ps | 61.4 ps at SS, 54.1 at TT, 51.7 at FF | `make clock-tree` |
@@ -156,7 +158,7 @@ release 1.0's figure differs, the row gives it too.
 | Routing | no marker, signals on M2 to M7 | 0 markers; 951,617 um, 1,768,527 vias (release 1.0: 951,597 um, 1,768,461 vias) | sign-off's routing check |
 | DRC, LVS | clean | DRC 0 on the 100 of 500 windows that the deck ran on (45,777 markers in the 17 rules that stock blocks break, not judged); LVS passes as a trace of metal and vias (the kit has no LVS deck) | sign-off's drc and lvs checks |
 | IR drop, static | 2% of the supply | 1.32% (9.2 mV); 105.3 mW over the workload | sign-off's ir check |
-| Slew at SS | 320 ps | 292.8 ps worst (`u_reduce/_20381_/A`); the head's layout: 448.6 ps on `seed_addr[2]` before the slew ECO, not measured by sign-off after it | sign-off's electrical check |
+| Slew at SS | 320 ps | 292.8 ps worst (`u_reduce/_20381_/A`); the head's layout **misses**: 398 ps on four pins of `seed_addr[2]` after the slew ECO (448.6 before it) | sign-off's electrical check |
 
 ## Layout of the repository
 
