@@ -332,8 +332,11 @@ Floorplan
 ---------
 
 The outline is a rectangle with height 1.25 times width, sized from the first synthesis so that standard cells,
-with flip-flops counted at the area of their scan cells, plus the eight SRAMs fill 54% of the core. Each SRAM's
-LEF footprint is 8.93 by 42 um, 3,000 um2 for the eight.
+with flip-flops counted at the area of their scan cells, plus the eight SRAMs fill 54% of the core, and never
+larger than the outline limit below (46,404 um2). Where 54% would need a larger die, the die stays at the limit,
+with side margins as wide as the top and bottom ones (2.16 um), and the cells fill a little more of the core: the
+head's netlist fills 54.27% of a 188.352 x 236.520 um core in the 192.672 x 240.840 um die. Each SRAM's LEF
+footprint is 8.93 by 42 um, 3,000 um2 for the eight.
 
 ::
 

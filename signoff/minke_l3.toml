@@ -28,6 +28,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan cells are swapped in after floorplan and stitched after global placement"
 
+# Two registers of the RTL load only the value 1 and have no reset: the result word's top bit (a result word's
+# type) and bit 0 of the configuration reply's code (1 for a reply, 3 for a refused request). Synthesis replaces
+# each by a tie to 1, since from an unknown start it can only ever hold 1 once loaded, so the layout has no
+# register for either. What they feed (bits 20 and 30 of each result-queue entry) rests on the random runs.
+[[retimed]]
+registers = ["result_word[30]", "u_config.own_code[0]"]
+reason = "synthesis ties registers that only ever load 1 to a constant 1"
+
 # full load for power: the workload run's case sets, without the restarts and the slower streams after them
 [power]
 from_ns = "steady_start_ns"

@@ -110,6 +110,38 @@ foreach entry $sram_clocks {
     [expr {$best_distance / double($dbu)}]]
   incr sram_index
 }
+# A buffer beside the clk pin. The pin's driving cell (the SDC's BUFx2) otherwise drives the whole wire to the
+# tree's root at the middle of the die: on the head's previous layout that net read 19 fF, a 129 ps slew and
+# 68 ps of delay at SS, and the root buffer took 42 ps behind that slew (runs/seeder-schedule.rst). The new buffer
+# takes every load of the pin's net, so the tree below is unchanged and every sink moves by the same time.
+set clk_port [$block findBTerm clk]
+if {$clk_port eq "NULL"} { error "no clk port" }
+set port_net [$clk_port getNet]
+set port_master [[ord::get_db] findMaster $clock_root_buffer]
+set port_buffer [odb::dbInst_create $block $port_master clkbuf_port]
+set port_buffer_net [odb::dbNet_create $block clk_port_buffered]
+$port_buffer_net setSigType CLOCK
+set port_loads {}
+foreach iterm [$port_net getITerms] { lappend port_loads $iterm }
+if {![llength $port_loads]} { error "the clk port drives nothing after the tree" }
+foreach iterm $port_loads {
+  $iterm disconnect
+  $iterm connect $port_buffer_net
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $port_buffer_net
+set ndr [$port_net getNonDefaultRule]
+if {$ndr ne "NULL"} { $port_buffer_net setNonDefaultRule $ndr }
+set port_box [$clk_port getBBox]
+set core_box [$block getCoreArea]
+set x [expr {([$port_box xMin] + [$port_box xMax]) / 2 - [$port_master getWidth] / 2}]
+set y [expr {max([$port_box yMax], [$core_box yMin])}]
+if {[$port_box yMin] > [$core_box yMax]} { set y [expr {[$core_box yMax] - [$port_master getHeight]}] }
+$port_buffer setLocation $x $y
+$port_buffer setPlacementStatus PLACED
+puts [format "clk pin buffer %s (%s) at %.2f, %.2f um drives %d loads of the pin's net" [$port_buffer getName] \
+  [$port_master getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $port_loads]]
+
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency -include_internal_latency

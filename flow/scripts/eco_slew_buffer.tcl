@@ -3,10 +3,10 @@
 # only the buffer over a new short net, and the buffer drives the old net's loads. Both nets are routed by
 # eco/scripts/route.py with every other net held as it is, so nothing else in the layout moves.
 #
-# On the head's routed database this is seed_addr[2]: a BUFx2 in the scheduler drives two AO21 inputs in each of
-# the four lanes, at the die's four corners, and read 448.6 ps at SS against 320 after the ECO stage (run record
-# *A fixed-schedule seeder for four lanes*). The global route's slew repair reported that net mended and left it
-# unchanged. The ECO stage's own estimate for a BUFx24 driving that net was 161 ps.
+# On the first layouts of the fixed-schedule seeder this was seed_addr[2]: a BUFx2 in the scheduler that carried a
+# constant to two AO21 inputs in each of the four lanes, at the die's four corners, read 448.6 ps at SS against 320
+# after the ECO stage (run record *A fixed-schedule seeder for four lanes*). The floorplan now gives each constant
+# load a tie cell of its own, so that net no longer exists; the stage stays for any net that the ECO stage leaves.
 #
 # Writes $build/5_4_slew_place.odb and $build/slew_changed_nets.txt (empty when no pin is over the limit).
 

@@ -9,6 +9,8 @@ set build $::env(FLOW_DIR)
 # floorplan
 set utilization 0.54
 set aspect_ratio 1.25
+# the specification's outline limit (um2)
+set die_area_max 46404.0
 set site asap7sc7p5t
 set sram_master fakeram7_256x34
 set sram_halo 2.0
