@@ -52,7 +52,7 @@ $(eval $(call content_stamp,eco,flow/scripts/eco.tcl flow/scripts/vt_recover.tcl
 .PHONY: FORCE
 FORCE:
 
-$(eval $(call content_stamp,slew_buffer,flow/scripts/eco_slew_buffer.tcl flow/scripts/vt_repair.tcl eco/scripts/route.py $(SETTINGS) flow/scripts/late_settings.tcl $(SDC)))
+$(eval $(call content_stamp,slew_buffer,flow/scripts/eco_slew_buffer.tcl flow/scripts/vt_repair.tcl eco/scripts/route.py eco/scripts/route_rounds.sh $(SETTINGS) flow/scripts/late_settings.tcl $(SDC)))
 
 .PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-fault early
 .PHONY: macros pins taps pdn global-place scan-chains cts global-route route eco slew-buffer final gds
@@ -130,9 +130,9 @@ $(FLOW_DIR)/5_4_slew.odb: $(FLOW_DIR)/5_3_eco.odb $(STAMPS)/slew_buffer
 	if [ -s $(FLOW_DIR)/slew_changed_nets.txt ]; then \
 	  ECO_PLACE_DB=$(FLOW_DIR)/5_4_slew_place.odb ECO_CHANGED_NETS=$(FLOW_DIR)/slew_changed_nets.txt \
 	    ECO_ROUTE_DRC=$(FLOW_DIR)/reports/slew_route_drc.rpt ECO_ROUTE_DB=$@ \
-	    /usr/bin/time -f 'slew_route: %e s, %M kB peak' openroad -python -no_init -no_splash -exit eco/scripts/route.py \
+	    /usr/bin/time -f 'slew_route: %e s, %M kB peak' sh eco/scripts/route_rounds.sh \
 	    2>&1 | tee $(FLOW_DIR)/logs/slew_route.log; \
-	  grep -q 'eco route: 0 held nets changed, 0 changed nets unrouted' $(FLOW_DIR)/logs/slew_route.log; \
+	  grep -q '^eco route: done in round' $(FLOW_DIR)/logs/slew_route.log; \
 	else \
 	  cp $(FLOW_DIR)/5_4_slew_place.odb $@; \
 	fi

@@ -54,7 +54,7 @@ ECO_ENV = ECO_START_DB=$(FLOW_DIR)/6_final.odb ECO_EDIT_DB=$(ECO_FLOW)/eco_1_edi
 
 $(eval $(call content_stamp,eco1_edit,eco/scripts/edit.tcl $(SETTINGS)))
 $(eval $(call content_stamp,eco1_place,eco/scripts/place.tcl $(SETTINGS)))
-$(eval $(call content_stamp,eco1_route,eco/scripts/route.py))
+$(eval $(call content_stamp,eco1_route,eco/scripts/route.py eco/scripts/route_rounds.sh))
 $(eval $(call content_stamp,eco1_fill,eco/scripts/fill.tcl $(SETTINGS)))
 
 .PHONY: eco1-route eco1-final eco1-timing eco1-gds
@@ -66,9 +66,11 @@ $(ECO_FLOW)/eco_1_edit.odb $(ECO_FLOW)/changed_nets.txt &: $(FLOW_DIR)/6_final.o
 $(ECO_FLOW)/eco_2_place.odb: $(ECO_FLOW)/eco_1_edit.odb $(STAMPS)/eco1_place
 	$(ECO_ENV) $(call ECO_STAGE,place,$(OPENROAD) eco/scripts/place.tcl)
 
-# The route step fails unless every held net's wire is unchanged; the track assignment's counts stay in its log.
+# The route step fails unless every held net's wire is unchanged and the router leaves no violation, within
+# three rounds (eco/scripts/route_rounds.sh); the track assignment's counts stay in its log.
 $(ECO_FLOW)/eco_3_route.odb: $(ECO_FLOW)/eco_2_place.odb $(ECO_FLOW)/changed_nets.txt $(STAMPS)/eco1_route
-	$(ECO_ENV) $(call ECO_STAGE,route,openroad -python -no_init -no_splash -exit eco/scripts/route.py)
+	$(ECO_ENV) $(call ECO_STAGE,route,sh eco/scripts/route_rounds.sh)
+	grep -q '^eco route: done in round' $(ECO_FLOW)/logs/eco_route.log
 	grep 'DRT-018[46]' $(ECO_FLOW)/logs/eco_route.log
 
 eco1-route: $(ECO_FLOW)/eco_3_route.odb

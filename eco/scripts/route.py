@@ -2,6 +2,10 @@
 # tracks to every net of the block, so every other net is held here as special wiring: a copy of its own wires and
 # vias, which the router treats as fixed metal, while its wire is detached and its guides are set aside. The copies
 # go once the changed nets are routed, and the step fails if any held net's wire differs from before.
+#
+# The step also fails if the router leaves a violation. It then writes the held nets that the router's report
+# names to ECO_ROUTE_OFFENDERS, and eco/scripts/route_rounds.sh runs it again from the same database with those
+# nets listed in ECO_RELEASED_NETS: they lose their wires here and are routed with the changed nets.
 
 import hashlib
 import os
@@ -16,6 +20,20 @@ design.evalTclString("set_thread_count 8")
 design.readDb(os.environ["ECO_PLACE_DB"])
 block = design.getBlock()
 changed = set(open(os.environ["ECO_CHANGED_NETS"]).read().split())
+
+# released nets: routed nets that lose their wires and are routed with the changed nets
+released = []
+if os.environ.get("ECO_RELEASED_NETS") and os.path.exists(os.environ["ECO_RELEASED_NETS"]):
+    released = sorted(set(open(os.environ["ECO_RELEASED_NETS"]).read().split()) - changed)
+for name in released:
+    net = block.findNet(name)
+    if net is None or net.isSpecial() or net.getWire() is None:
+        raise SystemExit("eco route: %s is not a routed signal net and cannot be released" % name)
+    odb.dbWire_destroy(net.getWire())
+    net.clearGuides()
+    changed.add(name)
+if released:
+    print("eco route: %d routed nets released and routed again: %s" % (len(released), " ".join(released)))
 
 
 def wire_digest(wire):
@@ -75,7 +93,19 @@ for access_point in list(block.getAccessPoints()):
 # the changed nets, on the flow's signal layers
 design.evalTclString("set_routing_layers -signal M2-M7 -clock M5-M7")
 design.evalTclString("global_route -verbose")
-design.evalTclString("detailed_route -output_drc %s -droute_end_iter 30 -verbose 1" % os.environ["ECO_ROUTE_DRC"])
+drc_report = os.environ["ECO_ROUTE_DRC"]
+if os.path.exists(drc_report):
+    os.remove(drc_report)
+design.evalTclString("detailed_route -output_drc %s -droute_end_iter 30 -verbose 1" % drc_report)
+if not os.path.exists(drc_report):
+    raise SystemExit("eco route: the router wrote no report (%s)" % drc_report)
+violations = []
+for line in open(drc_report):
+    if line.startswith("violation type:"):
+        violations.append([])
+    elif line.strip().startswith("srcs:") and violations:
+        violations[-1] += [item[4:] for item in line.split()[1:] if item.startswith("net:")]
+print("eco route: %d violations left by the router" % len(violations))
 
 # held nets back to their own wires and guides
 for name in held:
@@ -94,6 +124,13 @@ unrouted = [name for name in sorted(changed) if block.findNet(name).getWire() is
 print("eco route: %d held nets changed, %d changed nets unrouted" % (len(moved), len(unrouted)))
 if moved or unrouted:
     raise SystemExit("eco route: held nets changed %s, unrouted %s" % (moved[:20], unrouted))
+if violations:
+    offenders = sorted({name for names in violations for name in names if name in held})
+    if os.environ.get("ECO_ROUTE_OFFENDERS"):
+        with open(os.environ["ECO_ROUTE_OFFENDERS"], "w") as out:
+            out.write("".join(name + "\n" for name in offenders))
+    raise SystemExit("eco route: %d violations left, %d held nets among their sources: %s"
+                     % (len(violations), len(offenders), " ".join(offenders)))
 design.writeDb(os.environ["ECO_ROUTE_DB"])
 
 # Leave without tearing down the saved guide boxes, for which the bindings print a line each.
