@@ -484,13 +484,16 @@ The layout is then changed by the ECO stage, in these steps:
 ====================================== ===================== =====================================================
 Cells                                  Master                Function
 ====================================== ===================== =====================================================
-``u_config/eco_broadcast``             AND4x1_ASAP7_75t_L    broadcast term, the AND of address bits 143:140
-``u_config/eco_address_140`` to 143    OR2x2_ASAP7_75t_L     one after each address-compare XOR, so that each
+``u_config/eco_broadcast``             AND4x1_ASAP7_75t_SL   broadcast term, the AND of address bits 143:140
+``u_config/eco_address_140`` to 143    OR2x2_ASAP7_75t_SL    one after each address-compare XOR, so that each
                                                              product of the decode also acts on a broadcast beat
-``u_config/eco_not_broadcast``         INVx1_ASAP7_75t_L     inverse of the broadcast term
-``u_config/eco_empty``                 AND2x2_ASAP7_75t_L    ``cfg_empty``, which empties the slot only for a beat
+``u_config/eco_not_broadcast``         INVx1_ASAP7_75t_SL    inverse of the broadcast term
+``u_config/eco_empty``                 AND2x2_ASAP7_75t_SL   ``cfg_empty``, which empties the slot only for a beat
                                                              to this engine alone
 ====================================== ===================== =====================================================
+
+The cells are SLVT on the head's layout, where the same cells in LVT left the ring's output path at -1.2 ps at SS.
+Release 1.1 was made with LVT cells (AND4x1, OR2x2, INVx1 and AND2x2 in ``_L``) at its own commit.
 
 The ring-path mux that empties a slot keeps its cells and gets ``cfg_empty`` as its new select. The GDS is written
 by release 1.0's rule, and the project's own scripts run on the ECO's final files (``make eco1-own-checks``).

@@ -1218,3 +1218,13 @@ deck where the row says so; the first routed pass is the first run with either.
      - 0 (router)
      - 26,300 (59%)
      - A fixed-schedule seeder for four lanes
+   * - four lanes, outline limit, tie cells, clk pin buffer (build/flow)
+     - 92c7c6a (RTL of e3cef97)
+     - final database; SIGNOFF PASS (28 passed); die 46,403 um2
+     - +3.4
+     - 0
+     - +3.3
+     - 0
+     - 0 (router)
+     - 26,299 (59%)
+     - A fixed-schedule seeder for four lanes

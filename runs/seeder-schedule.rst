@@ -188,3 +188,93 @@ scripts on that database:
 
 The clock tree's latest sink misses the specification's insertion budget by 6.0 ps at SS (release 1.1: 346.1
 ps); four-state, SLVT share, scan shift, idle power, the views and the row pass.
+
+Outline, constants and the clk pin: the third layout
+----------------------------------------------------
+
+The three failures and the clock-tree miss of the second layout were traced on its final database.
+
+- Goals: the floorplan grew rows in steps of 8 until a core 0.8 times as wide as it was tall held the cells at
+  54%. The netlist of e3cef97 needs 44,770 um2 of core; at 876 rows (the releases' die) that core could be at most
+  189.216 x 236.520 um (44,753 um2), 0.04% short, so the rule went on to 884 rows and a die of 47,239 um2. Commit
+  92c7c6a stops the rows where the next step would leave the outline limit, gives the core the die's width less
+  2.16 um a side, and lets the cells fill more of it: 876 rows, a 192.672 x 240.840 um die (46,403 um2), a
+  188.352 x 236.520 um core, cells and SRAMs at 54.27% (54.30% by the floorplan check, which passes).
+- Electrical: ``seed_addr[2]`` is a constant 0 at four lanes. Synthesis left it as a tie cell in the scheduler
+  behind a BUFx2 at the module's port, so the floorplan's tie repair, which gives each load of a tie cell's net a
+  tie of its own, never reached the eight lane pins; this is also why the global route's slew repair could not
+  mend it. The first 1_synth.odb had 258 such buffers (12 and then 4 more behind them in chains), most with one
+  load. The floorplan now removes them before the tie repair.
+- Rtl: ``result_word[30]`` and ``u_config.own_code[0]`` load only the value 1 and have no reset. Synthesis ties
+  each to 1, so the layout has no register for either and the rtl check found no partner; the 16 failing
+  ``u_results.entry`` bits are bits 20 and 30 of each entry, which those two feed. Both are now listed under
+  ``[[retimed]]`` in the three levels' configurations. ``signoff run signoff/minke.toml --only rtl`` on the second
+  layout's final database then passed, with 35 of 51,135 points resting on the random runs.
+- Clock tree: the clk pin's net carried the wire from the south edge to the tree's root at the die's middle. Read
+  at SS with the extracted parasitics, the pin's BUFx2 (the SDC's driving cell) saw 19.3 fF and gave a 129 ps slew
+  and 68.4 ps of delay, and the root buffer took 41.9 ps behind it: 110.2 ps before the first branch. The latest
+  sinks, the scheduler's, then came through an ICG and five more levels to 356.0 ps. The clock tree stage now puts
+  a BUFx24 beside the pin after the tree is built, which takes the pin net's two loads.
+
+The flow was run again from the floorplan on commit 92c7c6a (synthesis unchanged) in ``build/flow`` at 8 threads.
+Our clock-tree script on the tree stage's database with estimated wires read 360.7 ps at the latest sink and 318.0
+ps mean at SS, against 396.7 and 360.5 on the second layout's tree stage read the same way.
+
+============== ========== ========== ========== ===============================================================
+Stage          WNS at SS  TNS        Hold at FF Notes
+============== ========== ========== ========== ===============================================================
+placement      -1.5 ps    -4.5 ps    +4.1 ps    13 min
+clock tree     -0.8 ps    -2.6 ps    +11.9 ps   19 min
+global route   -3.5 ps    -5.6 ps    +8.0 ps    no overflow, 48 min; -40.9 ps (TNS -11.8 ns) before its repair
+detailed route -4.5 ps    -18.3 ps   +3.9 ps    0 violations, 78 min at 49.0 GB, 941,436 um, 1,745,400 vias
+ECO stage      +3.4 ps    0          +3.9 ps    17 cells to SLVT for setup, SLVT 24.53%; no pin over the slew limit
+slew ECO       \-         \-         \-         no net over the limit, database passed on unchanged
+final          +3.4 ps    0          +3.9 ps    the final stage's own timing of the filled, extracted database
+============== ========== ========== ========== ===============================================================
+
+The detailed route's row gives the ECO stage's reading of the routed database before its swaps. The global
+route's slew repair found two violations after the timing repair and buffered both nets.
+
+Sign-off's whole run on the final database (``signoff run signoff/minke.toml -j 10 --record``, 55 min, alone
+beside ECO 1's stage) gives **SIGNOFF PASS** with 28 checks passed:
+
+.. code-block:: text
+
+   slack | setup/func/SS | 0.00337 ns (at least 0), u_seeder/axis_label[3]$_SDFFE_PP1P_/QN to u_seeder/set_axis[2]$_DFFE_PP_/D
+   slack | hold/func/FF | 0.003299 ns (at least 0), scan_in[4] to reset_pin$_DFF_P_/SI
+   electrical | slew/func/SS | 0 pins over; worst u_reduce/_19902_/A 0.2928 ns (at most 0.32)
+   goals | die_area_um2 | 46403 (at most 46404)
+   mutants | all | 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+   ir | drop/VSS | 1.2396 % (at most 2), 8.68 mV at clkbuf_3_7__f_g_lane[1].lane_clk (157.626, 216)
+   routing | opens | 0 of 182298 signal nets open
+   SIGNOFF PASS minke: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The rtl check passed with 31 of 51,135 points resting on the random runs. Our clock-tree script at SS on the
+final database reads 342.7 ps at the latest sink (``u_scheduler/axes_in[79]``), 293.3 ps mean and 74.7 ps of
+skew, against the limits of 350 and 80; the second layout read 356.0, 323.6 and 59.6. The tree's mean fell by
+30 ps with the pin's buffer, and its spread grew by 15 ps: two scheduler sinks lie 14 ps behind the next.
+
+ECO 1 on this database. The ECO stage's route (eco/scripts/route.py) left four shorts on M2 and M3 at the
+broadcast decode (33.7, 165.3 um), between ``ring_mid[140..143]`` and against two seeder nets held as fixed
+metal, and passed, since it judged only held and unrouted nets. Commit b30a456 makes a violation fail the step and
+runs it in rounds (eco/scripts/route_rounds.sh): the second round, with ``u_seeder/_01017_`` and
+``u_seeder/_04776_`` released, routed the 18 nets clean (two rounds of about 7 min each). A second
+``detailed_route`` in the same session had stopped with DRT-0218 on the released nets, so each round is a session
+of its own.
+
+The ECO level's sign-off on that stage's final database (``signoff run signoff/minke_eco1.toml -j 10 --record``,
+47 min, after ``minke``'s) gives SIGNOFF FAIL with 27 checks passed: frozen passes (7 cells added, none moved, 18
+nets rerouted, within the goals of 11, 0 and 24), and so do equiv, rtl, drc, lvs and electrical. Slack fails at SS
+by 1.2 ps on two endpoints (TNS -1.7 ps):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.001184 ns (at least 0), u_ring/ring_mid[140]$_DFF_P_/QN to u_ring/ring_out[96]$_SDFF_PP0_/D;
+   2 of 33548 endpoints miss, by 0.001688 ns in all
+
+The path runs from the ring's address bit through ``u_config/_401_`` (XOR2x2, LVT), ``u_config/eco_address_140``
+(OR2x2, LVT, 63.7 ps) and ``u_config/eco_empty`` (AND2x2, LVT, 42.1 ps) to the ring output's select. The address
+register's QN now also drives ``eco_broadcast`` at (33.5, 165.2 um) and reads a 115 ps slew. Mutants stay open at
+25 of 30 with survivors 9, 17, 21, 22 and 30 (the ``tool:`` row in signoff/pending; the same survivors as at
+47a0ec9, where the last was numbered 29). The ECO's seven cells are now SLVT (eco/scripts/edit.tcl), which the
+flow's own Vt repair would choose for such a path; the released cells stay as they are.

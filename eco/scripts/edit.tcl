@@ -62,14 +62,16 @@ foreach name {u_config/broadcast u_config/not_broadcast u_config/address_140_equ
   }
 }
 
-# new cells
-cell u_config/eco_broadcast AND4x1_ASAP7_75t_L
-cell u_config/eco_not_broadcast INVx1_ASAP7_75t_L
-cell u_config/eco_address_140 OR2x2_ASAP7_75t_L
-cell u_config/eco_address_141 OR2x2_ASAP7_75t_L
-cell u_config/eco_address_142 OR2x2_ASAP7_75t_L
-cell u_config/eco_address_143 OR2x2_ASAP7_75t_L
-cell u_config/eco_empty AND2x2_ASAP7_75t_L
+# New cells, in SLVT: they sit between the ring's address bits and the ring output's select, and on the third
+# four-lane layout the same cells in LVT left that path at -1.2 ps at SS in sign-off (run record *Outline,
+# constants and the clk pin*). Release 1.1 was made with LVT cells at its own commit.
+cell u_config/eco_broadcast AND4x1_ASAP7_75t_SL
+cell u_config/eco_not_broadcast INVx1_ASAP7_75t_SL
+cell u_config/eco_address_140 OR2x2_ASAP7_75t_SL
+cell u_config/eco_address_141 OR2x2_ASAP7_75t_SL
+cell u_config/eco_address_142 OR2x2_ASAP7_75t_SL
+cell u_config/eco_address_143 OR2x2_ASAP7_75t_SL
+cell u_config/eco_empty AND2x2_ASAP7_75t_SL
 
 # broadcast address
 connect u_config/eco_broadcast A {ring_mid\[140\]}

@@ -8,7 +8,7 @@ times in four SRAM-fed lanes, and returns tau2/tau1 and tau3/tau2 on a 31-bit re
 
 <img src="doc/images/placed.png" alt="placement of the head's four-lane layout by unit" width="320">
 
-The picture is the placement of the head's four-lane layout (commit e3cef97, `make picture`) by unit: the four
+The picture is the placement of the head's four-lane layout (the RTL of commit e3cef97 with the flow of 92c7c6a, `make picture`) by unit: the four
 lanes in blue and green, the seeder in red, the divider in orange, the reduction in yellow, the contexts in violet,
 the scheduler in pink and the ring in black, with the eight SRAMs in dark blue at the corners. doc/images/routed.png
 shows the same layout's routed metal, and doc/images/eco1.png the seven cells and sixteen nets of ECO 1 on release
@@ -16,7 +16,7 @@ shows the same layout's routed metal, and doc/images/eco1.png the seven cells an
 
 ## Status
 
-**The head meets the jet interval at four lanes, and its four-lane layout is routed and repaired, but sign-off fails on three checks.**
+**The head meets the jet interval at four lanes, and its four-lane layout signs off: SIGNOFF PASS.**
 The bench's workload run measures the jet interval on three streams: the case sets, the slowest jets of the
 released seeder back to back, and random jets after six empty slots. On release 1.1's RTL the four-lane engine gave
 59 cycles a jet against the specification's 40, and `minke_l3` 57 against 55. Commit 6e82514 mended the lanes'
@@ -28,29 +28,28 @@ schedule of 40 cycles (doc/spec.rst, section *Seeder*; runs/seeder-schedule.rst)
 seeder's and lanes' wide selects register copies and shortened two seeder paths, with the same schedule and
 outputs; the engine synthesizes to 147,218 cells by sign-off's count against the ceiling of 150,000.
 
-The layout of e3cef97 (runs/seeder-schedule.rst, section *Select copies and the second layout*): placement +0.9
-ps of setup at SS, clock tree -0.9 ps, global route -16.4 ps with no overflow, detailed route with no violation at
--11.1 ps, and +4.2 ps of setup and +0.8 ps of hold after the ECO stage's 19 Vt swaps (the flow's figures). One net,
-`seed_addr[2]`, stayed over the slew limit (448.6 ps against 320), and the slew ECO stage (`make slew-buffer`)
-buffers it and routes its two nets with every other net held.
+The head's layout (runs/seeder-schedule.rst, section *Outline, constants and the clk pin: the third layout*) is
+the RTL of e3cef97 with the flow of commit 92c7c6a: the die held to the outline limit (192.672 x 240.840 um,
+46,403 um2, cells and SRAMs at 54.27% of the core), a tie cell for every constant load (a buffered constant,
+`seed_addr[2]`, had broken the slew limit in the layout before), and a BUFx24 beside the clk pin. Placement -1.5
+ps of setup at SS, clock tree -0.8 ps, global route -3.5 ps with no overflow, detailed route with no violation,
+and +3.4 ps of setup and +3.9 ps of hold after the ECO stage's 17 Vt swaps (the flow's figures).
 
-Sign-off's run on the final database with the slew ECO (`signoff run signoff/minke.toml -j 10 --record`, 50
-min, runs/signoff.csv) gives **SIGNOFF FAIL**: 25 checks pass, slack among them (+4.2 ps of setup and +0.8 ps of
-hold, 67,468 endpoints), and three fail. Electrical: four pins of `seed_addr[2]` in lane 3 still read 398 ps at SS,
-392 at TT and FF against 320, so the wire itself, not the driver, sets their slew after the slew ECO's route; the
-net needs a buffer near each lane. Rtl: 16 registers of the result queue (`u_results.entry`) differ from the RTL,
-all through `result_word[30]` and `u_config.own_code[0]`, which have no partner in the layout's netlist; not
-traced. Goals: the die is 47,239 um2 against the specification's 46,404. An earlier run before the slew ECO had
-failed electrical on all nine pins of that net.
-Our own scripts on that database: SLVT share 25.25%, four-state, scan shift (8 chains of 2,085 to 2,086
-flip-flops), idle power 7.63%, the views within 5 ps of flat timing (5,508 arcs) and the row of three pass; the
-clock-tree check **fails** at SS, with the latest sink at 356.0 ps against the specification's 350 (mean 323.6,
-skew 59.6; release 1.1: 346.1). The ECO 1 stage ran on the new database (`make eco1-final eco1-gds`: route 4 min
-47 s with every other net held); the ECO level's sign-off was stopped twice, on a full disk and for lack of memory,
-and was not run again. No level is signed off on
-the head's RTL, so releases 1.0 and 1.1 stand as released at their commits, and the figures below are theirs
-unless a row says otherwise.
-
+Sign-off's run on its final database (`signoff run signoff/minke.toml -j 10 --record`, 55 min, runs/signoff.csv)
+gives **SIGNOFF PASS** for `minke`: 28 checks passed, with +3.4 ps of setup at SS and +3.3 ps of hold at FF (67,468
+endpoints), the worst slew 292.8 ps against 320, the die at 46,403 um2 against 46,404, and 26 of 30 and 18 of 20
+mutants caught. The rtl check names two registers under `[[retimed]]` (signoff/minke.toml): `result_word[30]` and
+`u_config.own_code[0]` only ever load 1 and have no reset, and synthesis ties each to 1.
+Our own scripts on that database all pass: the clock tree at 342.7 ps latest sink at SS (293.3 mean, skew 74.7,
+61.6 at TT and 54.8 at FF, against 350 and 80), SLVT share 25.20%, four-state, scan shift (8 chains of 2,085 to
+2,086 flip-flops), idle power 7.67%, the views within 5 ps of flat timing (5,508 arcs) and the row of three.
+ECO 1's stage on this database (`make eco1-final eco1-gds`) routed its 18 nets clean in two rounds. With the
+ECO's seven cells in LVT, as in release 1.1, the ECO level's sign-off (`signoff run signoff/minke_eco1.toml -j 10
+--record`) gives SIGNOFF FAIL: 27 passed (frozen with 7 cells added, none moved, 18 nets rerouted), slack fails by
+1.2 ps at SS on two ring outputs behind the broadcast decode, and mutants stay open at 25 of 30 (the 'tool:' row in
+signoff/pending). commit ECO1_COMMIT makes the seven cells SLVT.
+`minke_l3` has not been laid out on the head's RTL, so no level of release 1.2 is signed off; releases 1.0 and 1.1
+stand as released at their commits, and the figures below are theirs unless a row says otherwise.
 
 **Release 1.1 is commit 92c4607: release 1.0 with ECO 1, the broadcast configuration** (a configuration beat to
 engine address 15 acts on every numbered engine of a row and passes on unchanged; doc/interface.rst, section
@@ -137,18 +136,18 @@ release 1.0's figure differs, the row gives it too.
 
 | Target | Limit | Release 1.1 | From |
 |---|---|---|---|
-| Jet interval at R = 3, four lanes | 40 cycles | **missed**: 59 cycles on the seeder's slowest jets back to back, 40 on the case sets, 41 on random jets after six empty slots; **met at the head** (RTL only): 38, 39 and 40 | bench `workload` at commits 08bba58 and b9ca327, runs/jet-rate.rst, runs/seeder-schedule.rst |
+| Jet interval at R = 3, four lanes | 40 cycles | **missed**: 59 cycles on the seeder's slowest jets back to back, 40 on the case sets, 41 on random jets after six empty slots; **met at the head**: 38, 39 and 40, and 40 at worst in sign-off's run on the head's layout (SIGNOFF PASS) | bench `workload` at commits 08bba58 and b9ca327, runs/jet-rate.rst, runs/seeder-schedule.rst |
 | Latency, header in to result out | 200 cycles | 182 cycles (194 at three lanes, `make bench-lanes3`); at the head 173 on every jet (185); each jet equal to the record | bench `latency` |
 | Ring and chain pass-through | 3 cycles on every bit | 3 cycles | bench `passthrough` |
-| Setup at SS | 0 ps | +4.5 ps in func (TT +247.2, FF +329.5); the head's layout (e3cef97): +4.2 ps after its ECO stage (the flow's figure), and +4.2 ps by sign-off (+0.8 ps hold) | sign-off's slack check; runs/seeder-schedule.rst |
-| Hold | 0 ps | +1.0 ps at FF, +9.1 at TT, +20.8 at SS (release 1.0: +18.9), func and shift | same |
-| Clock insertion at SS | 350 ps | 346.1 ps latest sink, 313.1 ps mean; views' mean 237.1 ps; **the head's layout misses: 356.0 ps latest sink**, 323.6 mean | `make clock-tree`, `make views` |
-| Clock skew | 80 ps | 61.4 ps at SS, 54.1 at TT, 51.7 at FF | `make clock-tree` |
+| Setup at SS | 0 ps | +4.5 ps in func (TT +247.2, FF +329.5); the head's layout: +3.4 ps by sign-off (TT +237.3, FF +332.0), SIGNOFF PASS | sign-off's slack check; runs/seeder-schedule.rst |
+| Hold | 0 ps | +1.0 ps at FF, +9.1 at TT, +20.8 at SS (release 1.0: +18.9), func and shift; the head's layout: +3.3 ps at FF, +14.9 at TT, +24.2 at SS | same |
+| Clock insertion at SS | 350 ps | 346.1 ps latest sink, 313.1 ps mean; views' mean 237.1 ps; the head's layout: 342.7 ps latest sink, 293.3 mean | `make clock-tree`, `make views` |
+| Clock skew | 80 ps | 61.4 ps at SS, 54.1 at TT, 51.7 at FF; the head's layout: 74.7, 61.6 and 54.8 | `make clock-tree` |
 | Clock slew at TT | 60 ps | 31.2 ps | sign-off's clocks check |
 | Port skew | 47 ps | 18.1 ps | sign-off's clocks check |
 | Cells | about 50,000 placed; at most 150,000 synthesized | 145,659 in the reference netlist by sign-off's count (buffers and ties aside), 157,830 in all (release 1.0: 145,684 and 157,863); the ECO added 7 cells, moved none and rerouted 16 nets; the head's RTL synthesizes to 147,218 | sign-off's size and frozen checks |
-| SLVT share | 32% of cells | 26.87% | `make slvt-share` |
-| Outline | height 1.25 x width; at most 46,404 um2 | 192.672 x 240.840 um (46,403 um2) | sign-off's goals |
+| SLVT share | 32% of cells | 26.87%; the head's layout 25.20% | `make slvt-share` |
+| Outline | height 1.25 x width; at most 46,404 um2 | 192.672 x 240.840 um (46,403 um2), the head's layout too | sign-off's goals |
 | No unknown control output after reset | none | none in 711 cycles | `make four-state` |
 | Views against flat timing | 5 ps | 5,508 arcs and connections within 5 ps; row hold at FF +6.27 ps at its ports | `make row`, doc/integration.rst |
 | Mutants caught | 85% of 30, 70% of 20 | 83.3% and 90% (25 of 30, 18 of 20), open (release 1.0: 26 of 30, 19 of 20) | sign-off's mutants check |
@@ -158,7 +157,7 @@ release 1.0's figure differs, the row gives it too.
 | Routing | no marker, signals on M2 to M7 | 0 markers; 951,617 um, 1,768,527 vias (release 1.0: 951,597 um, 1,768,461 vias) | sign-off's routing check |
 | DRC, LVS | clean | DRC 0 on the 100 of 500 windows that the deck ran on (45,777 markers in the 17 rules that stock blocks break, not judged); LVS passes as a trace of metal and vias (the kit has no LVS deck) | sign-off's drc and lvs checks |
 | IR drop, static | 2% of the supply | 1.32% (9.2 mV); 105.3 mW over the workload | sign-off's ir check |
-| Slew at SS | 320 ps | 292.8 ps worst (`u_reduce/_20381_/A`); the head's layout **misses**: 398 ps on four pins of `seed_addr[2]` after the slew ECO (448.6 before it) | sign-off's electrical check |
+| Slew at SS | 320 ps | 292.8 ps worst (`u_reduce/_20381_/A`); the head's layout 292.8 ps (`u_reduce/_19902_/A`) | sign-off's electrical check |
 
 ## Layout of the repository
 
