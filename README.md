@@ -47,7 +47,7 @@ ECO 1's stage on this database (`make eco1-final eco1-gds`) routed its 18 nets c
 ECO's seven cells in LVT, as in release 1.1, the ECO level's sign-off (`signoff run signoff/minke_eco1.toml -j 10
 --record`) gives SIGNOFF FAIL: 27 passed (frozen with 7 cells added, none moved, 18 nets rerouted), slack fails by
 1.2 ps at SS on two ring outputs behind the broadcast decode, and mutants stay open at 25 of 30 (the 'tool:' row in
-signoff/pending). commit ECO1_COMMIT makes the seven cells SLVT.
+signoff/pending). Commit 032f1a6 makes the seven cells SLVT (eco/scripts/edit.tcl).
 `minke_l3` has not been laid out on the head's RTL, so no level of release 1.2 is signed off; releases 1.0 and 1.1
 stand as released at their commits, and the figures below are theirs unless a row says otherwise.
 
