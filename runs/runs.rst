@@ -1228,3 +1228,23 @@ deck where the row says so; the first routed pass is the first run with either.
      - 0 (router)
      - 26,299 (59%)
      - A fixed-schedule seeder for four lanes
+   * - ECO 1 on the third four-lane layout, LVT cells (build/eco1)
+     - b30a456
+     - final database; SIGNOFF FAIL (27 passed; slack -1.2 ps at SS on two ring outputs; mutants open)
+     - -1.2
+     - -1.7
+     - +3.0
+     - 0
+     - 0 (router)
+     - 26,300
+     - A fixed-schedule seeder for four lanes
+   * - ECO 1 on the third four-lane layout, SLVT cells (build/eco1)
+     - 032f1a6
+     - final database; SIGNOFF OPEN (28 passed; mutants open, 25 of 30)
+     - +3.4
+     - 0
+     - +3.0
+     - 0
+     - 0 (router)
+     - 26,300
+     - A fixed-schedule seeder for four lanes

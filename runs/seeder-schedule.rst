@@ -278,3 +278,20 @@ register's QN now also drives ``eco_broadcast`` at (33.5, 165.2 um) and reads a 
 25 of 30 with survivors 9, 17, 21, 22 and 30 (the ``tool:`` row in signoff/pending; the same survivors as at
 47a0ec9, where the last was numbered 29). The ECO's seven cells are now SLVT (eco/scripts/edit.tcl), which the
 flow's own Vt repair would choose for such a path; the released cells stay as they are.
+
+ECO 1's stage was run again with SLVT cells (commit 032f1a6): the route again ended clean in round 2 with the same
+two seeder nets released. Our ECO timing script read +18.65 ps at SS through ``eco_address_140`` and
+``eco_empty`` (-1.2 before). The ECO level's sign-off on it (56 min, beside our own scripts on the ECO's database)
+gives **SIGNOFF OPEN** with 28 checks passed and mutants open (25 of 30, the same survivors):
+
+.. code-block:: text
+
+   slack | setup/func/SS | 0.00337 ns (at least 0), u_seeder/axis_label[3]$_SDFFE_PP1P_/QN to u_seeder/set_axis[2]$_DFFE_PP_/D
+   slack | hold/func/FF | 0.003004 ns (at least 0), scan_in[4] to reset_pin$_DFF_P_/SI
+   goals | cells_added | 7 (at most 11)
+   goals | cells_moved | 0 (at most 0)
+   goals | nets_rerouted | 18 (at most 24)
+   SIGNOFF OPEN minke_eco1 (not signed off): 28 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
+
+Our own scripts on the ECO's database (``make eco1-own-checks``) pass: clock tree (342.7 ps latest sink at SS),
+SLVT share 25.20%, four-state, scan shift, idle power 7.67%, the views (5,508 arcs within 5 ps) and the row.

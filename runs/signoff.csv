@@ -39,7 +39,7 @@ minke_eco1,exceptions,2
 minke_eco1,hold_slack_ns,0.003004
 minke_eco1,period_ns,0.941
 minke_eco1,power_mw,108.213
-minke_eco1,setup_slack_ns,-0.001184
+minke_eco1,setup_slack_ns,0.00337
 minke_eco1,synth_cells,159474
 minke_eco1,timed_endpoints,67468
 minke_eco1,wire_length_um,941938

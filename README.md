@@ -43,11 +43,12 @@ mutants caught. The rtl check names two registers under `[[retimed]]` (signoff/m
 Our own scripts on that database all pass: the clock tree at 342.7 ps latest sink at SS (293.3 mean, skew 74.7,
 61.6 at TT and 54.8 at FF, against 350 and 80), SLVT share 25.20%, four-state, scan shift (8 chains of 2,085 to
 2,086 flip-flops), idle power 7.67%, the views within 5 ps of flat timing (5,508 arcs) and the row of three.
-ECO 1's stage on this database (`make eco1-final eco1-gds`) routed its 18 nets clean in two rounds. With the
-ECO's seven cells in LVT, as in release 1.1, the ECO level's sign-off (`signoff run signoff/minke_eco1.toml -j 10
---record`) gives SIGNOFF FAIL: 27 passed (frozen with 7 cells added, none moved, 18 nets rerouted), slack fails by
-1.2 ps at SS on two ring outputs behind the broadcast decode, and mutants stay open at 25 of 30 (the 'tool:' row in
-signoff/pending). Commit 032f1a6 makes the seven cells SLVT (eco/scripts/edit.tcl).
+ECO 1's stage on this database (`make eco1-final eco1-gds`) routes its 18 nets clean in two rounds, and its seven
+cells are SLVT (commit 032f1a6; in LVT, as in release 1.1, the ECO level missed setup by 1.2 ps at SS on two ring
+outputs behind the broadcast decode). The ECO level's sign-off (`signoff run signoff/minke_eco1.toml -j 10
+--record`, 56 min) gives **SIGNOFF OPEN** for `minke_eco1`: 28 passed, with +3.4 ps of setup and +3.0 ps of hold,
+frozen with 7 cells added, none moved and 18 nets rerouted, and mutants open at 25 of 30 (the 'tool:' row in
+signoff/pending, the same survivors as before). Our own scripts on the ECO's database all pass.
 `minke_l3` has not been laid out on the head's RTL, so no level of release 1.2 is signed off; releases 1.0 and 1.1
 stand as released at their commits, and the figures below are theirs unless a row says otherwise.
 
