@@ -216,7 +216,7 @@ ci: model-check
 	  stream-interval stream-interval-lanes3
 	$(MAKE) --no-print-directory four-state four-state-fault check-floorplan-fault gate-monitor-fault latency-fault interval-fault \
 	  adder-polarity adder-polarity-fault settings-fault reservations-fault first-slot-fault kind-order-fault bench-random \
-	  l3-seeder-unit l3-seeder-unit-fault l3-seeder-one-axis-fault row-slack-fault l3-stream-interval-fault \
+	  row-slack-fault l3-stream-interval-fault \
 	  seeder-unit seeder-unit-fault seeder-schedule-fault stream-interval-fault seeding-fault
 	$(MAKE) --no-print-directory early
 

@@ -1,5 +1,5 @@
-# Derivative minke_l3: release 1.1's sources at three lanes under their own top name, in a copy with its own build
-# folder. Nothing of release 1.0 or ECO 1 is touched: everything here is written under $(L3_DIR).
+# Derivative minke_l3: the engine's sources with ECO 1 at three lanes under their own top name, in a copy with its
+# own build folder. Nothing of minke or the ECO level is touched: everything here is written under $(L3_DIR).
 
 L3_DIR ?= build/l3
 L3_SRC = $(L3_DIR)/src
@@ -8,21 +8,19 @@ L3_BUILD = $(L3_DIR)/build
 L3_FLOW = $(L3_BUILD)/flow
 L3_PATCHES = derivative/design.patch derivative/flow.patch derivative/check.patch derivative/latency.patch \
   derivative/handoff.patch
-# RTL files of the derivative's own, each replacing the copy's file of that name (L3_RTL= keeps release 1.1's)
-L3_RTL ?= $(sort $(wildcard derivative/rtl/*.sv))
 
 $(eval $(call content_stamp,l3_src,$(ECO_PATCHES) eco/design_json.py $(ECO_TREE_FILES) derivative/derivative.mk \
-  derivative/rename.sed $(L3_PATCHES) $(L3_RTL)))
+  derivative/rename.sed $(L3_PATCHES)))
 
 .PHONY: l3-src l3-synth l3-size l3-function l3-place l3-placed-report l3-early l3-check-floorplan l3-check-floorplan-fault
 .PHONY: l3-latency-record l3-interval-record l3-picture
 
 l3-src: $(L3_DIR)/design.json
 
-# The copy: release 1.0's tree with ECO 1's patches, which is release 1.1, then the derivative's own changes. The
-# top file is renamed before the derivative's patches, so that they name rtl/minke_l3.sv. A file of L3_RTL must be
-# in the copy's file list. The test cases must stay the root's, since sign-off runs the copy's bench from the
-# project's root. The greps stop a sed script that no longer matches, which sed itself would not report.
+# The copy: the project's tree with ECO 1's patches, then the derivative's own changes. The top file is renamed
+# before the derivative's patches, so that they name rtl/minke_l3.sv. The test cases must stay the root's, since
+# sign-off runs the copy's bench from the project's root. The greps stop a sed script that no longer matches,
+# which sed itself would not report.
 $(L3_DIR)/design.json: $(STAMPS)/l3_src
 	rm -rf $(L3_SRC)
 	mkdir -p $(L3_SRC) $(L3_BUILD)
@@ -32,10 +30,6 @@ $(L3_DIR)/design.json: $(STAMPS)/l3_src
 	mv $(L3_SRC)/rtl/minke.sv $(L3_SRC)/rtl/minke_l3.sv
 	sed -i -f derivative/rename.sed $(L3_SRC)/rtl/minke_l3.sv $(L3_SRC)/tb/*.sv
 	for p in $(L3_PATCHES); do grep -q "^--- " $$p || continue; patch -p1 --no-backup-if-mismatch -s -d $(L3_SRC) < $$p; done
-	for file in $(L3_RTL); do \
-	  grep -q "\"rtl/$$(basename $$file)\"" $(L3_SRC)/design.json || { echo "$$file is not in the copy's file list"; exit 1; }; \
-	  cp $$file $(L3_SRC)/rtl/; \
-	done
 	grep -q '^module minke_l3 #($$' $(L3_SRC)/rtl/minke_l3.sv
 	grep -q '^`define MINKE_LANES 3$$' $(L3_SRC)/rtl/minke_l3.sv
 	grep -q '^`define MINKE_LANES 3$$' $(L3_SRC)/tb/minke_tb.sv
@@ -44,7 +38,7 @@ $(L3_DIR)/design.json: $(STAMPS)/l3_src
 	python3 eco/design_json.py $(L3_SRC) > $@.tmp
 	mv $@.tmp $@
 
-# synthesis of the copy with release 1.0's settings at three lanes, and its count by sign-off's rule
+# synthesis of the copy with the engine's settings at three lanes, and its count by sign-off's rule
 l3-synth: $(L3_DIR)/design.json
 	$(MAKE) --no-print-directory -C $(L3_SRC) synth
 
@@ -161,4 +155,4 @@ l3-stream-interval-fault: $(L3_RECORD)/obj/Vminke_tb
 	grep -v -e '^- ' -e '^FIGURE ' $(L3_RECORD)/stream_fault.log | tail -n 1 | grep -qx 'BENCH FAIL'
 	@echo "l3-stream-interval-fault: the run fails when held to 51 cycles a jet"
 
-include derivative/latency.mk derivative/seeder.mk derivative/handoff.mk derivative/release.mk
+include derivative/latency.mk derivative/handoff.mk derivative/release.mk

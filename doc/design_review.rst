@@ -210,8 +210,9 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
        derivative a seeder with a bounded time, derived in the specification before any layout; a four-lane
        figure over 200 is listed as a miss of releases 1.0 and 1.1.
      - ``make worst-latency``: 199 cycles at four lanes and 211 at three on a 62-cycle jet (run record
-       *Worst-case latency*). The derivative's seeder takes a fixed 42 cycles, and sign-off's latency run of
-       ``minke_l3`` holds all fourteen isolated jets, the six worst included, to 191 cycles
+       *Worst-case latency*). ``minke_l3`` carries the seeder of the specification's section *Seeder*, 40 cycles
+       on every jet, and sign-off's latency run of ``minke_l3`` holds all fourteen isolated jets, the six worst
+       included, to its record: 185 cycles on every jet
    * - D2
      - Naming the views ``minke_l3`` or adding jets to the latency run edits files that the released levels
        hash (flow configuration, Makefile, flow scripts, bench, latency record), so both releases would be
@@ -226,9 +227,9 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
        scaled from a three-lane estimate.
      - serious
      - The ceiling is twice the requirements' one estimate, as for ``minke``.
-     - ``make l3-size``: 126,210 cells with the released seeder, 146,454 with the derivative's seeder, against
-       150,000 (147,243 for the seeder as committed, with the selects after the comparisons; run records
-       *Worst-case latency* and *First placements of minke_l3*)
+     - ``make l3-size``: 126,210 cells with the released seeder (run record *Worst-case latency*), 128,972 with
+       the seeder of the specification's section *Seeder*, against 150,000 (run record *minke_l3 on the head's
+       seeder*)
    * - D4
      - A fallback floorplan with lane 2's bank pair at the middle of the south edge leaves an 8 um gap for the
        19 clock, reset and scan pins, which need about 35 um, and moving ``clk`` off the middle lengthens the
@@ -274,12 +275,13 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
        next jet 14 cycles late, and up to 16 in the model. The plan had said the read-back has the whole seeding.
      - moderate
      - The specification now says that the seeder's rate holds only when the read-back is done in time, and that
-       at three lanes its 14 cycles of slack and the six contexts absorb such a delay. A load buffer for two jets
-       (272 flip-flops) would remove it at both lane counts. Tried on the head's RTL, it gave ``minke_l3`` 53, 51
-       and 50 cycles on the bench's three streams (52, 50 and 50 without it) and the four-lane engine the same 39,
-       59 and 40, so it was not kept.
-     - ``workload`` on ``minke_l3``: 52, 50 and 50 cycles on its three streams against 55, held to the record;
-       84 streams with 0 to 13 empty slots after the first jet, all at 50 (run record *Jet rate at R = 3*)
+       at three lanes its 16 cycles of slack and the six contexts absorb such a delay. A load buffer for two jets
+       (272 flip-flops) would remove it at both lane counts. Tried with the derivative's earlier table seeder, it
+       gave ``minke_l3`` 53, 51 and 50 cycles on the bench's three streams (52, 50 and 50 without it) and the
+       four-lane engine the same 39, 59 and 40, so it was not kept.
+     - ``workload`` on ``minke_l3``: 50, 52 and 51 cycles on its three streams against 55, held to the record
+       (``make l3-stream-interval``); with the earlier table seeder, 84 streams with 0 to 13 empty slots after
+       the first jet gave 50 on every one (run record *Jet rate at R = 3*)
    * - J2
      - Four lanes: the fixed-schedule seeder takes 42 cycles, so a backlogged stream gets 41 cycles a jet against
        40, and the released seeder gives S - 1 = 61 on its 62-cycle jet.
@@ -313,9 +315,10 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
        cycles at three lanes) and the derivative's 42-cycle table seeder (187 cycles), with a stream figure
        credited to a record named like the derivative's section.
      - moderate
-     - The specification says which seeder each build carries (``minke`` the seeder by axis, ``minke_l3`` its own
-       table seeder), the derivative's section is renamed, and the stream figures name the new run record.
-     - ``latency`` records at four and three lanes (173 and 185 cycles on every jet), ``minke_l3``'s record (187)
+     - The specification now describes one seeder, the one by axis, which both ``minke`` and ``minke_l3`` carry;
+       the derivative's table seeder was taken out, and the stream figures name the new run record.
+     - ``latency`` records at four and three lanes (173 and 185 cycles on every jet), ``minke_l3``'s record (185
+       on every jet)
    * - K2
      - Kept by axis, the seeds come out in axis order unless sorted: for the leading eight (4, -10, -30), (4, 20,
        -10), (4, 30, 0), (3, -30, 10), (3, 30, 0), (2, -10, 0), (2, 10, 30), (1, -30, 0) label 0 holds axis 3 and

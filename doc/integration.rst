@@ -189,31 +189,31 @@ Three-lane derivative minke_l3 (release 1.2)
 --------------------------------------------
 
 ``minke_l3`` is the same engine with three lanes and six SRAMs, for a chip that can accept one jet every 55
-cycles in place of 40. It carries release 1.1's function, broadcast configuration included, with the same clock,
-modes, ports and pin rules. Its seeder runs a fixed schedule of 42 cycles, so every isolated jet takes 187 cycles
-from header to result (specification, section *Derivative minke_l3: three lanes*), and the jet interval stays
-within 55 cycles on every stream that the bench offers. ``minke`` at the head of the repository has a seeder with a
-fixed schedule of 40 cycles (specification, section *Seeder*), so every isolated jet takes 173 cycles, and it
-returns one jet every 40 cycles or fewer on every stream of the bench, the slowest jets of the earlier seeder
-included. Releases 1.0 and 1.1 carry the earlier seeder, which gives 59 cycles a jet on those jets (run record
-*Jet rate at R = 3*). The layout of the head's ``minke`` is described in the README.
+cycles in place of 40. It carries the head's function, broadcast configuration included, with the same clock,
+modes, ports and pin rules, and the same seeder, which runs a fixed schedule of 40 cycles (specification, sections
+*Seeder* and *Derivative minke_l3: three lanes*). Every isolated jet takes 185 cycles from header to result, and
+the jet interval stays within 55 cycles on every stream that the bench offers. ``minke`` at the head takes 173
+cycles an isolated jet and returns one jet every 40 cycles or fewer on every stream of the bench, the slowest jets
+of the earlier seeder included. Releases 1.0 and 1.1 carry the earlier seeder, which gives 59 cycles a jet on
+those jets (run record *Jet rate at R = 3*). The layouts are described in the README.
 
 ============================ ==================================== ====================================
 Item                         ``minke``                            ``minke_l3``
 ============================ ==================================== ====================================
-Outline                      192.672 x 240.840 um                 189.216 x 236.520 um
+Outline                      192.672 x 240.840 um                 180.576 x 225.720 um
 Lanes, SRAMs                 4, eight 256x34                      3, six 256x34
 Jet interval at R = 3        38 to 40 cycles (every stream of     50 to 52 cycles (every stream of the
                              the bench), limit 40                 bench), limit 55
-Latency, isolated jet        173 cycles (every jet)               187 cycles (every jet)
-Synthesized cells            147,218 by sign-off's count          147,972 by sign-off's count
+Latency, isolated jet        173 cycles (every jet)               185 cycles (every jet)
+Synthesized cells            147,218 by sign-off's count          128,972 by sign-off's count
 ============================ ==================================== ====================================
 
 The pins have the same names, layers, order and rules: the ring and the result chain enter on the west and leave
-on the east at identical offsets, and the clock, reset and scan pins sit on the south edge with ``clk`` in the
-middle. The offsets are measured from the macro's own edges and the two outlines differ, so the pin band lies at
-46.2 to 190.4 um on ``minke_l3`` against 46.2 to 194.7 um on ``minke``. A row is built from one macro or the
-other, never both, because the chain pins of the two do not meet by abutment.
+on the east in the same order, and the clock, reset and scan pins sit on the south edge with ``clk`` in the
+middle. The pins are spread over the middle band between the SRAM rows, which differs with the outline: the ring
+and chain pins' centres lie at 53.7 to 172.7 um from the south edge on ``minke_l3`` against 52.8 to 188.8 um on
+``minke`` (read from the pin stage's and the final database). A row is built from one macro or the other, never
+both, because the chain pins of the two do not meet by abutment.
 
 A chip picks ``minke_l3`` when its jet rate allows 55 cycles per engine and it needs the area or the power of
 the fourth lane back, and ``minke`` otherwise. The dispatcher, the numbering and the reset rule of a row are the

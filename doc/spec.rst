@@ -513,98 +513,28 @@ nothing was repaired. The runs are in the run records *ECO 1* and *Release 1.1*.
 Derivative minke_l3: three lanes
 --------------------------------
 
-The requirements accept the engine with three lanes beside four. ``minke_l3`` is release 1.1's engine (release
-1.0 with ECO 1) built with ``LANES`` = 3 and six SRAMs, under its own macro name in every view, with its own
-outline, floorplan and sign-off level. It takes one jet every 5 x ceil(32/3) = 55 cycles. Clock, modes, ports,
-port budgets, pin rules, clock-tree caps, idle power, SLVT share, static IR and the views' agreement with flat
-timing stand exactly as for ``minke``. Release 1.0's and 1.1's files are not edited. The derivative's own files
-(``derivative/``) are applied to a copy of release 1.1's sources in ``build/l3/src``, as ECO 1's patch is, so
-``make`` still rebuilds both releases unchanged.
+The requirements accept the engine with three lanes beside four. ``minke_l3`` is the engine with ECO 1 (the
+broadcast configuration of the interface specification) built with ``LANES`` = 3 and six SRAMs, under its own macro
+name in every view, with its own outline, floorplan and sign-off level. It takes one jet every 5 x ceil(32/3) = 55
+cycles or fewer (section *Throughput*) and returns every isolated jet after 185 cycles (section *Latency*). Clock,
+modes, ports, port budgets, pin rules, clock-tree caps, idle power, SLVT share, static IR and the views' agreement
+with flat timing stand exactly as for ``minke``. The derivative's files (``derivative/``) are applied to a copy of
+the sources in ``build/l3/src`` after ECO 1's patch, so that ``minke`` and the ECO level are built from the same
+files unchanged.
 
-The derivative changes one unit, the seeder, for the reason below. Everything else is release 1.1's RTL. The
-seeder of section *Seeder*, which replaced the released one in ``minke`` later, also has a fixed schedule (40
-cycles). The derivative keeps its own, with which it was built and placed.
+The derivative changes no unit of the RTL. Its seeder is the one of section *Seeder*, 40 cycles on every jet at
+either lane count. The seeder of release 1.1, whose time depends on the data, would take the three-lane engine to
+211 cycles on the longest jet that the seeder search found (run record *Worst-case latency*).
 
-Latency at three lanes
-~~~~~~~~~~~~~~~~~~~~~~
+What the derivative changes:
 
-An isolated jet's latency is a fixed part plus the seeder's time. ``model/seeder_search.py`` (``make
-seeder-search``) and ``make worst-latency`` produced the figures below on release 1.1's sources, with the released
-seeder, whose time depends on the data. The search ran the released seeder's RTL alone on pT-sorted, zero-padded
-leading eights from seed 1 over 600,000 runs for the longest seeder times, and wrote the six longest, 57 to 62
-cycles, as the bench cases ``jets_worst.mem`` (run record *Worst-case latency*). Here a seeder time counts the start
-cycle and the done cycle. The latency run drove them as isolated jets:
-
-=================== ============= ================ =================
-Jet                 Seeder cycles Four lanes       Three lanes
-=================== ============= ================ =================
-bench's eight jets  38 to 45      175 to 182       187 to 194
-worst jet 5         57            194              206
-worst jet 0         62            199              211
-=================== ============= ================ =================
-
-The fixed part is exactly 137 cycles at four lanes and 149 at three on all fourteen jets. With the released
-seeder the three-lane engine misses the 200-cycle limit by up to 11 cycles, and the four-lane engine keeps 1
-cycle on the longest jet found. The search is not a proof, so a seeder time of 64 cycles or more, if one exists,
-would take the released four-lane engine over the limit.
-
-The derivative's seeder
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The released seeder keeps a key for each cluster, the distance to its nearest live axis. A merge leaves stale
-keys wherever a cluster's nearest axis disappears, and a decision that lands on a stale key waits for every
-refresh, one a cycle. Those waits make its time depend on the data. The derivative's seeder instead keeps the kT
-distance min(Pa, Pb)^2 x d2 of all 28 pairs of clusters in a table. A merge changes only the pairs of the merged
-cluster, and their new distances are computed at once by three multipliers while a tree finds the minimum of the
-pairs that did not change. Nothing waits, so every jet takes the same number of cycles.
-
-The schedule, in cycles after the start cycle:
-
-=============== =================================================================================================
-Cycle           Step
-=============== =================================================================================================
-0 to 2          the eight squares P^2, on the three multipliers, written at the end of cycles 2 to 4
-1 to 7          the 28 squared distances, four a cycle, written two cycles later
-4 to 13         the 28 pair distances, three a cycle, written at the end of cycles 6 to 15
-14, 15          the tree reads pairs 0 to 15, then 16 to 26
-17              first decision: the tree's minimum against pair 27
-22, 27, 32      second to fourth decision
-36              fifth decision
-40              sixth and last decision, with the seventh merge forced
-41              done
-=============== =================================================================================================
-
-Each pair batch has its inputs in place: pair 3g + 2 of batch g has its squared distance at the end of cycle
-(3g + 2) div 4 + 3, which is never later than cycle g + 3, and every square is written by the end of cycle 4. A
-merge updates the clusters in the cycle after its decision (D + 1). The merged cluster's new pairs take the
-multipliers at D + 1 and, when there are more than three, at D + 2. The tree reads the unchanged pairs in two
-parts at D + 1 and D + 2 and has their minimum at D + 4, so the next decision comes at D + 4 with one batch and
-at D + 5 with two. Merge j leaves 7 - j other live clusters, so merges 1 to 3 (6, 5 and 4 new pairs) take two
-batches and merges 4 and 5 (3 and 2) take one. This gives decisions at cycles 17, 22, 27, 32, 36 and 40. The
-sixth decision can only take one of the three pairs of the clusters left after the fifth merge, so the two-axis
-and one-axis sets of all three are formed while it is decided, and done follows in cycle 41: every jet takes 42
-cycles, the start and done cycles counted. That is the bound, and it does not depend on the data.
-
-With the fixed part of 145 cycles, every isolated jet then leaves a three-lane engine after 145 + 42 = 187
-cycles, 13 inside the limit, the worst jets included. In a sustained stream it seeds a jet every 41 cycles, well
-inside the lanes' 55 (section *Throughput*).
-
-Every merge stays exactly the model's. A decision is the minimum over all live pairs of (distance, a, b) in that
-order, which is the model's strict comparison in (a, b) order. The tree holds the pairs of two clusters that the
-last merge did not touch, whose P and axes did not change, so their distances are current. The new distances
-cover every pair of the merged cluster with a live cluster, and the removed cluster's pairs leave the table.
-Within the tree the pairs stand in pair order and an equal distance keeps the earlier pair. Between the tree's
-minimum and the new distances the labels are compared. The merge keeps index a with P = Pa + Pb and the axis of
-the cluster with the larger P (equal P keeps a's axis), as the model does. The distances are exact products:
-the smaller P of two clusters is at most half of 8 x 16,383, so its square fits 32 bits and a distance 53.
-
-The change costs area. The seeder grows from 35,752 to 60,029 synthesized cells, most of it in the table, the
-tree and the two extra multipliers. Its multipliers map their carry-save adders to the kit's full adder like the
-lanes' multipliers, which keeps the synthesized engine under sign-off's ceiling of 150,000 cells (147,972 by
-sign-off's count with the scheduler of section *Throughput* and the lanes' select copies of section
-*Seeder*). Each stage of the seeder holds two levels of 53-bit comparison, or a slot search and a
-17-bit square, in one cycle. To meet timing with wires, every select that drives many inputs acts on finished
-results: each part of the tree has comparators of its own at both levels and the part select picks a result,
-the last stage compares the entries in both orders and the join picks one, and a new pair's square is picked
-one-hot from the merged cluster's P compared with every cluster's P. Placed timing at SS is then -45.7 ps
-(run record *First placements of minke_l3*).
+* the top's name and ``LANES`` = 3, in the RTL, the bench, the file list and the flow's settings;
+* the floorplan: lane 2's bank pair in the south-west corner, no south-east pair, and the seeder's cells held in a
+  region over that corner for global placement only (section *Floorplan*); the die follows the sizing rule of
+  section *Size* from the synthesized netlist, and the floorplan check holds these rules;
+* the repairs may size the SDFH scan cells (drives 1 to 4, one footprint height, the same pins);
+* the repair at global route works on the worst fifth of the violating endpoints and skips its last phase;
+* the ECO stage repairs hold in sign-off's modes ``func`` and ``shift`` by Vt swaps, one round a session, each
+  session starting from a full timing update with the mode's constraints and port budgets;
+* the bench's latency and interval records, which are the derivative's own
+  (``tests/cases/latency_minke_l3.mem`` and ``interval_minke_l3.mem``).

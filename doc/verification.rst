@@ -354,8 +354,8 @@ Target                    Check
 ========================= =============================================================================================
 
 CI runs the first three. ``tests/cases/jets_worst.mem`` keeps the slowest jets that the search found for the
-earlier seeder, and it stays a bench case set. The derivative's copy of the bench differs only in its schedule of
-41 cycles (``make l3-seeder-unit``).
+earlier seeder, and it stays a bench case set. The derivative ``minke_l3`` has the same seeder, so these
+targets serve it too.
 
 Figures
 -------
@@ -417,7 +417,8 @@ Limits of the bench
   200 cycles and leaves the exact cycle free. The record pins the seeder's schedule: any RTL change that moves it,
   right or wrong, fails the run until the record is written again. ``make latency-fault`` runs it on a record with
   one jet's latency one cycle higher and must see it fail. The record was written from the RTL of commit b9ca327;
-  every jet takes 173 cycles at four lanes and 185 at three, and 187 on ``minke_l3``.
+  every jet takes 173 cycles at four lanes and 185 at three. ``minke_l3``'s own record
+  (``tests/cases/latency_minke_l3.mem``, ``make l3-latency-record``) gives 185 cycles on every jet.
 * The workload run compares each stream's window, its cycles and its number of intervals, with a record that the
   bench wrote from the RTL (``make interval-record``), not with the specification's jet interval, which is a limit
   and leaves the schedule free. The record pins the schedule: any RTL change to a stream's cycles or intervals,
@@ -425,8 +426,8 @@ Limits of the bench
   record with the slowest stream's cycles one lower, which leaves its rounded-up mean as it was, and must see it
   fail. The record was written from the RTL of commit b9ca327. For the case sets, the slowest jets and the
   dispatcher's stream it gives 4235 cycles for 111 intervals, 2072 for 55 and 1929 for 49 at four lanes (means of
-  39, 38 and 40 cycles), 5468 for 111, 2966 for 58 and 3047 for 60 at three (50, 52 and 51), and 5764 for 111, 2986
-  for 60 and 2941 for 59 on ``minke_l3`` (52, 50 and 50).
+  39, 38 and 40 cycles) and 5468 for 111, 2966 for 58 and 3047 for 60 at three (50, 52 and 51). ``minke_l3``'s
+  record (``make l3-interval-record``) gives the three-lane figures exactly.
 * The RTL's assertions are held off until the unit's reset copy has been high at a clock edge after the unit's
   first (simulation-only code, which synthesis never reads; the netlist is the same byte for byte). Before that,
   with every register started at a random value, the scheduler's rule against a read and a write of one bank

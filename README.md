@@ -172,7 +172,7 @@ release 1.0's figure differs, the row gives it too.
 | `row/` | the row of three abutted engines and its timing against the views |
 | `scripts/` | the floorplan and scan rule check, and our own checks for what sign-off does not measure |
 | `eco/` | ECO 1 (broadcast configuration): the patches to the sources, the ECO stage's scripts, its make targets and bench faults |
-| `derivative/` | the three-lane derivative `minke_l3`: its seeder, the patches and sed script that make its copy of release 1.1's sources, its flow and floorplan-check changes, make targets and faults |
+| `derivative/` | the three-lane derivative `minke_l3`: the patches and sed script that make its copy of the sources, its flow and floorplan-check changes, make targets and faults |
 | `signoff/` | sign-off configuration of the three levels (`minke`, `minke_eco1`, `minke_l3`) and locked limits |
 | `doc/` | specification, interface, design review, verification plan |
 | `runs/` | run table and records |
@@ -187,7 +187,7 @@ Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3 and 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, sign-off's lock, design, bench, coverage and mutant checks, the ECO level's and the derivative's lock, design and bench checks on their copies, the seeder's unit bench (and its two deliberate failures), the derivative seeder's unit bench (and its deliberate failure), the workload run held to the jet interval at four and three lanes (and its deliberate failure), the `seeding` run's deliberate failure, `minke_l3`'s workload run held to 55 cycles a jet (and its deliberate failure), the row reset runs, the four-state run (and its deliberate failure), the clock-gate monitor (and its deliberate failure), the latency and interval records' deliberate failures, the row-of-three judgement's deliberate failures, the deliberate failures of the settings, reservations, first-slot and kind-order checks, every bench run from random starts at four seeds (`make bench-random`), the full-adder mapping proved on two carry-save trees (and its deliberate failure), the flow through global placement and scan stitching, the floorplan rule check (and its deliberate failure), and sign-off's early checks on the placed database |
+| `make ci` | the test command: model self-check, sign-off's lock, design, bench, coverage and mutant checks, the ECO level's and the derivative's lock, design and bench checks on their copies, the seeder's unit bench (and its two deliberate failures), the workload run held to the jet interval at four and three lanes (and its deliberate failure), the `seeding` run's deliberate failure, `minke_l3`'s workload run held to 55 cycles a jet (and its deliberate failure), the row reset runs, the four-state run (and its deliberate failure), the clock-gate monitor (and its deliberate failure), the latency and interval records' deliberate failures, the row-of-three judgement's deliberate failures, the deliberate failures of the settings, reservations, first-slot and kind-order checks, every bench run from random starts at four seeds (`make bench-random`), the full-adder mapping proved on two carry-save trees (and its deliberate failure), the flow through global placement and scan stitching, the floorplan rule check (and its deliberate failure), and sign-off's early checks on the placed database |
 | `make bench`, `make bench-lanes3` | all bench runs at four and at three lanes |
 | `make gate-monitor`, `make gate-monitor-fault` | all bench runs with a monitor on every clock-gate cell, which fails a run on a gated edge while no unit has work (kept out of sign-off's bench, which may not reach inside the engine), and the idle run with the gates' test enable held at 1, which must fail |
 | `make stream-interval`, `make stream-interval-lanes3`, `make l3-stream-interval` | the workload run held to 5 x ceil(32/LANES) cycles on each of its three streams, at four lanes, for the engine at three lanes and for `minke_l3` (40, 52 and 52 at worst, all in CI); `stream-interval-fault` holds the four-lane run to 39 and `l3-stream-interval-fault` `minke_l3`'s to 51, and both must fail (in CI) |
@@ -206,10 +206,9 @@ Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3 and 
 | `make eco1-gate-survivors` | the clock-gate monitor's idle run on the patched copy, unplanted (must pass) and with mutant survivors 22 and 23 planted as source edits, release 1.1's 23 and the head's (lane 0's read-back enable inverted in its gate's activity), each of which must fail; survivor 18's verdict is printed, not judged; about 10 minutes, not in CI |
 | `make eco1-function`, `make eco1-signoff`, `make eco1-own-checks`, `make eco1-edit-fault`, `make eco1-picture` | the ECO level's lock, design and bench checks, its whole sign-off beside our own scripts on the ECO database, the edit refusing a database that is not release 1.0's, and the pictures |
 | `make seeder-search`, `make worst-latency` | 600,000 generated jets through the seeder's RTL, each against the model and the 40-cycle schedule (about 100 s, writes no case file), and the latency run with the released seeder's slowest jets on the ECO level's copy at four and three lanes, which fails on any latency over 200 cycles; `seeder-search-fault` and `worst-latency-fault` must fail |
-| `make l3-src`, `make l3-synth`, `make l3-size`, `make l3-place` | the derivative's copy in `build/l3/src` (release 1.1's sources with `derivative/`), its synthesis, sign-off's count of it and its floorplan and placement in `build/l3/build` |
+| `make l3-src`, `make l3-synth`, `make l3-size`, `make l3-place` | the derivative's copy in `build/l3/src` (the sources with ECO 1 and `derivative/`), its synthesis, sign-off's count of it and its floorplan and placement in `build/l3/build` |
 | `make l3-function`, `make l3-latency-record` | the derivative's lock, design and bench checks, and the rewrite of its latency record (tests/cases/latency_minke_l3.mem), only for an RTL change whose report explains the new cycle counts |
-| `make l3-seeder-unit`, `make l3-seeder-search` | the derivative's seeder alone: its unit bench (every jet done exactly 41 cycles after its start, axes as the model's) and a search that checks 300,000 jets against the model and the fixed time; each has a `-fault` target that must fail |
 | `make l3-placed-report`, `make l3-check-floorplan`, `make l3-early` | the derivative's placed timing, congestion estimate and placement picture, its floorplan check (`-fault` must fail) and sign-off's early checks |
 | `make l3-gds`, `make l3-views`, `make l3-row`, `make l3-own-checks`, `make l3-signoff` | the derivative's flow from its placement to GDS (clock tree, global and detailed route, ECO stage, final), its hand-off views, its row of three, our own checks on its final database (each with a `-fault` target) and its whole sign-off beside them |
-| `make l3-row-reset`, `make l3-seeder-one-axis-fault`, `make released-defs` | the row bench on four `minke_l3`; the seeder's unit bench with the one-axis mutant planted (must fail); the final DEFs of releases 1.0 and 1.1 against the released MD5 sums, which holds for a build of commit 92c4607 and not at the head, whose RTL differs (`released-defs-fault` must fail) |
+| `make l3-row-reset`, `make released-defs` | the row bench on four `minke_l3`; the final DEFs of releases 1.0 and 1.1 against the released MD5 sums, which holds for a build of commit 92c4607 and not at the head, whose RTL differs (`released-defs-fault` must fail) |
 | `make signoff` | everything to GDS for `minke` and for `minke_l3` (the two detailed routes one after the other), then `minke`'s whole sign-off with `--record` (10 cores) beside our own checks, the derivative's sign-off with its own checks, then the ECO and the ECO level's sign-off in the same way; for release 1.1 alone it took about 2 h 15 min to GDS, 40 min for release 1.0's sign-off and an hour for the ECO and its sign-off on 15 cores, with the 64 GB swap file for the detailed route |
