@@ -136,8 +136,8 @@ l3-interval-record: $(L3_RECORD)/obj/Vminke_tb
 	  sed -n 's/^RECORD //p' $(L3_RECORD)/workload.log; } > tests/cases/interval_minke_l3.mem
 	@echo "l3-interval-record: tests/cases/interval_minke_l3.mem"
 
-# The workload run of minke_l3 held to 55 cycles a jet on each of its streams, and the same held to 51, below its
-# case sets' mean, which must fail.
+# The workload run of minke_l3 held to 55 cycles a jet on each of its streams, and the same held to 51, below the
+# mean of its stream of the slowest seeder jets (52), which must fail.
 .PHONY: l3-stream-interval l3-stream-interval-fault
 
 l3-stream-interval: $(L3_RECORD)/obj/Vminke_tb
@@ -151,7 +151,7 @@ l3-stream-interval: $(L3_RECORD)/obj/Vminke_tb
 l3-stream-interval-fault: $(L3_RECORD)/obj/Vminke_tb
 	$(L3_RECORD)/obj/Vminke_tb +test=workload +hold_interval=51 +interval_record=interval_minke_l3.mem \
 	  +period_ns=$(BENCH_PERIOD_NS) > $(L3_RECORD)/stream_fault.log 2>&1 || true
-	grep -q '^ERROR .*jet_interval_cases_cycles: [0-9]* cycles a jet .*limit 51' $(L3_RECORD)/stream_fault.log
+	grep -q '^ERROR .*jet_interval_slowest_cycles: [0-9]* cycles a jet .*limit 51' $(L3_RECORD)/stream_fault.log
 	grep -v -e '^- ' -e '^FIGURE ' $(L3_RECORD)/stream_fault.log | tail -n 1 | grep -qx 'BENCH FAIL'
 	@echo "l3-stream-interval-fault: the run fails when held to 51 cycles a jet"
 

@@ -227,9 +227,9 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
        scaled from a three-lane estimate.
      - serious
      - The ceiling is twice the requirements' one estimate, as for ``minke``.
-     - ``make l3-size``: 126,210 cells with the released seeder (run record *Worst-case latency*), 128,972 with
-       the seeder of the specification's section *Seeder*, against 150,000 (run record *minke_l3 on the head's
-       seeder*)
+     - ``make l3-size``: 126,210 cells with the released seeder (run record *Worst-case latency and the
+       derivative's seeder*), 128,972 with the seeder of the specification's section *Seeder*, against 150,000
+       (run record *minke_l3 on the head's seeder*)
    * - D4
      - A fallback floorplan with lane 2's bank pair at the middle of the south edge leaves an 8 um gap for the
        19 clock, reset and scan pins, which need about 35 um, and moving ``clk`` off the middle lengthens the
@@ -247,12 +247,13 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
        cycles apart and the head leaves after six issues.
      - minor
      - Claim removed; the derivative's mutant draw may stay open like release 1.1's, as its own listed item.
-     - Mutant check of ``minke_l3`` (sign-off ``--only mutants``): 27 of 30 and 18 of 20 caught, both bars
-       met. Survivors 18 (the divider's hold count) and 21 (lane 2's gate activity) change only a clock gate's
-       enable, control survivor 100 changes only a label that no valid operand carries, control survivor 107
-       drops the context gate's two-cycle tail, which every bench run passes without (read from the code, not
-       proved), and survivor 23 (the sixth merge's one-axis set) is replaced by the first refit round's
-       centroid before any port; the seeder's unit bench catches it (``make l3-seeder-one-axis-fault``)
+     - Mutant check of ``minke_l3`` (sign-off ``--only mutants``, on the copy with the seeder by axis): 27 of 30
+       and 19 of 20 caught, both bars met. Survivor 18 (the divider's hold of 13 cycles for 12), survivor 21
+       (lane 0's gate activity with the read-back enable inverted) and survivor 30 (the scheduler's ``axes_load``
+       stuck at 1, which reloads the lanes' axis copy with its own value) act on clock-gate enables, as survivors
+       of the ECO level's draw do (signoff/pending); control survivor 105 holds the context gate's hold count at
+       0, which drops the gate's tail, and every bench run passes without it. These readings are from the code,
+       not proved
    * - D6
      - The bench's model is arithmetic only, with no cycle schedule, so a generator cannot find long seeder times
        from it.

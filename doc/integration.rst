@@ -210,10 +210,9 @@ Synthesized cells            147,218 by sign-off's count          128,972 by sig
 
 The pins have the same names, layers, order and rules: the ring and the result chain enter on the west and leave
 on the east in the same order, and the clock, reset and scan pins sit on the south edge with ``clk`` in the
-middle. The pins are spread over the middle band between the SRAM rows, which differs with the outline: the ring
-and chain pins' centres lie at 53.7 to 172.7 um from the south edge on ``minke_l3`` against 52.8 to 188.8 um on
-``minke`` (read from the pin stage's and the final database). A row is built from one macro or the other, never
-both, because the chain pins of the two do not meet by abutment.
+middle. The pins are spread over the middle band between the SRAM rows, which differs with the outline: the
+floorplan check gives the pin band at 46.2 to 179.6 um on ``minke_l3`` against 46.2 to 194.7 um on ``minke``. A row
+is built from one macro or the other, never both, because the chain pins of the two do not meet by abutment.
 
 A chip picks ``minke_l3`` when its jet rate allows 55 cycles per engine and it needs the area or the power of
 the fourth lane back, and ``minke`` otherwise. The dispatcher, the numbering and the reset rule of a row are the

@@ -524,7 +524,8 @@ files unchanged.
 
 The derivative changes no unit of the RTL. Its seeder is the one of section *Seeder*, 40 cycles on every jet at
 either lane count. The seeder of release 1.1, whose time depends on the data, would take the three-lane engine to
-211 cycles on the longest jet that the seeder search found (run record *Worst-case latency*).
+211 cycles on the longest jet that the seeder search found (run record *Worst-case latency and the derivative's
+seeder*).
 
 What the derivative changes:
 
