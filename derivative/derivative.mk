@@ -90,12 +90,15 @@ l3-check-floorplan-fault: l3-place
 	grep -q "^FAIL sram corners: lane 2 bank 0 in the wrong corner" $(L3_FLOW)/faults/lane2_south_east.log
 	@echo "l3-check-floorplan-fault: the check fails with lane 2's pair in the south-east corner"
 
-# the derivative's placement by unit (doc/images/l3_placed.png, made by this target) from L3_PICTURE_DB
-L3_PICTURE_DB ?= $(L3_FLOW)/3_place.odb
+# the derivative's layout pictures, as the engine's picture target makes them: the placement by unit
+# (doc/images/l3_placed.png) from L3_PICTURE_DB and the routed metal from the GDS (doc/images/l3_routed.png); both
+# files are made by this target
+L3_PICTURE_DB ?= $(L3_FLOW)/6_final.odb
 
-l3-picture: $(L3_PICTURE_DB)
+l3-picture: $(L3_PICTURE_DB) $(L3_FLOW)/6_final.gds
 	PICTURE_DB=$(L3_PICTURE_DB) PICTURE_TSV=$(L3_FLOW)/reports/picture.tsv $(OPENROAD) scripts/placement_dump.tcl
 	klayout -zz -r scripts/layout_picture.py -rd tsv=$(L3_FLOW)/reports/picture.tsv -rd png=doc/images/l3_placed.png
+	klayout -zz -r scripts/gds_picture.py -rd gds=$(L3_FLOW)/6_final.gds -rd png=doc/images/l3_routed.png
 
 # the copy's bench for the records below, built in the copy and run from the project's root
 L3_RECORD = $(L3_BUILD)/bench/record

@@ -239,9 +239,8 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
        floorplan check's corner rule is written for the derivative first.
      - ``make l3-check-floorplan`` and ``l3-check-floorplan-fault`` (lane 2's pair in the south-east fails);
        lane 2's pair stays in the south-west, since placement shows no lane 2 path near the worst; ``make
-       clock-tree`` on the derivative's tree database with placement parasitics: 386.0 ps latest and 59.0 ps of
-       skew at SS against release 1.0's 404.8 and 78.5 at the same stage (run record *Clock tree and route of
-       minke_l3*); the routed tree is not read yet
+       clock-tree`` on the derivative's final database: 320.2 ps latest sink and 60.2 ps of skew at SS, against
+       350 and 80 (run record *minke_l3 on the head's seeder*)
    * - D5
      - Three lanes do not exercise the reduction's second buffer entry: pass sums still arrive at least 11
        cycles apart and the head leaves after six issues.
@@ -266,9 +265,8 @@ covers it. Bench runs are named by their ``+test=`` argument (see the verificati
      - minor
      - Routes run one at a time.
      - Routes run one at a time (``make signoff`` builds the derivative's flow before any sign-off run). The
-       derivative's first detailed route peaked at 47.8 GB in its second pass and used the swap file; it was
-       stopped in its third pass (run record *Clock tree and route of minke_l3*), so its final figure is not
-       made yet
+       derivative's detailed route on the head's seeder peaked at 44.9 GB, alone on the machine (run record
+       *minke_l3 on the head's seeder*)
    * - J1
      - Three lanes, banks full, the read-back of the next jet on bank 0 from the start of a seeding. The other
        bank's jets are not ready or wait in acceptance order, so the choice falls back to bank 0's jets three

@@ -217,8 +217,9 @@ is built from one macro or the other, never both, because the chain pins of the 
 A chip picks ``minke_l3`` when its jet rate allows 55 cycles per engine and it needs the area or the power of
 the fourth lane back, and ``minke`` otherwise. The dispatcher, the numbering and the reset rule of a row are the
 same for both. The views of ``minke_l3`` come from ``make l3-views`` in the derivative's copy, with the names
-of the table above and ``minke`` replaced by ``minke_l3``, and its row of three from ``make l3-row``. Release
-1.2 is not signed off yet, so these views and their row figures are not part of a release (README, *Status*).
+of the table above and ``minke`` replaced by ``minke_l3``, and its row of three from ``make l3-row``.
+``minke_l3`` signs off on the head (SIGNOFF PASS), but release 1.2's clean build has not been made, so these
+views and their row figures are the head's and not yet a release's (README, *Status*).
 
 Left to the integrator
 ----------------------

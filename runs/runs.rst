@@ -1248,3 +1248,73 @@ deck where the row says so; the first routed pass is the first run with either.
      - 0 (router)
      - 26,300
      - A fixed-schedule seeder for four lanes
+   * - minke_l3, the engine's seeder, synthesis (build/l3)
+     - cdc6599
+     - synthesis; 128,972 cells by sign-off's count
+     - not timed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - minke_l3 on the head's seeder
+   * - minke_l3, the engine's seeder (build/l3)
+     - cdc6599
+     - placement with repair; die 40,760 um2
+     - -0.3
+     - -0.5
+     - +4.6
+     - \-
+     - \-
+     - 21,604 (56%)
+     - minke_l3 on the head's seeder
+   * - minke_l3, the engine's seeder (build/l3)
+     - cdc6599
+     - clock tree with repair
+     - -0.2
+     - -0.2
+     - +11.8
+     - \-
+     - \-
+     - 22,469 (58%)
+     - minke_l3 on the head's seeder
+   * - minke_l3, the engine's seeder (build/l3)
+     - cdc6599
+     - global route with the bounded repair
+     - -11.3
+     - -136
+     - +8.1
+     - 0
+     - \-
+     - 22,536 (58%)
+     - minke_l3 on the head's seeder
+   * - minke_l3, the engine's seeder (build/l3)
+     - cdc6599
+     - detailed route (the ECO stage's full update before its swaps)
+     - +0.9
+     - 0
+     - +0.7
+     - 0
+     - 0 (router)
+     - \-
+     - minke_l3 on the head's seeder
+   * - minke_l3, the engine's seeder (build/l3)
+     - cdc6599
+     - ECO stage and final database
+     - +2.1
+     - 0
+     - +0.7
+     - 0
+     - 0 (router)
+     - 22,536 (58%)
+     - minke_l3 on the head's seeder
+   * - minke_l3, the engine's seeder (build/l3)
+     - cdc6599
+     - final database; SIGNOFF PASS (28 passed); die 40,760 um2
+     - +2.1
+     - 0
+     - +0.7
+     - 0
+     - 0 (router)
+     - 22,536 (58%)
+     - minke_l3 on the head's seeder

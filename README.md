@@ -16,7 +16,7 @@ shows the same layout's routed metal, and doc/images/eco1.png the seven cells an
 
 ## Status
 
-**The head meets the jet interval at four lanes, and its four-lane layout signs off: SIGNOFF PASS.**
+**The head meets the jet interval at four and at three lanes, and its layouts of `minke` and `minke_l3` both sign off: SIGNOFF PASS.**
 The bench's workload run measures the jet interval on three streams: the case sets, the slowest jets of the
 released seeder back to back, and random jets after six empty slots. On release 1.1's RTL the four-lane engine gave
 59 cycles a jet against the specification's 40, and `minke_l3` 57 against 55. Commit 6e82514 mended the lanes'
@@ -26,7 +26,9 @@ b9ca327 replaces the released seeder, whose time depended on the data (37 to 62 
 schedule of 40 cycles (doc/spec.rst, section *Seeder*; runs/seeder-schedule.rst). The four-lane engine now gives
 39, 38 and 40 cycles a jet on the three streams, and every isolated jet takes 173 cycles. Commit e3cef97 gave the
 seeder's and lanes' wide selects register copies and shortened two seeder paths, with the same schedule and
-outputs; the engine synthesizes to 147,218 cells by sign-off's count against the ceiling of 150,000.
+outputs; the engine synthesizes to 147,218 cells by sign-off's count against the ceiling of 150,000. Commit
+cdc6599 gave `minke_l3` the same seeder, with which it gives 50, 52 and 51 cycles a jet and 185 cycles an isolated
+jet.
 
 The head's layout (runs/seeder-schedule.rst, section *Outline, constants and the clk pin: the third layout*) is
 the RTL of e3cef97 with the flow of commit 92c7c6a: the die held to the outline limit (192.672 x 240.840 um,
@@ -49,8 +51,9 @@ outputs behind the broadcast decode). The ECO level's sign-off (`signoff run sig
 --record`, 56 min) gives **SIGNOFF OPEN** for `minke_eco1`: 28 passed, with +3.4 ps of setup and +3.0 ps of hold,
 frozen with 7 cells added, none moved and 18 nets rerouted, and mutants open at 25 of 30 (the 'tool:' row in
 signoff/pending, the same survivors as before). Our own scripts on the ECO's database all pass.
-`minke_l3` has not been laid out on the head's RTL, so no level of release 1.2 is signed off; releases 1.0 and 1.1
-stand as released at their commits, and the figures below are theirs unless a row says otherwise.
+The three-lane derivative `minke_l3` is laid out on the head's RTL and signs off too: **SIGNOFF PASS** (see
+*Release 1.2* below). Releases 1.0 and 1.1 stand as released at their commits, and the figures of the table below
+are theirs unless a row says otherwise.
 
 **Release 1.1 is commit 92c4607: release 1.0 with ECO 1, the broadcast configuration** (a configuration beat to
 engine address 15 acts on every numbered engine of a row and passes on unchanged; doc/interface.rst, section
@@ -90,41 +93,41 @@ What stays open:
 Release 1.0 is commit fbd1539 (runs/release-1.0.rst). `make` rebuilds it unchanged at any commit up to 31144ec,
 before the head's changes to the RTL.
 
-**Release 1.2, the three-lane derivative `minke_l3`, is in progress and not signed off.** It is release 1.1's
-engine with three lanes and six SRAMs (one jet every 55 cycles), built in a copy of the sources
-(`build/l3/src`) from the files in `derivative/`, so that releases 1.0 and 1.1 are not touched (doc/spec.rst,
-section *Derivative minke_l3: three lanes*). At three lanes the released seeder takes jets over the latency
-limit (211 cycles on the longest jet found, on release 1.1's sources), so the derivative has a seeder with a
-fixed schedule: 42 cycles for every jet, which gives every isolated jet 187 cycles at the head. What has been done and measured:
+**The three-lane derivative `minke_l3` (release 1.2, not yet cut) is laid out and signs off: SIGNOFF PASS.** It is
+the head's engine with ECO 1, built with three lanes and six SRAMs (one jet every 55 cycles or fewer), in a copy of
+the sources (`build/l3/src`) made from the files in `derivative/`, so that `minke` and the ECO level are not
+touched (doc/spec.rst, section *Derivative minke_l3: three lanes*). Commit cdc6599 gave it the engine's seeder,
+40 cycles on every jet, in place of the derivative's own table seeder (42 cycles), whose paths had placed at
+-65.2 ps; the derivative now changes no unit of the RTL, only its top's name, lane count, floorplan and flow.
+The figures below are from runs/l3-head.rst:
 
-- `minke_l3`'s lock, design, bench, coverage and mutant checks pass on the head's sources (sign-off `--only`,
-  not a whole run). The workload run gives 52 cycles a jet at worst over its three streams, 57 before the
-  scheduler change. Mutants: 27 of 30 and 18 of 20 caught.
-- Its synthesis counts 147,972 cells by sign-off's rule against 150,000 at the head (148,430 before the lanes'
-  select copies of commit e3cef97, 147,243 before the scheduler change), with the seeder's key multipliers
-  mapped to full adders.
-- Floorplan at 54%: die 189.216 x 236.520 um (44,753 um2), lanes 0 and 1 in the north corners, lane 2 in the
-  south-west and the seeder in the south-east; the floorplan check passes and fails on a planted fault.
-- Placement: setup at SS -45.7 ps (TNS -18.1 ns), within 5% of the period, after the seeder's selects were
-  moved behind its comparisons and the repairs were allowed to size the scan cells; no overflow in the global
-  route estimate (runs/l3-placement.rst). The head's RTL placed at -65.2 ps (TNS -47.3 ns), with the same
-  seeder paths worst and no scheduler path among the ten worst, and was not taken further. The clock tree and
-  global route below are of the earlier RTL (1f10e20).
-- Clock tree: setup -42.2 ps (TNS -1.7 ns) and hold +11.8 ps after its repair, which took 2 h 13 min
-  (runs/l3-route.rst). Global route: -44.1 ps (TNS -5.1 ns), hold +8.0 ps, no overflow, after 1 h 38 min. The
-  detailed route was started, reached 47.8 GB in its second pass and was stopped in its third.
-- The hand-off views, the row of three and every own script were ported to the copy (`make l3-views`,
-  `l3-row`, `l3-own-checks` and their faults) and tried on the placed database only.
+- Function: every isolated jet takes 185 cycles, and the workload run gives 50, 52 and 51 cycles a jet on its
+  three streams against 55 (`make l3-stream-interval`, in CI, as is its deliberate failure). Synthesis counts
+  128,972 cells by sign-off's rule against 150,000.
+- Layout (`make l3-gds`, 8 threads): die 180.576 x 225.720 um (40,760 um2) by the sizing rule, lanes 0 and 1 in
+  the north corners, lane 2 in the south-west and the seeder in the south-east; the floorplan check and sign-off's
+  early checks pass on the placement. Placement -0.3 ps of setup at SS, clock tree -0.2 ps, global route -11.3
+  ps with no overflow (its repair bounded to the worst fifth of the endpoints), detailed route with no violation
+  (52 min at 44.9 GB) and +0.9 ps, and +2.1 ps of setup and +0.7 ps of hold after the ECO stage's 14 Vt swaps.
+- Sign-off's run on the final database (`signoff run signoff/minke_l3.toml -j 10 --record`, 25 min, runs/signoff.csv)
+  gives **SIGNOFF PASS** for `minke_l3`: 28 checks passed, with +2.1 ps of setup at SS and +0.7 ps of hold at FF
+  (60,398 endpoints), the worst slew 297.7 ps against 320, IR drop 1.32%, 27 of 30 and 19 of 20 mutants caught,
+  the jet interval at 52 cycles and the latency at 185 against the goals of 55 and 200. Its limits hold no outline
+  goal, unlike `minke`'s.
+- Our own scripts on that database: the clock tree at 320.2 ps latest sink at SS (280.6 mean, skew 60.2, 48.9 at
+  TT and 45.7 at FF, against 350 and 80), SLVT share 24.54%, four-state, scan shift (8 chains of 1,867 to
+  1,868 flip-flops), idle power 9.65%, the views within 5 ps of flat timing (5,508 arcs) and the row of three (hold
+  at FF +6.88 ps at its ports, +0.70 ps over all paths), all passing (`make l3-hand-off`'s targets in the copy).
 
-Not done yet: the routed and extracted database, the ECO stage, GDS, the views of the final database, the row of
-three on them, the own scripts on the final database, the whole sign-off of `minke_l3` (and its die goal, which
-is set at the RTL freeze after the first routed pass) and release 1.2's clean build (`make signoff` now builds and
-signs off all three levels and compares releases 1.0's and 1.1's final DEFs with the released ones).
+Margins are thin: the hold figure is a scan hop with no cell on it (`u_ring/ring_mid[92]` to an ingest queue
+register's SI pin), which the ECO stage's Vt swaps cannot slow. Release 1.2's clean build (`make signoff` over all
+three levels from an empty build folder) has not been made, so release 1.2 is not cut yet.
 
 <img src="doc/images/l3_placed.png" alt="placement of minke_l3 by unit" width="240">
 
-The placement of `minke_l3` on the head's RTL (`make l3-picture`, setup -65.2 ps), in the colours of the picture above: the seeder in
-red in the south-east corner, the six SRAMs in dark blue.
+The final layout of `minke_l3` by unit (`make l3-picture`), in the colours of the picture above: the seeder in red
+in the south-east corner, the six SRAMs in dark blue. doc/images/l3_routed.png, from the same target, shows its
+routed metal.
 
 The history of the passes is in runs/runs.rst.
 
