@@ -212,6 +212,6 @@ Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`), Python 3 and 
 | `make l3-src`, `make l3-synth`, `make l3-size`, `make l3-place` | the derivative's copy in `build/l3/src` (the sources with ECO 1 and `derivative/`), its synthesis, sign-off's count of it and its floorplan and placement in `build/l3/build` |
 | `make l3-function`, `make l3-latency-record` | the derivative's lock, design and bench checks, and the rewrite of its latency record (tests/cases/latency_minke_l3.mem), only for an RTL change whose report explains the new cycle counts |
 | `make l3-placed-report`, `make l3-check-floorplan`, `make l3-early` | the derivative's placed timing, congestion estimate and placement picture, its floorplan check (`-fault` must fail) and sign-off's early checks |
-| `make l3-gds`, `make l3-views`, `make l3-row`, `make l3-own-checks`, `make l3-signoff` | the derivative's flow from its placement to GDS (clock tree, global and detailed route, ECO stage, final), its hand-off views, its row of three, our own checks on its final database (each with a `-fault` target) and its whole sign-off beside them |
+| `make l3-gds`, `make l3-views`, `make l3-row`, `make l3-own-checks`, `make l3-signoff`, `make l3-picture` | the derivative's flow from its placement to GDS (clock tree, global and detailed route, ECO stage, final; about 2 h 15 min on 8 threads from the floorplan), its hand-off views, its row of three, our own checks on its final database (each with a `-fault` target), its whole sign-off beside them (25 min), and its layout pictures (doc/images/l3_placed.png and l3_routed.png) |
 | `make l3-row-reset`, `make released-defs` | the row bench on four `minke_l3`; the final DEFs of releases 1.0 and 1.1 against the released MD5 sums, which holds for a build of commit 92c4607 and not at the head, whose RTL differs (`released-defs-fault` must fail) |
 | `make signoff` | everything to GDS for `minke` and for `minke_l3` (the two detailed routes one after the other), then `minke`'s whole sign-off with `--record` (10 cores) beside our own checks, the derivative's sign-off with its own checks, then the ECO and the ECO level's sign-off in the same way; for release 1.1 alone it took about 2 h 15 min to GDS, 40 min for release 1.0's sign-off and an hour for the ECO and its sign-off on 15 cores, with the 64 GB swap file for the detailed route |
